@@ -1,0 +1,844 @@
+Buller-SRPE design specification
+================================
+
+Buller-SRPE is the SRP initiator and memory-key translation engine of the
+dual-port NDR host channel adapter. Its translation side checks the R_Key of
+every RDMA read and write request from the four transport lanes against a
+region descriptor and returns a physical address. Its SRP side builds SRP_CMD
+IUs from host requests and completes SRP_RSP IUs back to the host. The engine
+runs on one core clock of 1.0625 GHz (941 ps) with a 100 MHz APB clock for
+its registers, and is built in ASAP7.
+
+What is seen at the ports and registers, with every format and ordering rule,
+is in the interface specification. This document describes how the engine is
+built to meet it. Where either disagrees with the requirements, the
+requirements stand. Figures marked as estimates rest on the kit's views, on
+the typical-only view of the SRAMs, or on small static timing runs of
+hand-built paths with the kit's libraries and layer resistance and
+capacitance. They are replaced by measured figures as the flow reaches each
+stage.
+
+Levels
+------
+
+Translation is spread over eight identical slices. The slice is hardened once
+and placed eight times under one top, which holds everything else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - clocks
+     - modes
+   * - top
+     - ``srpe``
+     - 1
+     - ``core_clk``, ``apb_pclk``
+     - ``func``, ``shift``
+   * - slice
+     - ``srpe_slice``
+     - 8 (``u_slice_0`` to ``u_slice_7``)
+     - ``core_clk``
+     - ``func``, ``shift``
+
+Each level has a base and an ECO sign-off configuration, both under the
+locked limits of that level. A slice learns its index from ``slice_id[2:0]``,
+which the top ties off, because a hardened block takes no parameter
+overrides.
+
+Units
+-----
+
+Top units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``tp_port`` (x4)
+     - request input register, 4-entry request queue, result output register
+   * - ``req_xbar``
+     - at the west end of the spine: slice decode from ``rkey[10:8]``, one
+       request credit counter per slice, dispatch of at most one request per
+       port and per slice each cycle, and the 4:1 select beside each column
+   * - ``res_xbar``
+     - at the west end: an 8-entry receive buffer per slice, one 8:1
+       round-robin arbiter per port, result credits, and the per-slice and
+       per-epoch count of results not yet accepted (``res_pending``)
+   * - ``walk_port``
+     - 8:1 arbiter over slice walk requests, the 16 request credits toward the
+       DMA engine, request formatting, and the broadcast of walk returns
+   * - ``srp_cmd``
+     - SRP command builder and the SRP request-limit credit
+   * - ``srp_rsp``
+     - 32-entry tag table, SRP_RSP parsing, host completions
+   * - ``apb_regs``
+     - APB registers in the ``apb_pclk`` domain
+   * - ``mgmt``
+     - core side of the registers: commands, enables, counters, the
+       registered broadcast to the slices
+   * - ``reset_sync``, ``cdc_sync``, ``clock_gate``
+     - wrappers of the reset synchronizers, bit synchronizers and ICG cells
+
+Slice units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``slice_io``
+     - 6-entry input buffer, request credits, result output register, result
+       credits, walk request credits
+   * - ``slice_lookup``
+     - hit pipeline S1 to S4 and the S1 slot priority
+   * - ``walk_table``
+     - ``WALKS`` outstanding walks and the one-cycle in-flight check
+   * - ``miss_buffer``
+     - 16 parked requests, each linked to a walk or waiting for one
+   * - ``page_walker``
+     - two-level table walk per walk entry, walk requests and returns
+   * - ``slice_mgmt``
+     - SRAM clear after reset, descriptor writes, invalidations, sweeps,
+       epoch bit, counter pulses
+   * - ``mem_desc``
+     - one ``fakeram_256x128``, the 256 region descriptors of the slice
+   * - ``mem_way`` (x2)
+     - one ``fakeram_256x64`` each, the two translation cache ways
+       (``mem_way0``, ``mem_way1``)
+
+``WALKS`` is a localparam of the slice, planned at 8 and accepted from 4 to
+12. Every width in the slice is derived from it.
+
+Hit pipeline
+------------
+
+A hit takes ten cycles from acceptance at ``tpN_req`` to valid at
+``tpN_res``, against the limit of 13 in the requirements.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - place
+     - work
+   * - 1
+     - top, west end
+     - ``tp_port`` input register and queue
+   * - 2
+     - top, west end
+     - dispatch, registered onto the port bus
+   * - 3
+     - slice pins
+     - input buffer entry written
+   * - 4
+     - S1
+     - local key, set index ``va[19:12] ^ local_key``, SRAM address and enable
+   * - 5
+     - S2
+     - descriptor and both ways read, read data registered
+   * - 6
+     - S3
+     - key, generation, access and bounds checks, page index, tag compare
+   * - 7
+     - S4
+     - hit result formed, or the miss goes to the in-flight check
+   * - 8
+     - slice pins
+     - result output register
+   * - 9
+     - top, west end
+     - receive buffer of the slice
+   * - 10
+     - top, west end
+     - port arbitration into the ``tp_port`` result register
+
+The set index needs no descriptor field, so the descriptor and both ways are
+read in the same cycle. S1 to S4 never stall. A request enters S1 only with a
+result credit and a reserved ``miss_buffer`` entry, and a hit releases its
+reservation in S4.
+
+S1 slots are given in this order:
+
+#. one slot in 16 to a pending invalidation sweep,
+#. fills and waiter completions,
+#. replays of parked requests,
+#. new requests from the input buffer.
+
+Descriptor writes and invalidations also take S1 slots. A port dispatches the
+oldest request in its queue whose slice has a credit and is not taken by a
+port of higher rotating priority, so a request may pass an older one of its
+own port that waits for a busy slice.
+
+Credit loops
+~~~~~~~~~~~~
+
+Every hop between top and slice is credit-based with the buffer at the
+receiver, so no ready travels along the spine. A buffer sustains one item per
+cycle only if it holds at least one credit for every cycle of its loop.
+
+* Request loop, 5 cycles. A request leaves its input buffer entry for S1, the
+  slice registers ``req_credit`` a cycle later, the west end counts it, the
+  dispatch register is loaded, the entry is written again, and the new
+  request can enter S1 in the next cycle. The input buffer holds 6 entries,
+  one more than the loop.
+* Result loop, 8 cycles. The result credit is taken when the request enters
+  S1 (cycle 4 above). The result reaches the receive buffer in cycle 9 and
+  leaves it in cycle 10, when ``res_credit`` is sent. The slice counts the
+  credit in cycle 11 and can start a request on it in cycle 12. The receive
+  buffer holds 8 entries per slice (``RES_CREDITS``), exactly the loop.
+* Walk request hop, ``WALK_CREDITS`` = 2 entries per slice in ``walk_port``.
+  A walk makes two reads, so this hop is far from limiting.
+
+Note that the three spare cycles of hit latency are not free. A repeater
+register on the request path adds one cycle to the request loop, which the
+spare input buffer entry covers once. A repeater register on the result path
+adds one cycle to the result loop and then needs a ninth receive buffer
+entry per slice. Neither is planned.
+
+Throughput
+~~~~~~~~~~
+
+One hit per slice per cycle is sustained while no fill, completion, replay,
+sweep or command takes a slot. With the sweep slot reserved, the worst case
+under a running sweep is 15 hits in 16 cycles. The four ports sustain four
+per cycle when their keys spread over the slices.
+
+Miss path
+---------
+
+In-flight check
+~~~~~~~~~~~~~~~
+
+A miss in S4 compares its local key, page index and generation against every
+live walk entry that is visible and not stale. On a match the request merges,
+so it is parked in ``miss_buffer`` and linked to that walk. Otherwise it takes
+a free entry in the same cycle and is parked as the first waiter. The entry
+is written at the end of the cycle, so the request one cycle behind sees it.
+This compare, merge and allocate cannot be pipelined, because a request one
+cycle behind on the same page would otherwise start a second walk.
+
+To keep this loop short, the fields of the miss are written on every S4 miss
+into the entry that the free-entry priority pick chose from registered state
+at the start of the cycle. A free entry holds nothing, so the write is
+harmless when the request merges. Only the live bit, the link to the waiter
+and the walk number depend on the match result.
+
+Estimate of the loop at SS with 5% OCV, RVT cells and plain flops, the check
+synthesized, placed and repaired on its own with ideal clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - structure
+     - ``WALKS``
+     - arrival at the register
+   * - fields written into the pre-picked entry
+     - 8
+     - 556 ps
+   * - fields written into the pre-picked entry
+     - 12
+     - 634 ps
+   * - field write enabled by the match result
+     - 12
+     - 850 ps
+
+The register must see data by about 880 ps (941 ps less 28 ps uncertainty and
+about 33 ps setup). The first structure leaves about 250 ps at 12 walks for
+the miss buffer link, the replay reservation and real wires. The second has
+about 30 ps and is not used. The check is placed compactly in the middle of
+the slice, between the SRAMs.
+
+Walks and fills
+~~~~~~~~~~~~~~~
+
+A walk reads the directory entry and then the leaf entry, each as one 32-byte
+walk request (addresses in the interface specification). On the leaf return:
+
+* the frame is written into the way that the set's LRU bit chooses,
+* the fill's S1 slot carries the first waiter, and every further waiter takes
+  an S1 slot of its own, so every completion has a result slot,
+* the fill is forwarded into the S2 read data register and the S3 compare when
+  their set matches,
+* the walk entry stays visible to the check until the fill has passed S4, so a
+  request that looked up before the fill neither misses nor starts a walk,
+* after that the entry is hidden from the check but keeps its number and
+  frame until its last waiter has left, so a number is never reused under a
+  parked waiter.
+
+A miss that finds every walk entry busy stays parked without a walk. When an
+entry frees, it is reserved for the oldest such request, which is replayed
+from S1 and takes the entry in S4, so a newer miss cannot take it first.
+
+``walk_port`` holds 16 request credits toward the DMA engine for the whole
+engine, while the slices together can hold up to 64 walks. Miss throughput
+therefore scales with ``WALKS`` only while fewer than 16 walk reads are
+outstanding across the engine. A walk return is never refused, because every
+outstanding read owns its return. Returns are broadcast to all slices with
+one register stage per column, and the slice named by the tag takes them.
+
+Generations and invalidation
+----------------------------
+
+The 3-bit generation of a descriptor belongs to the hardware. Every cache way
+entry and walk entry records the generation under which it was made, and a
+hit or a merge needs the current one.
+
+* An invalidation clears the valid bit and increments the generation by a
+  read and a write in two S1 slots, so old way entries stop hitting at once.
+* A descriptor write keeps the stored generation and ignores the generation
+  field of the staged word. A write over a valid descriptor is an
+  invalidation first.
+* The write is forwarded to S3 and S4, so a request of that key that read the
+  old word ends with status KEY and allocates nothing.
+* Walks of that key with an older generation are marked stale. Their returns
+  fill nothing and their waiters complete with KEY.
+* The slice epoch bit flips when an addressed write or invalidation takes
+  effect in S3 and S4. Every result carries the epoch of its slice on
+  ``res_epoch``.
+
+Sweeps
+~~~~~~
+
+The generation wraps after eight invalidations of one key, so every
+invalidation also clears that key's entries from both ways. The slice keeps a
+pending bit and an active bit for each of its 256 local keys (rule 1 below).
+
+* An invalidation of key K sets pending[K].
+* A pass starts when any pending bit is set and no pass runs. It copies the
+  pending bits into the active bits and clears the pending bits.
+* The pass visits the 256 sets, reading both ways and clearing every entry
+  whose local key is active, in 512 S1 slots. At one slot in 16 under full
+  load it ends within 8,192 cycles (7.7 us).
+* An invalidation of K waits, unacknowledged, while pending[K] or active[K]
+  is set. It therefore waits at most two passes (16,384 cycles). Commands for
+  other keys do not wait.
+
+A pass also clears entries that were filled after the invalidation under the
+new generation. That costs a miss and keeps the pass simple.
+
+Done rules
+~~~~~~~~~~
+
+A command is done on the APB side as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - done when
+   * - WRITE_DESC, INVALIDATE_KEY
+     - the addressed slice has acknowledged (the request one cycle behind the
+       write has left S4) and every result of that slice from the old epoch
+       has been accepted at its port (rule 2)
+   * - LOAD_SRP_LIMIT
+     - the limit is loaded into ``srp_cmd``
+   * - READ_COUNTER
+     - the counter value is held in RDATA
+   * - unknown opcode
+     - at once, with no effect
+
+Unaddressed slices acknowledge a broadcast at once. ``mgmt`` starts a command
+only once every slice has left reset and finished its SRAM clear, and runs
+one command at a time. For the epoch drain, ``mgmt`` keeps each slice's epoch
+bit, flips it on every addressed acknowledge, and from two cycles after the
+acknowledge waits until ``res_pending[2*slice + old epoch]`` is zero. The lane
+rule bounds that wait.
+
+Rules from the second review
+----------------------------
+
+The plan was worked through a second time before the RTL. These six rules
+came out of it and are part of the design.
+
+#. **Sweep bits.** Each slice keeps a pending and an active bit per local key,
+   a pass serves every key pending at its start, and a repeat invalidation of
+   a key waits while either of its bits is set. One sweep register cannot
+   serve an invalidation of a second key while a pass runs, and a key left
+   without a sweep would hit again after its generation wraps.
+#. **Done waits for old results.** An invalidation or descriptor write is done
+   only when every result of its slice from the old epoch has been accepted
+   at a port. A result granted under the old descriptor can otherwise wait in
+   the west end behind a slow lane and be accepted after software has been
+   told the key is gone.
+#. **Commands cut by a core reset fail.** The APB side reports a command as
+   failed when the core domain was in reset at any time between the CMD
+   write and its acknowledge, and a CMD write seen during core reset fails at
+   once. During an APB reset the core loads its seen toggle from the
+   synchronized APB toggle, and a command that finishes later acknowledges
+   with that value. Without this, a command lost in a core reset reads as
+   done, and after an APB reset the old command's acknowledge would report a
+   new command done before it ran.
+#. **Lane rule.** A lane holds ``tpN_res_ready`` low only for its own flow
+   control, and never for more than 64 consecutive cycles while
+   ``tpN_res_valid`` is high. Rule 2 makes done wait on lanes, so a lane that
+   waits on another port could stall commands without bound or deadlock.
+   The receive buffer lets each port take its own oldest entry, so a stall
+   holds back only that port's results. This rule needs no RTL.
+#. **Joint reset.** In core reset the core toggles load 0 while the
+   synchronized APB reset is asserted and the synchronized APB toggle
+   otherwise, and in APB reset the APB toggle loads the synchronized core
+   acknowledge. When each side copies the other in a joint reset, toggles
+   that start unequal can keep swapping, and the edge left at release runs a
+   command from staging registers that have no reset.
+#. **Result buffers of 8.** Each slice has 8 receive buffer entries and 8
+   result credits. That is the 8-cycle result loop, and fewer entries cap a
+   slice below one hit per cycle.
+
+The models of the walk messages and of the slice pipeline check the miss path,
+generations, sweeps and done rules cycle by cycle. What they found and what
+they leave out is recorded in the model checking document.
+
+SRP side
+--------
+
+``srp_cmd`` takes a host request (a header beat and up to 16 descriptors,
+two per beat), allocates the lowest free tag of the 32-entry table in
+``srp_rsp``, and streams an SRP_CMD IU whose indirect descriptor table is held
+entirely in its partial list. A request waits before its header while the
+table is full or the request-limit credit is zero. The credit is loaded only
+by the LOAD_SRP_LIMIT command, which software issues after SRP login, and
+grows by the REQUEST LIMIT DELTA of every SRP_RSP. ``srp_rsp`` looks up each
+SRP_RSP by tag, writes the host completion and frees the entry. A response
+with an unknown opcode or a tag not in use is counted and dropped. The byte
+layouts are in the interface specification.
+
+Registers, clocks, resets and test
+----------------------------------
+
+Registers
+~~~~~~~~~
+
+The register map is in the interface specification. A command crosses from
+``apb_regs`` to ``mgmt`` by a toggle handshake. The opcode, argument and
+staged descriptor are held stable from the CMD write until the acknowledge,
+so they cross without synchronizers and are captured only after the
+synchronized toggle shows the command. Only the toggles, the reset states,
+CTRL and core ready pass through ``cdc_sync``. Counter reads return by the
+same handshake. The staging registers and CMD have no reset, and opcode 0 is
+no operation. ``mgmt`` broadcasts commands and slice enables to the slices
+over registered buses with one stage per column.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - domain
+   * - ``core_clk``
+     - 941 ps
+     - 10 ns
+     - every unit except ``apb_regs``
+   * - ``apb_pclk``
+     - 10 ns
+     - 10 ns
+     - ``apb_regs``
+
+The clocks are asynchronous. Every crossing carries either a synchronized bit
+or data held stable by the handshake, and is bounded in the constraints by a
+maximum delay that ignores clock latency instead of a clock group, so its
+delay stays checked. Clock gating uses ICG cells behind ``clock_gate`` on
+every register bank of 16 bits or more with an enable. The wrapper ORs the
+bank's reset into the enable, so a gated bank sees the edges that reset it.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``apb_presetn`` are asserted asynchronously and released
+through ``reset_sync`` (two edges). Every other flop has a synchronous reset,
+because no ASAP7 scan flop has an asynchronous one. The synchronized core
+reset passes one register at the top, which resets the top units, and one
+register per column, which resets the two slices of that column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it clears
+   * - ``core_rst_n``
+     - every core-domain unit, with the core toggles reloaded as rules 3 and
+       5 state. Descriptors
+       and cached translations are discarded, because the slices write zeros
+       to all 256 words of their SRAMs in 256 cycles after release and hold
+       their credits and command acknowledge until then. The transport lanes,
+       the DMA engine and the queue engines share this reset, so no walk
+       credit, walk return or SRP_RSP from before it arrives after it.
+   * - ``apb_presetn``
+     - CTRL, STATUS and the APB side of the handshake. A command still running
+       in the core finishes there, and a new command waits behind it (rule 3).
+   * - both
+     - as both above. The toggles of both sides settle at 0 (rule 5).
+
+While a domain is in reset every port it drives holds ready and valid low,
+and walk returns are ignored. Port behaviour during and after each reset is
+in the interface specification, which sets each reset's minimum length, and
+the joint one, at 8 ``apb_pclk`` periods (80 ns) with both clocks running.
+That length covers the longest chain each reset must complete, with more than
+twice the margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - chain that must complete
+     - length
+   * - core alone
+     - the reset reaches every slice flop (top register, column register, one
+       edge), the core toggles reload from the synchronized APB toggle, and
+       the APB side samples the core reset state (two-flop synchronizer, and
+       one edge more so that the reset is seen before the acknowledge)
+     - about 3 ``apb_pclk`` periods
+   * - APB alone
+     - the APB toggle reloads from the synchronized core acknowledge, then the
+       core, still seeing the synchronized APB reset, reloads its seen toggle
+       from the synchronized APB toggle
+     - about 3 ``apb_pclk`` periods and 3 ``core_clk`` cycles
+   * - joint
+     - the APB reset flag reaches the core (one APB register, two core
+       edges), the core toggles load 0, then the APB toggle loads the
+       synchronized 0
+     - about 4 ``apb_pclk`` periods
+
+A random start state is cleared by the same chains, because every flop on
+them is reloaded while its reset holds. The resets may be released in either
+order.
+
+Test
+~~~~
+
+Scan is full. Each slice has two chains and the top exposes 17. Chains 0 to
+15 each run through one slice chain and a share of the top's ``core_clk``
+flops, and chain 16 holds the ``apb_pclk`` flops. No chain mixes clocks or
+ends on the first stage of a synchronizer. ``test_mode`` bypasses the reset
+synchronizers and the reset tree, so the reset pin controls reset in test,
+and ``scan_en`` drives the test enable of every ICG.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is sized from 56% utilization counting the SRAMs, at 1:1.5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area
+   * - cells, estimate
+     - 3,400 um2
+   * - ``fakeram_256x128``, 16.72 x 84 um
+     - 1,404 um2
+   * - 2 x ``fakeram_256x64``, 16.72 x 42 um
+     - 1,404 um2
+   * - total
+     - 6,209 um2
+   * - core at 56% (6,209 / 0.56)
+     - 11,087 um2
+   * - outline, 86 x 129 um
+     - 11,094 um2 (56.0%)
+
+The descriptor SRAM stands flush with the north edge on the west side and
+the two ways are stacked flush with the north edge on the east side, 84 um
+together. Their pins face the logic between them, and their read data pins
+face south. That leaves a 52.6 x 84 um region between the SRAMs, where the
+in-flight check sits, and an 86 x 45 um band along the south edge for the
+pin registers and the pipeline. The cells fill about 41% of this free area
+(3,400 of 8,285 um2) before halos.
+
+Every pin is on the south edge, and the lower row is mirrored so every
+slice faces the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - pins
+   * - clock, reset, ``slice_id``
+     - 5
+   * - requests and request credit
+     - 132
+   * - results, epoch and result credit
+     - 101
+   * - walk requests and credit
+     - 50
+   * - walk returns
+     - 265
+   * - management bus, acknowledge, ready
+     - 144
+   * - ``cfg_enable``, ``stat_pulse``
+     - 5
+   * - test
+     - 6
+   * - total
+     - 708
+
+The 86 um edge has 1,791 M5 tracks (48 nm pitch). At two tracks a pin the
+708 pins take 1,416 of them (79%). The slice's own M5 straps cost tracks at
+the edge, so the pins are placed between the straps, and M3 (2,388 tracks)
+is the reserve.
+
+Top
+~~~
+
+Four slices stand above a west-to-east spine in orientation R0 and four
+below it in MX, so every slice faces the spine. The spine holds every top
+unit. The outline is built up as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - parts
+     - total
+   * - width
+     - west strip 10, four slices of 86, three channels of 10, east strip 30
+     - 414 um
+   * - height
+     - strip 4, slice 129, spine 74, slice 129, strip 4
+     - 340 um
+
+The requirements hold channels to 10 um. With a 20 um east strip and a
+70 um spine the parts would add up to 404 x 336 um. We keep the outline at
+414 x 340 um and give the extra 10 um to the east strip, which holds the
+registers of east pins placed beside the rows, and the extra 4 um to the
+spine, which is the congested part.
+
+Port pins by edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - slots
+   * - west
+     - ``tp*``, ``core_clk``, ``core_rst_n``
+     - 914
+     - 1,348 beside the spine on M4 and M6
+   * - east
+     - host, IU, walk, scan and test
+     - 1,338
+     - 1,348 beside the spine, overflow beside the rows
+   * - north
+     - ``apb_*``
+     - 83
+     - 182 on M5 and M7 at the 10 um channel mouth between columns 1 and 2
+
+A slot is two tracks, so 74 um gives 770 slots on M4 and 578 on M6. APB
+reaches the spine through the channel between columns 1 and 2, where
+``mgmt`` is placed. ``walk_port`` and the SRP units are at the east end,
+``tp_port``, ``req_xbar`` and ``res_xbar`` at the west end.
+
+The spine carries the four request buses along its length, the result buses
+to the west end, the walk requests to the east end, the walk return and
+management broadcasts, credits and scan. The wires crossing each gap between
+columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - columns 0 and 1
+     - columns 1 and 2
+     - columns 2 and 3
+   * - request buses (4 x 128) and column selects
+     - 530
+     - 524
+     - 518
+   * - results (100 per slice) and credits
+     - 612
+     - 408
+     - 204
+   * - walk requests and credits (50 per slice)
+     - 100
+     - 200
+     - 300
+   * - walk return broadcast
+     - 265
+     - 265
+     - 265
+   * - management broadcast and slice replies
+     - 156
+     - 170
+     - 156
+   * - ``res_pending`` and scan
+     - 24
+     - 32
+     - 24
+   * - total
+     - 1,687
+     - 1,599
+     - 1,467
+
+M7 is vertical and the slices own M1 to M6 under it, so every horizontal top
+wire runs in the spine on M4 and M6. 74 um of spine gives 1,541 M4 and 1,156
+M6 tracks, and with a quarter lost to vias, pin access and the spine's own
+logic about 2,020 are usable. The peak of 1,687 uses 84% of that (88% at
+70 um). This is the first thing global routing checks. We route the result
+buses on M6 (800 of 1,156 tracks) because that hop has the tighter budget
+(see Timing budgets).
+
+Power grid and IR drop
+----------------------
+
+The slice has M1 and M2 rails and M5 and M6 straps, and its M6 straps are its
+supply pins. The top adds M7 straps over every slice and the spine, joined to
+the slice pins by V6 vias. The spine itself has M1 and M2 rails and vertical
+M5 and M7 straps only, so M4 and M6 stay free for the buses.
+
+The static drop of the two levels adds, so the 3% per rail of the
+requirements is split 1.5% to the slice (measured from its M6 pins) and 1.5%
+to the top (to the slice pins and the spine cells). At the SS corner 1.5% is
+9.5 mV. The SRAMs are analysed at 11 mW per descriptor macro and 6 mW per way
+macro, 23 mW a slice (37 mA at 0.63 V) and 184 mW for the engine. The logic
+power comes from the activity of the sustained workload run and is filled in
+at the first power analysis.
+
+Timing budgets
+--------------
+
+Setup is checked at SS (0.63 V, 100 C), hold at SS and FF, with 5% OCV,
+28 ps setup uncertainty and 5 ps hold uncertainty. The SRAMs have a typical
+view only and carry a 10% derate, so clock to read data becomes 240 ps. The
+kit's SRAM simulation models OR a write into the old word, so the wrappers are
+simulated with the project's own models of the same pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input delay max
+     - output delay max
+     - clock
+   * - ``tp*``
+     - 380 ps
+     - 380 ps
+     - ``core_clk``
+   * - ``host_*``, ``iu_*``, ``walk_*``
+     - 470 ps
+     - 470 ps
+     - ``core_clk``
+   * - ``apb_*``
+     - 5 ns
+     - 5 ns
+     - ``apb_pclk``
+   * - ``scan_in*``, ``scan_out*`` in ``shift``
+     - 50%
+     - 50%
+     - the chain's clock
+
+Minimum input delays are 20 ps on core ports and 0 on APB, minimum output
+delays 0, all counted from the mean clock arrival at the registers. Every top
+port is registered next to its pin.
+
+Spine hop
+~~~~~~~~~
+
+Every slice port is registered on both sides, so the slice budgets follow
+from the longest spine hop, about 340 um along the spine and up to 37 um
+across it. Estimate from a static timing run of 380 um of M4 as an RC ladder
+with repeaters every 95 um, SS, 5% OCV, ideal clocks, scan flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - BUFx12f repeaters
+     - BUFx4 repeaters
+   * - dispatch register, clock to output
+     - 89 ps
+     - 71 ps
+   * - 380 um of M4
+     - 266 ps
+     - 412 ps
+   * - 4:1 column select
+     - 102 ps
+     - 108 ps
+   * - arrival at the slice pin
+     - 458 ps
+     - 591 ps
+   * - pin to input register, setup, uncertainty
+     - 120 ps
+     - 120 ps
+   * - slack of 941 ps
+     - 363 ps
+     - 230 ps
+
+The slice's input budget is 500 ps and its output budget 350 ps outside the
+slice. The request hop fits the input budget with x12-class repeaters, with
+42 ps to spare, but not with BUFx4. The return hop from the slice's
+output register takes about 266 ps of wire on M4, 217 ps on M6, plus about
+50 ps for the receive buffer's write select and 35 ps setup, so it fits
+350 ps on M6 and is marginal on M4 for column 3. The far-end slew with BUFx4
+every 95 um is about 90 ps, under the 100 ps of the ECO revision.
+
+SRAM hold
+~~~~~~~~~
+
+The SRAM inputs need 50 ps of hold. At FF a scan flop driving an SRAM input
+directly misses by about 10 ps at 5 ps hold uncertainty. One HB1xp67 fixes
+it with 2 ps to spare, and two are needed at the ECO's 10 ps. A slice has
+286 SRAM inputs (138 on the descriptor SRAM, 74 on each way), so the base
+needs about 286 hold cells (17 um2, 0.5% of the cell area) and the ECO about
+286 more (1.2% of the slice's instances). The clock tree reaches each SRAM
+ahead of the registers that feed it, which reduces both. All of this stays
+well inside the 8% hold buffer limit and the ECO's 4% of instances.
+
+ECO provisions
+~~~~~~~~~~~~~~
+
+The ECO revision raises hold uncertainty to 10 ps at both corners and lowers
+max transition to 100 ps, with logic, clock tree and SRAM placement frozen and
+at most 4% of instances added or moved per level (about 960 in the slice and
+680 at the top at the estimated sizes). The base layouts leave room for hold
+cells near the register banks and SRAM inputs. The ECO configurations include
+the locked limits, raise hold uncertainty by their own clock entries and set
+100 ps by ``set_max_transition`` in the ECO constraints, since the locked
+150 ps cannot be restated.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells, estimate
+     - ceiling in the locked limits
+     - SRAMs
+   * - slice
+     - 24,000
+     - 48,000
+     - 1 x 256x128, 2 x 256x64
+   * - top
+     - 17,000
+     - 34,000
+     - none
+   * - whole engine
+     - 209,000 placed
+     -
+     - 24
+
+The top's flops alone come to about 10,600 (6,272 in the receive buffers,
+2,048 in the port queues and about 2,300 port registers), so its estimate of
+17,000 cells may be low. SLVT cells stay at or under 32% of each level's
+cells and hold cells under 8% of each level's cell area.
+
+Measured cell counts and ``WALKS``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This section is filled in at the first synthesis of each level. The measured
+cell count of the slice and of the top go here, with the value of ``WALKS``
+then chosen within 4 to 12 to bring the slice nearest 24,000 cells. If the
+count is still off, the estimate above is corrected and nothing is padded or
+cut.
