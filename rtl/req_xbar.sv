@@ -99,7 +99,9 @@ module req_xbar
   // A port whose oldest request finds its slice without a credit asks to
   // reserve that slice, and the slice's next credit then goes to that request.
   // Each slice grants its reservation round robin over the ports, so no
-  // pattern of credit returns can starve a port.
+  // pattern of credit returns can starve a port. A reservation is dropped when
+  // its port stops asking, as a port at its limit of outstanding translations
+  // does, to avoid a stalled lane closing the slice to every other port.
   logic [1:0]        top_port;
   logic [SLICES-1:0] reserve_valid;
   logic [1:0]        reserve_port [SLICES];
@@ -107,6 +109,7 @@ module req_xbar
   logic [PORTS-1:0]  reserve_ask [SLICES];
   logic [PORTS-1:0]  reserve_grant [SLICES];
   logic [1:0]        reserve_index [SLICES];
+  logic [SLICES-1:0] reserve_held;               // valid and still asked for
   logic [SLICES-1:0] oldest_target [PORTS];       // one-hot slice of the oldest request
   logic [SLICES-1:0] open_slice [PORTS];           // registered: credit and no reservation of another port
   logic [SLICES-1:0] open_kept [PORTS];
@@ -136,6 +139,7 @@ module req_xbar
         reserve_ask[s][p] = oldest_target[p][s] & ~credit_ok[s] & ~reserve_valid[s];
       end
       reserve_grant[s] = round_robin(reserve_ask[s], reserve_pointer[s]);
+      reserve_held[s] = reserve_valid[s] & oldest_target[reserve_port[s]][s];
       reserve_index[s] = '0;
       for (int p = 0; p < PORTS; p++) begin
         if (reserve_grant[s][p]) begin
@@ -151,7 +155,7 @@ module req_xbar
         if (reserve_grant[s] != '0) begin
           open_kept[p][s] = (credit_more[s] != '0) & (reserve_index[s] == 2'(p));
         end else begin
-          open_kept[p][s] = (credit_more[s] != '0) & (~reserve_valid[s] | (reserve_port[s] == 2'(p)));
+          open_kept[p][s] = (credit_more[s] != '0) & (~reserve_held[s] | (reserve_port[s] == 2'(p)));
         end
         open_used[p][s] = credit_less[s] != '0;
       end
@@ -232,7 +236,7 @@ module req_xbar
           reserve_valid[s] <= 1'b1;
           reserve_port[s] <= reserve_index[s];
           reserve_pointer[s] <= reserve_index[s] + 2'd1;
-        end else if (dispatched[s]) begin
+        end else if (dispatched[s] | ~reserve_held[s]) begin
           reserve_valid[s] <= 1'b0;
         end
       end

@@ -1,4 +1,4 @@
-// One transport lane port: pin registers, request queue and result output stage.
+// One transport lane port: pin registers, request queue and result queue.
 module tp_port
   import srpe_pkg::*;
 (
@@ -35,6 +35,9 @@ module tp_port
   localparam int SLOTS = 5;              // input register and four queue entries
   localparam int SLICE_LSB = REQ_RKEY_LSB + 8;
   localparam int STAGE_BITS = 81;        // result, slice and epoch
+  localparam int PORT_OUTSTANDING = 12;  // hit latency of 10 cycles plus margin
+  localparam int COUNT_BITS = $clog2(PORT_OUTSTANDING + 1);
+  localparam int HELD = PORT_OUTSTANDING - 1;   // queue entries behind the output register
 
   // REQUEST SLOTS
   // The pins load a free slot directly, so each slot is both the input
@@ -113,7 +116,6 @@ module tp_port
     end
   end
 
-  assign request_valid = slot_valid;
   assign request_order = order;
 
   // REQUEST READY
@@ -134,32 +136,111 @@ module tp_port
     end
   end
 
-  // RESULT OUTPUT STAGE
-  // The lane's ready reaches only the valid flops and the load enable of the
-  // output register. A result taken while the lane holds off waits in the skid
-  // register, and no result is taken while the skid register is full.
+  // OUTSTANDING TRANSLATIONS
+  // The port stops proposing requests while PORT_OUTSTANDING translations are
+  // granted and not yet accepted by the lane. The result queue holds that many,
+  // so a stalled lane leaves none of its results in the slices' shared buffers.
+  logic [COUNT_BITS-1:0] outstanding;
+  logic                  at_limit;
+  logic                  granted;
+  logic                  accepted;
   logic                  out_valid;
+  logic [COUNT_BITS-1:0] count_if_granted;
+  logic [COUNT_BITS-1:0] count_if_held;
+
+  assign granted = |request_grant;
+  assign accepted = out_valid & tp_res_ready;
+
+  // The grant arrives late, so both outcomes are formed first. No grant comes
+  // while at the limit.
+  assign count_if_granted = accepted ? outstanding : outstanding + COUNT_BITS'(1);
+  assign count_if_held = accepted ? outstanding - COUNT_BITS'(1) : outstanding;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      outstanding <= '0;
+      at_limit <= 1'b0;
+    end else begin
+      outstanding <= granted ? count_if_granted : count_if_held;
+      at_limit <= granted ? (count_if_granted == COUNT_BITS'(PORT_OUTSTANDING)) : (at_limit & ~accepted);
+    end
+  end
+
+  assign request_valid = slot_valid & {SLOTS{~at_limit}};
+
+  // RESULT QUEUE
+  // The output register is the head of the queue. A result goes straight into
+  // it when nothing waits behind it, which keeps the hit latency. The lane's
+  // ready reaches only valid bits, pointers, the count and clock enables.
   logic [STAGE_BITS-1:0] out_stage;
-  logic                  skid_valid;
-  logic [STAGE_BITS-1:0] skid_stage;
+  logic [HELD-1:0]       held_valid;
+  logic [STAGE_BITS-1:0] held_stage [HELD];
+  logic [HELD-1:0]       held_head;          // one-hot, oldest entry
+  logic [HELD-1:0]       held_tail;          // one-hot, entry written next
+  logic                  held_any;           // registered, some entry is valid
+  logic                  held_more;          // an entry other than the head is valid
+  logic                  held_read;
+  logic                  held_write;
+  logic [STAGE_BITS-1:0] head_stage;
   logic [STAGE_BITS-1:0] new_stage;
   logic                  out_free;
   logic                  out_load;
   logic                  out_clk;
-  logic                  skid_clk;
 
   assign new_stage = {result_epoch, result_slice, result_data};
+  assign held_more = |(held_valid & ~held_head);
   assign out_free = ~out_valid | tp_res_ready;
-  assign out_load = out_free & (skid_valid | result_valid);
-  assign result_space = ~skid_valid;
+  assign out_load = out_free & (held_any | result_valid);
+  assign held_read = out_free & held_any;
+  assign held_write = result_valid & (held_any | ~out_free);
+
+  // Every outstanding translation has a place in the queue, so no result is
+  // ever refused.
+  assign result_space = 1'b1;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      held_valid <= '0;
+      held_any <= 1'b0;
+      held_head <= HELD'(1);
+      held_tail <= HELD'(1);
     end else begin
-      out_valid <= out_free ? (skid_valid | result_valid) : 1'b1;
-      skid_valid <= ~out_free & (skid_valid | result_valid);
+      out_valid <= out_free ? (held_any | result_valid) : 1'b1;
+      held_valid <= (held_valid & ~({HELD{held_read}} & held_head)) | ({HELD{held_write}} & held_tail);
+      held_any <= held_write | (held_read ? held_more : held_any);
+      if (held_read) begin
+        held_head <= {held_head[HELD-2:0], held_head[HELD-1]};
+      end
+      if (held_write) begin
+        held_tail <= {held_tail[HELD-2:0], held_tail[HELD-1]};
+      end
+    end
+  end
+
+  for (genvar i = 0; i < HELD; i++) begin : g_held
+    logic                  held_clk;
+    logic [STAGE_BITS-1:0] stored;
+
+    clock_gate u_held_gate (
+      .clk       (core_clk),
+      .rst_n     (rst_n),
+      .enable    (held_write & held_tail[i]),
+      .scan_en   (scan_en),
+      .gated_clk (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      stored <= new_stage;
+    end
+
+    assign held_stage[i] = stored;
+  end
+
+  always_comb begin
+    head_stage = '0;
+    for (int i = 0; i < HELD; i++) begin
+      head_stage = head_stage | ({STAGE_BITS{held_head[i]}} & held_stage[i]);
     end
   end
 
@@ -172,19 +253,7 @@ module tp_port
   );
 
   always_ff @(posedge out_clk) begin
-    out_stage <= skid_valid ? skid_stage : new_stage;
-  end
-
-  clock_gate u_skid_gate (
-    .clk       (core_clk),
-    .rst_n     (rst_n),
-    .enable    (result_valid),
-    .scan_en   (scan_en),
-    .gated_clk (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_stage <= new_stage;
+    out_stage <= held_any ? head_stage : new_stage;
   end
 
   assign tp_res_valid = out_valid;
@@ -193,8 +262,11 @@ module tp_port
   // PENDING RESULTS BY EPOCH
   always_comb begin
     for (int b = 0; b < 16; b++) begin
-      result_pending[b] = (out_valid & ({out_stage[79:77], out_stage[80]} == 4'(b)))
-                        | (skid_valid & ({skid_stage[79:77], skid_stage[80]} == 4'(b)));
+      result_pending[b] = out_valid & ({out_stage[79:77], out_stage[80]} == 4'(b));
+      for (int i = 0; i < HELD; i++) begin
+        result_pending[b] = result_pending[b]
+                          | (held_valid[i] & ({held_stage[i][79:77], held_stage[i][80]} == 4'(b)));
+      end
     end
   end
 
