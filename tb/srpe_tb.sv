@@ -1,0 +1,3091 @@
+`timescale 1ns/1ps
+module srpe_tb;
+
+  // STATUS CODES AND LIMITS
+  localparam logic [3:0] OK = 4'd0;
+  localparam logic [3:0] KEY = 4'd1;
+  localparam logic [3:0] ACCESS = 4'd2;
+  localparam logic [3:0] BOUNDS = 4'd3;
+  localparam logic [3:0] WALK_ERROR = 4'd4;
+  localparam logic [3:0] DISABLED = 4'd5;
+
+  localparam logic [63:0] NEVER = 64'h7fff_ffff_ffff_ffff;
+  localparam int LANE_STALL_LIMIT = 64;
+  localparam int ENABLE_SLACK = 32;        // core cycles for a CTRL change to reach the slices
+  localparam int QUIET_EDGE = 4;           // first sampled edge after core_rst_n falls with every ready and valid low
+  localparam int CLEAR_CYCLES = 256;
+
+  // APB MAP
+  localparam logic [11:0] CTRL = 12'h000;
+  localparam logic [11:0] STATUS = 12'h004;
+  localparam logic [11:0] CMD = 12'h008;
+  localparam logic [11:0] ARG = 12'h00c;
+  localparam logic [11:0] DESC0 = 12'h010;
+  localparam logic [11:0] RDATA = 12'h020;
+
+  localparam logic [3:0] OP_WRITE_DESC = 4'd1;
+  localparam logic [3:0] OP_INVALIDATE = 4'd2;
+  localparam logic [3:0] OP_LOAD_LIMIT = 4'd3;
+  localparam logic [3:0] OP_READ_COUNTER = 4'd4;
+
+  // DUT PORTS
+  logic core_clk;
+  logic core_rst_n;
+  logic apb_pclk;
+  logic apb_presetn;
+
+  logic [3:0] tp_req_valid;
+  logic [3:0] tp_req_ready;
+  logic [127:0] tp_req_data [4];
+  logic [3:0] tp_res_valid;
+  logic [3:0] tp_res_ready;
+  logic [95:0] tp_res_data [4];
+
+  logic host_req_valid;
+  logic host_req_ready;
+  logic [255:0] host_req_data;
+  logic host_req_last;
+  logic host_cpl_valid;
+  logic host_cpl_ready;
+  logic [127:0] host_cpl_data;
+  logic iu_cmd_valid;
+  logic iu_cmd_ready;
+  logic [255:0] iu_cmd_data;
+  logic iu_cmd_last;
+  logic iu_rsp_valid;
+  logic iu_rsp_ready;
+  logic [255:0] iu_rsp_data;
+  logic iu_rsp_last;
+
+  logic walk_req_valid;
+  logic [127:0] walk_req_data;
+  logic walk_req_credit;
+  logic walk_rsp_valid;
+  logic [255:0] walk_rsp_data;
+  logic [6:0] walk_rsp_tag;
+  logic walk_rsp_error;
+
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  logic [16:0] scan_out;
+
+  // BENCH DRIVERS
+  // Every core-side input is forced idle while core_rst_n is low, since the lanes, the DMA engine
+  // and the queue engines share that reset. The junk drivers offer transfers in reset on purpose.
+  logic [3:0] lane_valid;
+  logic [127:0] lane_data [4];
+  logic [3:0] lane_ready;
+  logic host_valid;
+  logic [255:0] host_data;
+  logic host_last;
+  logic cpl_ready;
+  logic cmd_ready;
+  logic rsp_valid;
+  logic [255:0] rsp_data;
+  logic rsp_last;
+  logic dma_credit;
+  logic dma_valid;
+  logic [255:0] dma_data;
+  logic [6:0] dma_tag;
+  logic dma_error;
+  logic junk_on;                           // offer transfers while core_rst_n is low
+  logic junk_walk;                         // drive walk returns and credits while core_rst_n is low
+  logic [255:0] junk_data;
+
+  // DESIGN
+  srpe dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .apb_pclk(apb_pclk),
+    .apb_presetn(apb_presetn),
+    .tp0_req_valid(tp_req_valid[0]), .tp0_req_ready(tp_req_ready[0]), .tp0_req_data(tp_req_data[0]),
+    .tp0_res_valid(tp_res_valid[0]), .tp0_res_ready(tp_res_ready[0]), .tp0_res_data(tp_res_data[0]),
+    .tp1_req_valid(tp_req_valid[1]), .tp1_req_ready(tp_req_ready[1]), .tp1_req_data(tp_req_data[1]),
+    .tp1_res_valid(tp_res_valid[1]), .tp1_res_ready(tp_res_ready[1]), .tp1_res_data(tp_res_data[1]),
+    .tp2_req_valid(tp_req_valid[2]), .tp2_req_ready(tp_req_ready[2]), .tp2_req_data(tp_req_data[2]),
+    .tp2_res_valid(tp_res_valid[2]), .tp2_res_ready(tp_res_ready[2]), .tp2_res_data(tp_res_data[2]),
+    .tp3_req_valid(tp_req_valid[3]), .tp3_req_ready(tp_req_ready[3]), .tp3_req_data(tp_req_data[3]),
+    .tp3_res_valid(tp_res_valid[3]), .tp3_res_ready(tp_res_ready[3]), .tp3_res_data(tp_res_data[3]),
+    .host_req_valid(host_req_valid), .host_req_ready(host_req_ready), .host_req_data(host_req_data),
+    .host_req_last(host_req_last),
+    .host_cpl_valid(host_cpl_valid), .host_cpl_ready(host_cpl_ready), .host_cpl_data(host_cpl_data),
+    .iu_cmd_valid(iu_cmd_valid), .iu_cmd_ready(iu_cmd_ready), .iu_cmd_data(iu_cmd_data), .iu_cmd_last(iu_cmd_last),
+    .iu_rsp_valid(iu_rsp_valid), .iu_rsp_ready(iu_rsp_ready), .iu_rsp_data(iu_rsp_data), .iu_rsp_last(iu_rsp_last),
+    .walk_req_valid(walk_req_valid), .walk_req_data(walk_req_data), .walk_req_credit(walk_req_credit),
+    .walk_rsp_valid(walk_rsp_valid), .walk_rsp_data(walk_rsp_data), .walk_rsp_tag(walk_rsp_tag),
+    .walk_rsp_error(walk_rsp_error),
+    .apb_psel(apb_psel), .apb_penable(apb_penable), .apb_pwrite(apb_pwrite), .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata), .apb_prdata(apb_prdata), .apb_pready(apb_pready), .apb_pslverr(apb_pslverr),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(17'd0),
+    .scan_out(scan_out)
+  );
+
+  // RUN CONTROL
+  string test_name;
+  int seed;
+  real period_ns;
+  int errors;
+  logic [63:0] cycle;                      // core_clk rising edges since time 0
+
+  // TRANSLATION REFERENCE
+  typedef struct packed {
+    logic [3:0] status;
+    logic [43:0] pa;
+    logic [12:0] granted;
+    logic walked;                          // passed the checks, so the walk path below is known
+    logic [38:0] dir_block;                // 32-byte block numbers on the walk path
+    logic [38:0] leaf_block;
+    logic leaf_known;
+  } outcome_t;
+
+  logic [63:0] table_memory [logic [43:0]];  // 64-bit table entries by byte address
+  int block_kind [logic [38:0]];             // 1 directory, 2 leaf
+  logic [63:0] block_failed_at [logic [38:0]];
+
+  // DESCRIPTOR VERSIONS
+  // Each command on a key adds a version when CMD is written. A version stops being readable by
+  // requests accepted after the bench has seen the superseding command done.
+  typedef struct packed {
+    logic [127:0] descriptor;
+    logic [63:0] created;                  // cycle of the CMD write
+    logic [63:0] retired;                  // cycle at which the next command was seen done
+  } version_t;
+
+  version_t versions [2048][$];
+  int generation [2048];                   // the hardware generation, counted by the bench
+
+  typedef struct packed {
+    logic [63:0] at;
+    logic [15:0] ctrl;
+  } ctrl_change_t;
+
+  ctrl_change_t ctrl_history [$];
+  logic [15:0] ctrl_value;
+
+  // ALLOWED RESULTS
+  outcome_t allowed [$];
+
+  // PAGE TABLES
+  logic [31:0] next_directory;
+  logic [31:0] next_leaf;
+
+  // KEYS
+  typedef struct packed {
+    logic [7:0] key_byte;
+    logic read_ok;
+    logic write_ok;
+    logic [47:0] base;
+    logic [31:0] pages;
+    logic [31:0] hot;                      // pages that streams pick most
+    logic [31:0] root;
+  } key_info_t;
+
+  key_info_t key_info [2048];
+  int stream_keys [$];
+  int cold_permille;
+
+  // LANES
+  typedef struct packed {
+    logic [127:0] request;
+    logic [63:0] accepted;
+  } pending_t;
+
+  typedef struct packed {
+    logic [1:0] port;
+    logic [127:0] request;
+    logic [95:0] result;
+    logic [63:0] accepted;
+    logic [63:0] taken;
+  } logged_t;
+
+  pending_t pending [logic [33:0]];        // {port, copy, tag}
+  int outstanding;
+  int outstanding_on [4];
+  logged_t result_log [$];
+  logic [127:0] lane_queue [4][$];
+  int lane_mode [4];                       // 0 queue only, 1 random stream, 2 workload rotation
+  int lane_idle_permille [4];
+  int ready_mode [4];                      // 0 always ready, 1 random, 2 long stalls
+  int low_count [4];
+  logic [15:0] next_tag [4];
+  logic [3:0] res_held;
+  logic [95:0] res_previous [4];
+  int results_on [4];
+  int tally_ok [8];
+  int tally_walk_error [8];
+  int tally_error [8];
+  int workload_key [8];
+  int workload_base;
+  logic [63:0] figure_from;
+  logic [63:0] figure_until;
+  logic [63:0] slice_from [8];
+  logic [63:0] slice_until [8];
+  int figure_hits;
+  int slice_hits [8];
+  int latency_max;
+  int workload_held;                       // workload offers not taken in their cycle
+  int latency_count;
+  logic latency_on;
+
+  // DMA ENGINE
+  typedef struct packed {
+    logic [43:0] address;
+    logic [6:0] tag;
+    logic [63:0] due;
+  } walk_t;
+
+  walk_t walk_queue [$];
+  logic [63:0] credit_due [$];
+  int engine_credits;
+  logic credit_hold;
+  int walk_delay_min;
+  int walk_delay_max;
+  int credit_delay_max;
+  int block_fail_next [logic [38:0]];
+  int reads_of_block [logic [38:0]];
+  logic [255:0] dir_return [128];
+  logic [127:0] dir_return_ok;
+  logic [127:0] walk_tag_busy;
+  int dir_reads_on [8];
+  int walk_reads;
+  int walks_in_flight_on [8];             // reads outstanding per slice
+  int walks_in_flight_max;
+
+  // HOST AND QUEUE ENGINES
+  typedef struct packed {
+    logic [15:0][127:0] descriptors;
+    logic [255:0] header;
+  } host_request_t;
+
+  typedef struct packed {
+    host_request_t request;
+    logic [63:0] accepted;
+  } sent_t;
+
+  typedef struct packed {
+    logic [2:0][255:0] beats;
+    logic [1:0] count;
+  } rsp_message_t;
+
+  typedef struct packed {
+    logic [4:0] tag;
+    logic [63:0] due;
+  } answer_t;
+
+  host_request_t host_queue [$];
+  host_request_t host_current;
+  logic host_active;
+  int host_beat;
+  int host_idle_permille;
+  int headers_taken;
+  sent_t srp_sent [$];
+  logic [31:0] tag_used;
+  logic [31:0] tag_answered;
+  logic [63:0] tag_freed_at [32];
+  logic [15:0] tag_id [32];
+  int tags_in_use;
+  logic [63:0] last_tag_free;
+  int srp_credit;
+  logic [63:0] srp_credit_changed;
+  logic [7:0] iu_bytes [352];
+  logic [7:0] iu_expected [352];
+  int iu_beats;
+  int iu_count;
+  logic cmd_held;
+  logic [256:0] cmd_previous;
+  int cmd_ready_permille;
+  logic target_hold;
+  int target_delay_max;
+  int target_delta;
+  answer_t answers [$];
+  int held_tags [$];
+  logic [4:0] iu_tags [$];                 // tag of every SRP_CMD, in order
+  rsp_message_t rsp_queue [$];
+  rsp_message_t rsp_current;
+  logic rsp_active;
+  int rsp_beat;
+  int stale_count;
+  logic [127:0] cpl_expected [$];
+  logic [4:0] cpl_tags [$];
+  int completions;
+  logic cpl_held;
+  logic [127:0] cpl_previous;
+  int cpl_ready_permille;
+  int rsp_ready_seen_after;
+
+  // CORE RESET OF THE BENCH MODELS
+  int core_reset_edges;
+  int since_release;
+  logic core_checks;
+  logic junk_enable;
+  int clear_violations;
+
+  // APB MONITOR AND SERVER
+  int apb_reset_edges;
+  int apb_since_release;
+  logic apb_checks;
+
+  int apb_posted;
+  int apb_served;
+  int apb_op;                              // 0 read, 1 write, 2 poll STATUS until busy clears
+  logic [11:0] apb_request_address;
+  logic [31:0] apb_request_data;
+  int apb_request_limit;
+  logic [31:0] apb_response_data;
+  logic apb_response_error;
+  logic apb_response_completed;
+  int apb_response_polls;
+
+  // COMMANDS
+  logic [63:0] cmd_written_at;
+  logic [63:0] cmd_done_at;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 30)
+      $display("ERROR at %.1f ns, cycle %0d: %s", $realtime, cycle, message);
+    if (errors == 30) begin
+      $display("BENCH FAIL %0d errors, stopping", errors);
+      $finish;
+    end
+  endfunction
+
+  // PROCEDURES
+  // Every function and task is a static method of this class. Verilator copies a module's task
+  // into every place that calls it, which made the bench take many minutes to compile.
+  class steps;
+
+    // TRANSLATION REFERENCE
+    static function logic [63:0] entry_at(input logic [43:0] address);
+      logic [43:0] aligned;
+      aligned = {address[43:3], 3'b000};
+      if (table_memory.exists(aligned))
+        return table_memory[aligned];
+      return 64'd0;
+    endfunction
+
+    static function outcome_t translate(input logic [127:0] request, input logic [127:0] descriptor);
+      outcome_t result;
+      logic [31:0] rkey;
+      logic [63:0] va;
+      logic [12:0] length;
+      logic [47:0] base;
+      logic [12:0] granted;
+      logic [64:0] request_end;
+      logic [64:0] region_end;
+      logic [35:0] page;
+      logic [43:0] dir_address;
+      logic [43:0] leaf_address;
+      logic [63:0] dir_entry;
+      logic [63:0] leaf_entry;
+      result = '0;
+      rkey = request[47:16];
+      va = request[111:48];
+      length = request[124:112];
+      base = descriptor[61:14];
+
+      if (rkey[31:19] != 0 || !descriptor[0] || descriptor[11:4] != rkey[7:0]) begin
+        result.status = KEY;
+        return result;
+      end
+      if (request[125] ? !descriptor[13] : !descriptor[12]) begin
+        result.status = ACCESS;
+        return result;
+      end
+
+      granted = (length < 13'd4096 - {1'b0, va[11:0]}) ? length : 13'd4096 - {1'b0, va[11:0]};
+      request_end = {1'b0, va} + {52'd0, granted};
+      region_end = {17'd0, base} + {33'd0, descriptor[93:62]};
+      page = va[47:12] - {12'd0, base[47:12]};
+      if (va[63:48] != 0 || length == 0 || length > 4096 || va[47:0] < base || request_end > region_end
+          || page >= 36'h10_0000) begin
+        result.status = BOUNDS;
+        return result;
+      end
+
+      result.walked = 1'b1;
+      dir_address = {descriptor[125:94], 12'd0} + {30'd0, page[19:9], 3'd0};
+      result.dir_block = dir_address[43:5];
+      dir_entry = entry_at(dir_address);
+      if (!dir_entry[0]) begin
+        result.status = WALK_ERROR;
+        return result;
+      end
+      leaf_address = {dir_entry[43:12], 12'd0} + {32'd0, page[8:0], 3'd0};
+      result.leaf_block = leaf_address[43:5];
+      result.leaf_known = 1'b1;
+      leaf_entry = entry_at(leaf_address);
+      if (!leaf_entry[0]) begin
+        result.status = WALK_ERROR;
+        return result;
+      end
+      result.status = OK;
+      result.pa = {leaf_entry[43:12], va[11:0]};
+      result.granted = granted;
+      return result;
+    endfunction
+
+    // DESCRIPTOR VERSIONS AND ENABLES
+    static function void reset_versions();
+      for (int k = 0; k < 2048; k++) begin
+        versions[k].delete();
+        versions[k].push_back('{descriptor: '0, created: cycle, retired: NEVER});
+        generation[k] = 0;
+      end
+    endfunction
+
+    static function void add_version(input int key, input logic [127:0] descriptor);
+      version_t last;
+      last = versions[key][versions[key].size() - 1];
+      if (last.descriptor[0]) begin
+        last.descriptor[0] = 1'b0;
+        versions[key].push_back('{descriptor: last.descriptor, created: cycle, retired: NEVER});
+        generation[key]++;
+      end
+      versions[key].push_back('{descriptor: descriptor, created: cycle, retired: NEVER});
+    endfunction
+
+    static function void retire_versions(input int key);
+      version_t entry;
+      for (int i = 0; i < versions[key].size() - 1; i++) begin
+        entry = versions[key][i];
+        if (entry.retired == NEVER) begin
+          entry.retired = cycle;
+          versions[key][i] = entry;
+        end
+      end
+    endfunction
+
+    static function logic slice_enabled(input logic [15:0] ctrl, input int slice);
+      return ctrl[0] && ctrl[8 + slice];
+    endfunction
+
+    static function void enable_states(input int slice, input logic [63:0] from, input logic [63:0] upto,
+                                          output logic can_on, output logic can_off);
+      logic [15:0] state;
+      state = ctrl_history[0].ctrl;
+      foreach (ctrl_history[i])
+        if (ctrl_history[i].at <= from)
+          state = ctrl_history[i].ctrl;
+      can_on = slice_enabled(state, slice);
+      can_off = !can_on;
+      foreach (ctrl_history[i])
+        if (ctrl_history[i].at > from && ctrl_history[i].at <= upto) begin
+          if (slice_enabled(ctrl_history[i].ctrl, slice))
+            can_on = 1'b1;
+          else
+            can_off = 1'b1;
+        end
+    endfunction
+
+    // ALLOWED RESULTS
+    static function logic failed_between(input logic [38:0] block, input logic [63:0] from, input logic [63:0] upto);
+      return block_failed_at.exists(block) && block_failed_at[block] >= from && block_failed_at[block] <= upto;
+    endfunction
+
+    static function void expected_outcomes(input logic [127:0] request, input logic [63:0] accepted, input logic [63:0] now);
+      logic can_on;
+      logic can_off;
+      logic [63:0] from;
+      int candidates;
+      int key;
+      outcome_t outcome;
+      version_t entry;
+      allowed.delete();
+      from = (accepted > ENABLE_SLACK) ? accepted - ENABLE_SLACK : 0;
+      enable_states(request[26:24], from, now, can_on, can_off);
+      if (can_off)
+        allowed.push_back('{status: DISABLED, default: '0});
+      if (!can_on)
+        return;
+      if (request[47:35] != 0) begin
+        allowed.push_back('{status: KEY, default: '0});
+        return;
+      end
+
+      key = request[34:24];
+      candidates = 0;
+      foreach (versions[key][i]) begin
+        entry = versions[key][i];
+        if (entry.created > now || entry.retired <= accepted)
+          continue;
+        candidates++;
+        outcome = translate(request, entry.descriptor);
+        if (!(outcome.status == OK && entry.retired < now))
+          allowed.push_back(outcome);
+        if (outcome.walked && (failed_between(outcome.dir_block, accepted, now)
+            || (outcome.leaf_known && failed_between(outcome.leaf_block, accepted, now))))
+          allowed.push_back('{status: WALK_ERROR, default: '0});
+      end
+      if (candidates > 1)
+        allowed.push_back('{status: KEY, default: '0});
+    endfunction
+
+    static function string describe_allowed();
+      string text;
+      text = "";
+      foreach (allowed[i]) begin
+        if (allowed[i].status == OK)
+          text = {text, $sformatf(" OK(pa=%h granted=%0d)", allowed[i].pa, allowed[i].granted)};
+        else
+          text = {text, $sformatf(" status %0d", allowed[i].status)};
+      end
+      if (allowed.size() == 0)
+        text = " nothing";
+      return text;
+    endfunction
+
+    static function logic result_allowed(input logic [95:0] result);
+      foreach (allowed[i])
+        if (allowed[i].status == result[19:16]
+            && (allowed[i].status != OK || (allowed[i].pa == result[63:20] && allowed[i].granted == result[76:64])))
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // PAGE TABLES
+    static function logic [31:0] new_root();
+      next_directory += 4;
+      return next_directory - 4;
+    endfunction
+
+    static function logic [31:0] random_frame();
+      return $urandom;
+    endfunction
+
+    static function logic [63:0] table_entry(input logic present, input logic [31:0] frame);
+      logic [63:0] entry;
+      entry = {$urandom, $urandom};
+      entry[0] = present;
+      entry[43:12] = frame;
+      return entry;
+    endfunction
+
+    static function logic [43:0] dir_address_of(input logic [31:0] root, input int page);
+      return {root, 12'd0} + 44'(8 * (page >> 9));
+    endfunction
+
+    // Maps a page to a frame, a leaf entry not present (frame 0 with leaf_absent), or, with dir_absent,
+    // a directory entry not present. An entry is never rewritten once present.
+    static function void map_page(input logic [31:0] root, input int page, input logic [31:0] frame,
+                                     input logic dir_absent = 1'b0, input logic leaf_absent = 1'b0);
+      logic [43:0] dir_address;
+      logic [43:0] leaf_address;
+      logic [63:0] dir_entry;
+      dir_address = dir_address_of(root, page);
+      block_kind[dir_address[43:5]] = 1;
+      dir_entry = entry_at(dir_address);
+      if (dir_absent) begin
+        if (dir_entry[0])
+          fail("bench: a present directory entry cannot be removed");
+        table_memory[dir_address] = table_entry(1'b0, 32'd0);
+        return;
+      end
+      if (!dir_entry[0]) begin
+        dir_entry = table_entry(1'b1, next_leaf);
+        next_leaf++;
+        table_memory[dir_address] = dir_entry;
+      end
+      leaf_address = {dir_entry[43:12], 12'd0} + 44'(8 * (page & 511));
+      block_kind[leaf_address[43:5]] = 2;
+      if (entry_at(leaf_address) != 0)
+        fail("bench: a leaf entry cannot be rewritten");
+      table_memory[leaf_address] = table_entry(!leaf_absent, leaf_absent ? 32'd0 : frame);
+    endfunction
+
+    static function logic [38:0] leaf_block_of(input logic [31:0] root, input int page);
+      logic [63:0] dir_entry;
+      logic [43:0] leaf_address;
+      dir_entry = entry_at(dir_address_of(root, page));
+      leaf_address = {dir_entry[43:12], 12'd0} + 44'(8 * (page & 511));
+      return leaf_address[43:5];
+    endfunction
+
+    static function logic [38:0] dir_block_of(input logic [31:0] root, input int page);
+      logic [43:0] address;
+      address = dir_address_of(root, page);
+      return address[43:5];
+    endfunction
+
+    static function int reads_of(input logic [38:0] block);
+      return reads_of_block.exists(block) ? reads_of_block[block] : 0;
+    endfunction
+
+    // REQUEST FORMATS
+    static function logic [31:0] rkey_of(input int key, input logic [7:0] key_byte);
+      return {13'd0, 11'(key), key_byte};
+    endfunction
+
+    static function int key_of(input int local_key, input int slice);
+      return local_key * 8 + slice;
+    endfunction
+
+    static function logic [127:0] make_request(input logic [15:0] tag, input logic [31:0] rkey, input logic [63:0] va,
+                                                  input logic [12:0] length, input logic write);
+      return {2'b00, write, length, va, rkey, tag};
+    endfunction
+
+    static function logic [127:0] make_descriptor(input logic valid, input logic [7:0] key_byte, input logic read_ok,
+                                                     input logic write_ok, input logic [47:0] base, input logic [31:0] length,
+                                                     input logic [31:0] root);
+      logic [1:0] reserved;
+      logic [2:0] stale_generation;
+      reserved = 2'($urandom);
+      stale_generation = 3'($urandom);
+      return {reserved, root, length, base, write_ok, read_ok, key_byte, stale_generation, valid};
+    endfunction
+
+    // LANES
+    static function logic [15:0] new_tag(input int port);
+      do
+        next_tag[port]++;
+      while (pending.exists({2'(port), 16'd0, next_tag[port]}));
+      return next_tag[port];
+    endfunction
+
+    static function logic [127:0] stream_request(input int port);
+      int key;
+      key_info_t info;
+      int page;
+      logic [63:0] va;
+      logic write;
+      key = stream_keys[$urandom_range(stream_keys.size() - 1, 0)];
+      info = key_info[key];
+      if (info.hot < info.pages && $urandom_range(999, 0) < cold_permille)
+        page = $urandom_range(info.pages - 1, info.hot);
+      else
+        page = $urandom_range(info.hot - 1, 0);
+      va = {16'd0, info.base} + 64'(page) * 4096 + 64'($urandom_range(4095, 0));
+      write = (info.read_ok && info.write_ok) ? 1'($urandom) : info.write_ok;
+      return make_request(new_tag(port), rkey_of(key, info.key_byte), va, 13'($urandom_range(4096, 1)), write);
+    endfunction
+
+    static function logic [127:0] workload_request(input int port);
+      int key;
+      key_info_t info;
+      logic [63:0] va;
+      key = workload_key[workload_base + (port + cycle) % 4];
+      info = key_info[key];
+      va = {16'd0, info.base} + 64'($urandom_range(info.hot - 1, 0)) * 4096 + 64'($urandom_range(4095, 0));
+      return make_request(new_tag(port), rkey_of(key, info.key_byte), va, 13'($urandom_range(4096, 1)), 1'($urandom));
+    endfunction
+
+    static function void accept_request(input int port, input logic [127:0] request);
+      logic [15:0] copy;
+      outcome_t outcome;
+      version_t entry;
+      int key;
+      copy = 0;
+      while (pending.exists({2'(port), copy, request[15:0]}))
+        copy++;
+      pending[{2'(port), copy, request[15:0]}] = '{request: request, accepted: cycle};
+      outstanding++;
+      outstanding_on[port]++;
+
+      // blocks that a walk of this request may read
+      if (request[47:35] == 0) begin
+        key = request[34:24];
+        foreach (versions[key][i]) begin
+          entry = versions[key][i];
+          if (entry.retired != NEVER)
+            continue;
+          outcome = translate(request, entry.descriptor);
+          if (outcome.walked && !block_kind.exists(outcome.dir_block))
+            block_kind[outcome.dir_block] = 1;
+          if (outcome.leaf_known && !block_kind.exists(outcome.leaf_block))
+            block_kind[outcome.leaf_block] = 2;
+        end
+      end
+    endfunction
+
+    static function void take_result(input int port, input logic [95:0] result);
+      logic [15:0] copy;
+      logic [33:0] index;
+      logic found;
+      int first;
+      pending_t entry;
+      int slice;
+      string text;
+      found = 1'b0;
+      first = -1;
+      text = "";
+      if (result[95:77] != 0)
+        fail($sformatf("port %0d tag %h: reserved result bits are %h", port, result[15:0], result[95:77]));
+      if (result[19:16] != OK && (result[63:20] != 0 || result[76:64] != 0))
+        fail($sformatf("port %0d tag %h: status %0d with pa %h and granted %0d", port, result[15:0], result[19:16],
+                       result[63:20], result[76:64]));
+      for (int c = 0; c < 16 && !found; c++) begin
+        index = {2'(port), 16'(c), result[15:0]};
+        if (!pending.exists(index))
+          continue;
+        entry = pending[index];
+        expected_outcomes(entry.request, entry.accepted, cycle);
+        if (result_allowed(result))
+          found = 1'b1;
+        else if (first < 0) begin
+          first = c;
+          text = $sformatf("port %0d tag %h (rkey %h va %h length %0d write %0d, accepted at cycle %0d): seen status %0d pa %h granted %0d, allowed%s",
+                           port, result[15:0], entry.request[47:16], entry.request[111:48], entry.request[124:112],
+                           entry.request[125], entry.accepted, result[19:16], result[63:20], result[76:64], describe_allowed());
+        end
+      end
+      if (!found) begin
+        if (first < 0) begin
+          fail($sformatf("port %0d: result for tag %h, which is not outstanding", port, result[15:0]));
+          return;
+        end
+        fail(text);
+        index = {2'(port), 16'(first), result[15:0]};
+        entry = pending[index];
+      end
+
+      pending.delete(index);
+      outstanding--;
+      outstanding_on[port]--;
+      results_on[port]++;
+      result_log.push_back('{port: 2'(port), request: entry.request, result: result, accepted: entry.accepted, taken: cycle});
+      slice = entry.request[26:24];
+      case (result[19:16])
+        OK: tally_ok[slice]++;
+        WALK_ERROR: begin
+          tally_walk_error[slice]++;
+          tally_error[slice]++;
+        end
+        default: tally_error[slice]++;
+      endcase
+
+      // workload figures
+      if (result[19:16] == OK) begin
+        if (cycle >= figure_from && cycle < figure_until)
+          figure_hits++;
+        if (cycle >= slice_from[slice] && cycle < slice_until[slice])
+          slice_hits[slice]++;
+      end
+      if (latency_on) begin
+        latency_count++;
+        if (int'(cycle - entry.accepted) > latency_max)
+          latency_max = int'(cycle - entry.accepted);
+      end
+    endfunction
+
+    static task lane_cycle();
+      logic [127:0] next;
+      logic have;
+      for (int p = 0; p < 4; p++) begin
+        if (lane_valid[p] && tp_req_ready[p])
+          accept_request(p, lane_data[p]);
+
+        // results and the hold rule
+        if (tp_res_valid[p]) begin
+          if (res_held[p] && tp_res_data[p] != res_previous[p])
+            fail($sformatf("port %0d: result data changed from %h to %h while waiting for ready", p, res_previous[p], tp_res_data[p]));
+          if (lane_ready[p]) begin
+            take_result(p, tp_res_data[p]);
+            res_held[p] = 1'b0;
+          end else begin
+            res_held[p] = 1'b1;
+            res_previous[p] = tp_res_data[p];
+          end
+        end else if (res_held[p]) begin
+          fail($sformatf("port %0d: result valid dropped before ready", p));
+          res_held[p] = 1'b0;
+        end
+
+        // lane rule
+        if (tp_res_valid[p] && !lane_ready[p])
+          low_count[p]++;
+        else
+          low_count[p] = 0;
+        assert (low_count[p] <= LANE_STALL_LIMIT)
+        else fail($sformatf("lane %0d broke the lane rule: ready low for %0d cycles with a result waiting", p, low_count[p]));
+
+        // next request
+        if (lane_mode[p] == 2 && lane_valid[p] && !tp_req_ready[p])
+          workload_held++;
+        if (!(lane_valid[p] && !tp_req_ready[p])) begin
+          have = 1'b0;
+          if (lane_mode[p] == 2) begin
+            next = workload_request(p);
+            have = 1'b1;
+          end else if ($urandom_range(999, 0) >= lane_idle_permille[p]) begin
+            if (lane_queue[p].size() > 0) begin
+              next = lane_queue[p].pop_front();
+              have = 1'b1;
+            end else if (lane_mode[p] == 1 && stream_keys.size() > 0) begin
+              next = stream_request(p);
+              have = 1'b1;
+            end
+          end
+          lane_valid[p] <= have;
+          if (have)
+            lane_data[p] <= next;
+        end
+
+        // next ready
+        case (ready_mode[p])
+          0: lane_ready[p] <= 1'b1;
+          1: lane_ready[p] <= ($urandom_range(3, 0) != 0);
+          default: lane_ready[p] <= 1'b0;
+        endcase
+        if (low_count[p] >= LANE_STALL_LIMIT)
+          lane_ready[p] <= 1'b1;
+      end
+    endtask
+
+    // DMA ENGINE
+    static task dma_cycle();
+      logic [43:0] address;
+      logic [6:0] tag;
+      logic [38:0] block;
+      int kind;
+      logic matched;
+      int picked;
+      walk_t walk;
+      logic [255:0] data;
+      logic error;
+
+      // walk requests
+      if (walk_req_valid) begin
+        address = walk_req_data[43:0];
+        tag = walk_req_data[50:44];
+        block = address[43:5];
+        if (engine_credits <= 0)
+          fail($sformatf("walk request %h with no credit held", address));
+        engine_credits--;
+        if (walk_req_data[127:51] != 0 || address[4:0] != 0)
+          fail($sformatf("walk request %h: reserved or low address bits set", walk_req_data));
+        if (walk_tag_busy[tag])
+          fail($sformatf("walk request with tag %h while that tag is outstanding", tag));
+        walk_tag_busy[tag] = 1'b1;
+        kind = block_kind.exists(block) ? block_kind[block] : 0;
+        if (kind == 0)
+          fail($sformatf("walk read of %h, which holds no table that any request leads to", address));
+        walks_in_flight_on[tag[6:4]]++;
+        if (walks_in_flight_on[tag[6:4]] > walks_in_flight_max)
+          walks_in_flight_max = walks_in_flight_on[tag[6:4]];
+        if (kind == 1) begin
+          dir_reads_on[tag[6:4]]++;
+          dir_return_ok[tag] = 1'b0;
+        end
+        if (kind == 2) begin
+          matched = 1'b0;
+          for (int e = 0; e < 4; e++)
+            if (dir_return[tag][64 * e] && dir_return[tag][64 * e + 12 +: 32] == address[43:12])
+              matched = 1'b1;
+          if (!dir_return_ok[tag] || !matched)
+            fail($sformatf("leaf read %h with tag %h does not follow a good directory return of that walk", address, tag));
+          dir_return_ok[tag] = 1'b0;
+        end
+        reads_of_block[block] = reads_of(block) + 1;
+        walk_reads++;
+        walk_queue.push_back('{address: address, tag: tag, due: cycle + 64'($urandom_range(walk_delay_max, walk_delay_min))});
+        credit_due.push_back(cycle + 64'($urandom_range(credit_delay_max, 1)));
+      end
+      if (dma_credit)
+        engine_credits++;
+
+      // credits
+      dma_credit <= 1'b0;
+      if (!credit_hold)
+        foreach (credit_due[i])
+          if (credit_due[i] <= cycle) begin
+            credit_due.delete(i);
+            dma_credit <= 1'b1;
+            break;
+          end
+
+      // returns, in any order
+      dma_valid <= 1'b0;
+      picked = -1;
+      foreach (walk_queue[i])
+        if (walk_queue[i].due <= cycle && (picked < 0 || $urandom_range(1, 0) == 0))
+          picked = i;
+      if (picked >= 0) begin
+        walk = walk_queue[picked];
+        walk_queue.delete(picked);
+        block = walk.address[43:5];
+        error = 1'b0;
+        if (block_fail_next.exists(block) && block_fail_next[block] > 0) begin
+          block_fail_next[block]--;
+          error = 1'b1;
+        end
+        data = {entry_at(walk.address + 24), entry_at(walk.address + 16), entry_at(walk.address + 8), entry_at(walk.address)};
+        if (error) begin
+          block_failed_at[block] = cycle + 1;
+          data = {8{$urandom}};
+        end
+        dma_valid <= 1'b1;
+        dma_tag <= walk.tag;
+        dma_data <= data;
+        dma_error <= error;
+        walk_tag_busy[walk.tag] = 1'b0;
+        walks_in_flight_on[walk.tag[6:4]]--;
+        if (block_kind.exists(block) && block_kind[block] == 1) begin
+          dir_return[walk.tag] = data;
+          dir_return_ok[walk.tag] = !error;
+        end
+      end
+    endtask
+
+    // HOST AND QUEUE ENGINES
+    static function host_request_t make_host_request(input logic [15:0] id, input int count, input logic data_out);
+      host_request_t request;
+      for (int i = 0; i < 16; i++)
+        request.descriptors[i] = {$urandom, $urandom, $urandom, $urandom};
+      request.header = {8{$urandom}};
+      request.header[15:0] = id;
+      request.header[20:16] = 5'(count);
+      request.header[24] = data_out;
+      return request;
+    endfunction
+
+    static function int host_beats(input host_request_t request);
+      return 1 + (int'(request.header[20:16]) + 1) / 2;
+    endfunction
+
+    static function logic [255:0] host_beat_data(input host_request_t request, input int beat);
+      if (beat == 0)
+        return request.header;
+      return {request.descriptors[2 * beat - 1], request.descriptors[2 * beat - 2]};
+    endfunction
+
+    static function void put_big(input int offset, input int size, input logic [63:0] value);
+      for (int i = 0; i < size; i++)
+        iu_expected[offset + i] = value[8 * (size - 1 - i) +: 8];
+    endfunction
+
+    static function int expected_iu(input host_request_t request, input logic [4:0] tag);
+      int count;
+      logic data_out;
+      logic [31:0] total;
+      logic [127:0] descriptor;
+      count = request.header[20:16];
+      data_out = request.header[24];
+      for (int i = 0; i < 352; i++)
+        iu_expected[i] = 8'd0;
+      iu_expected[0] = 8'h02;
+      if (count != 0) begin
+        iu_expected[5] = data_out ? 8'h20 : 8'h02;
+        iu_expected[6] = data_out ? 8'(count) : 8'd0;
+        iu_expected[7] = data_out ? 8'd0 : 8'(count);
+      end
+      put_big(8, 8, {59'd0, tag});
+      put_big(20, 8, request.header[127:64]);
+      for (int k = 0; k < 16; k++)
+        iu_expected[32 + k] = request.header[128 + 8 * k +: 8];
+      if (count == 0)
+        return 48;
+      put_big(60, 4, 64'(16 * count));
+      total = 0;
+      for (int i = 0; i < count; i++) begin
+        descriptor = request.descriptors[i];
+        total += descriptor[127:96];
+        put_big(68 + 16 * i, 8, descriptor[63:0]);
+        put_big(76 + 16 * i, 4, {32'd0, descriptor[95:64]});
+        put_big(80 + 16 * i, 4, {32'd0, descriptor[127:96]});
+      end
+      put_big(64, 4, {32'd0, total});
+      return 68 + 16 * count;
+    endfunction
+
+    static function logic [63:0] seen_big(input int offset, input int size);
+      logic [63:0] value;
+      value = 0;
+      for (int i = 0; i < size; i++)
+        value = {value[55:0], iu_bytes[offset + i]};
+      return value;
+    endfunction
+
+    static function logic [63:0] wanted_big(input int offset, input int size);
+      logic [63:0] value;
+      value = 0;
+      for (int i = 0; i < size; i++)
+        value = {value[55:0], iu_expected[offset + i]};
+      return value;
+    endfunction
+
+    static function void check_field(input int number, input int offset, input int size, input string name);
+      if (seen_big(offset, size) != wanted_big(offset, size))
+        fail($sformatf("SRP_CMD %0d, bytes %0d to %0d (%s): seen %h, expected %h", number, offset, offset + size - 1, name,
+                       seen_big(offset, size), wanted_big(offset, size)));
+    endfunction
+
+    static function void check_iu();
+      sent_t sent;
+      logic [63:0] tag;
+      int length;
+      int count;
+      iu_count++;
+      if (srp_sent.size() == 0) begin
+        fail("SRP_CMD with no host request taken");
+        return;
+      end
+      sent = srp_sent.pop_front();
+      count = sent.request.header[20:16];
+
+      // tag: the lowest entry free when the header was taken
+      tag = seen_big(8, 8);
+      if (tag >= 32) begin
+        fail($sformatf("SRP_CMD %0d: tag %h is not a table entry", iu_count, tag));
+        tag = 0;
+      end
+      if (tag_used[tag[4:0]])
+        fail($sformatf("SRP_CMD %0d: tag %0d is still in use", iu_count, tag));
+      for (int u = 0; u < tag[4:0]; u++)
+        if (!tag_used[u] && tag_freed_at[u] + 4 < sent.accepted)
+          fail($sformatf("SRP_CMD %0d: tag %0d given while entry %0d was free", iu_count, tag, u));
+      if (tag_freed_at[tag[4:0]] > sent.accepted + 4)
+        fail($sformatf("SRP_CMD %0d: tag %0d was in use when the header was taken", iu_count, tag));
+      tag_used[tag[4:0]] = 1'b1;
+      tag_id[tag[4:0]] = sent.request.header[15:0];
+      iu_tags.push_back(tag[4:0]);
+
+      // fields
+      length = expected_iu(sent.request, tag[4:0]);
+      check_field(iu_count, 0, 1, "opcode");
+      check_field(iu_count, 1, 1, "solicited notification");
+      check_field(iu_count, 2, 3, "reserved");
+      check_field(iu_count, 5, 1, "formats");
+      check_field(iu_count, 6, 1, "data-out count");
+      check_field(iu_count, 7, 1, "data-in count");
+      check_field(iu_count, 16, 4, "reserved");
+      check_field(iu_count, 20, 8, "LUN");
+      check_field(iu_count, 28, 4, "reserved, task attribute, CDB length");
+      for (int k = 0; k < 16; k += 8)
+        check_field(iu_count, 32 + k, 8, "CDB");
+      if (count != 0) begin
+        check_field(iu_count, 48, 8, "table VA");
+        check_field(iu_count, 56, 4, "table handle");
+        check_field(iu_count, 60, 4, "table length");
+        check_field(iu_count, 64, 4, "total length");
+        for (int i = 0; i < count; i++) begin
+          check_field(iu_count, 68 + 16 * i, 8, $sformatf("descriptor %0d VA", i));
+          check_field(iu_count, 76 + 16 * i, 4, $sformatf("descriptor %0d R_Key", i));
+          check_field(iu_count, 80 + 16 * i, 4, $sformatf("descriptor %0d length", i));
+        end
+      end
+      if (iu_beats != (length + 31) / 32)
+        fail($sformatf("SRP_CMD %0d: %0d beats for %0d bytes", iu_count, iu_beats, length));
+      for (int b = length; b < 32 * iu_beats && b < 352; b++)
+        if (iu_bytes[b] != 0) begin
+          fail($sformatf("SRP_CMD %0d: byte %0d past the end is %h", iu_count, b, iu_bytes[b]));
+          break;
+        end
+
+      // the target answers later, or holds the tag
+      if (target_hold)
+        held_tags.push_back(int'(tag[4:0]));
+      else
+        answers.push_back('{tag: tag[4:0], due: cycle + 64'($urandom_range(target_delay_max, 1))});
+    endfunction
+
+    static function rsp_message_t make_rsp(input logic [7:0] opcode, input logic [63:0] tag, input logic [31:0] delta);
+      rsp_message_t message;
+      message.beats = {24{$urandom}};
+      message.count = 2'($urandom_range(3, 1));
+      message.beats[0][7:0] = opcode;
+      for (int i = 0; i < 4; i++)
+        message.beats[0][8 * (4 + i) +: 8] = delta[8 * (3 - i) +: 8];
+      for (int i = 0; i < 8; i++)
+        message.beats[0][8 * (8 + i) +: 8] = tag[8 * (7 - i) +: 8];
+      return message;
+    endfunction
+
+    static function void take_rsp(input logic [255:0] beat);
+      logic [63:0] tag;
+      logic [31:0] delta;
+      logic [31:0] data_out_residual;
+      logic [31:0] data_in_residual;
+      tag = 0;
+      for (int i = 0; i < 8; i++)
+        tag = {tag[55:0], beat[8 * (8 + i) +: 8]};
+      for (int i = 0; i < 4; i++) begin
+        delta = {delta[23:0], beat[8 * (4 + i) +: 8]};
+        data_out_residual = {data_out_residual[23:0], beat[8 * (20 + i) +: 8]};
+        data_in_residual = {data_in_residual[23:0], beat[8 * (24 + i) +: 8]};
+      end
+      if (beat[7:0] != 8'hc1 || tag >= 32 || !tag_used[tag[4:0]] || tag_answered[tag[4:0]]) begin
+        stale_count++;
+        return;
+      end
+      tag_answered[tag[4:0]] = 1'b1;
+      cpl_expected.push_back({32'd0, data_in_residual, data_out_residual, beat[8 * 18 +: 8], beat[8 * 19 +: 8], tag_id[tag[4:0]]});
+      cpl_tags.push_back(tag[4:0]);
+      srp_credit += int'($signed(delta));
+      if (srp_credit < 0)
+        srp_credit = 0;
+      if (srp_credit > 65535)
+        srp_credit = 65535;
+      srp_credit_changed = cycle;
+    endfunction
+
+    static task srp_cycle();
+      answer_t answer;
+      logic [127:0] wanted;
+
+      // host request beats
+      if (host_beat == 0 && host_req_ready && cycle > srp_credit_changed + 16 && cycle > last_tag_free + 16
+          && (srp_credit == 0 || tags_in_use >= 32))
+        fail($sformatf("host_req_ready is high before a header with %0d credit and %0d tags in use", srp_credit, tags_in_use));
+      if (host_valid && host_req_ready) begin
+        if (host_beat == 0) begin
+          headers_taken++;
+          if (tags_in_use >= 32 && cycle > last_tag_free + 2)
+            fail($sformatf("host request %h taken while all 32 tags are in use", host_current.header[15:0]));
+          if (srp_credit <= 0 && cycle > srp_credit_changed + 16)
+            fail($sformatf("host request %h taken with no request-limit credit", host_current.header[15:0]));
+          tags_in_use++;
+          if (srp_credit > 0)
+            srp_credit--;
+          srp_sent.push_back('{request: host_current, accepted: cycle});
+        end
+        host_beat++;
+        if (host_last) begin
+          host_active = 1'b0;
+          host_beat = 0;
+        end
+      end
+
+      if (!(host_valid && !host_req_ready)) begin
+        if (!host_active && host_queue.size() > 0) begin
+          host_current = host_queue.pop_front();
+          host_active = 1'b1;
+          host_beat = 0;
+        end
+        if (host_active && $urandom_range(999, 0) >= host_idle_permille) begin
+          host_valid <= 1'b1;
+          host_data <= host_beat_data(host_current, host_beat);
+          host_last <= (host_beat == host_beats(host_current) - 1);
+        end else
+          host_valid <= 1'b0;
+      end
+
+      // SRP_CMD beats
+      if (iu_cmd_valid) begin
+        if (cmd_held && {iu_cmd_last, iu_cmd_data} != cmd_previous)
+          fail("iu_cmd data changed while waiting for ready");
+        if (cmd_ready) begin
+          cmd_held = 1'b0;
+          if (iu_beats < 11)
+            for (int b = 0; b < 32; b++)
+              iu_bytes[32 * iu_beats + b] = iu_cmd_data[8 * b +: 8];
+          iu_beats++;
+          if (iu_cmd_last) begin
+            if (iu_beats > 11)
+              fail($sformatf("SRP_CMD of %0d beats", iu_beats));
+            check_iu();
+            iu_beats = 0;
+          end
+        end else begin
+          cmd_held = 1'b1;
+          cmd_previous = {iu_cmd_last, iu_cmd_data};
+        end
+      end else if (cmd_held) begin
+        fail("iu_cmd_valid dropped before ready");
+        cmd_held = 1'b0;
+      end
+      cmd_ready <= ($urandom_range(999, 0) >= cmd_ready_permille);
+
+      // target answers
+      foreach (answers[i])
+        if (answers[i].due <= cycle) begin
+          answer = answers[i];
+          answers.delete(i);
+          rsp_queue.push_back(make_rsp(8'hc1, {59'd0, answer.tag}, target_delta));
+          break;
+        end
+
+      // SRP_RSP beats
+      if (iu_rsp_ready)
+        rsp_ready_seen_after = 1;
+      if (rsp_valid && iu_rsp_ready) begin
+        if (rsp_beat == 0)
+          take_rsp(rsp_current.beats[0]);
+        rsp_beat++;
+        if (rsp_last) begin
+          rsp_active = 1'b0;
+          rsp_beat = 0;
+        end
+      end
+      if (!(rsp_valid && !iu_rsp_ready)) begin
+        if (!rsp_active && rsp_queue.size() > 0) begin
+          rsp_current = rsp_queue.pop_front();
+          rsp_active = 1'b1;
+          rsp_beat = 0;
+        end
+        if (rsp_active && $urandom_range(3, 0) != 0) begin
+          rsp_valid <= 1'b1;
+          rsp_data <= rsp_current.beats[rsp_beat];
+          rsp_last <= (rsp_beat == rsp_current.count - 1);
+        end else
+          rsp_valid <= 1'b0;
+      end
+
+      // completions
+      if (host_cpl_valid) begin
+        if (cpl_held && host_cpl_data != cpl_previous)
+          fail("host completion data changed while waiting for ready");
+        if (cpl_ready) begin
+          cpl_held = 1'b0;
+          if (cpl_expected.size() == 0)
+            fail($sformatf("host completion %h with no SRP_RSP to answer", host_cpl_data));
+          else begin
+            wanted = cpl_expected.pop_front();
+            if (host_cpl_data != wanted)
+              fail($sformatf("host completion %h, expected %h", host_cpl_data, wanted));
+            tag_used[cpl_tags[0]] = 1'b0;
+            tag_answered[cpl_tags[0]] = 1'b0;
+            tag_freed_at[cpl_tags[0]] = cycle;
+            void'(cpl_tags.pop_front());
+            tags_in_use--;
+            last_tag_free = cycle;
+            completions++;
+          end
+        end else begin
+          cpl_held = 1'b1;
+          cpl_previous = host_cpl_data;
+        end
+      end else if (cpl_held) begin
+        fail("host_cpl_valid dropped before ready");
+        cpl_held = 1'b0;
+      end
+      cpl_ready <= ($urandom_range(999, 0) >= cpl_ready_permille);
+    endtask
+
+    // CORE RESET OF THE BENCH MODELS
+    static function void reset_core_models();
+      pending.delete();
+      outstanding = 0;
+      for (int p = 0; p < 4; p++) begin
+        lane_queue[p].delete();
+        lane_mode[p] = 0;
+        outstanding_on[p] = 0;
+        low_count[p] = 0;
+      end
+      lane_valid <= '0;
+      res_held = '0;
+      walk_queue.delete();
+      credit_due.delete();
+      engine_credits = 16;
+      walk_tag_busy = '0;
+      dir_return_ok = '0;
+      dma_valid <= 1'b0;
+      dma_credit <= 1'b0;
+      for (int s = 0; s < 8; s++) begin
+        walks_in_flight_on[s] = 0;
+        dir_reads_on[s] = 0;
+        tally_ok[s] = 0;
+        tally_walk_error[s] = 0;
+        tally_error[s] = 0;
+      end
+      host_queue.delete();
+      host_active = 1'b0;
+      host_beat = 0;
+      host_valid <= 1'b0;
+      srp_sent.delete();
+      tag_used = '0;
+      tag_answered = '0;
+      for (int t = 0; t < 32; t++)
+        tag_freed_at[t] = cycle;
+      tags_in_use = 0;
+      last_tag_free = cycle;
+      srp_credit = 0;
+      srp_credit_changed = cycle;
+      iu_beats = 0;
+      cmd_held = 1'b0;
+      answers.delete();
+      held_tags.delete();
+      iu_tags.delete();
+      rsp_queue.delete();
+      rsp_active = 1'b0;
+      rsp_beat = 0;
+      rsp_valid <= 1'b0;
+      cpl_expected.delete();
+      cpl_tags.delete();
+      cpl_held = 1'b0;
+      stale_count = 0;
+      reset_versions();
+    endfunction
+
+    // Queued transfers are put on the wires while the bench is in reset, so that they are offered
+    // in the first cycle after core_rst_n rises.
+    static function void preload_drivers();
+      for (int p = 0; p < 4; p++)
+        if (!lane_valid[p] && lane_queue[p].size() > 0) begin
+          lane_valid[p] <= 1'b1;
+          lane_data[p] <= lane_queue[p].pop_front();
+        end
+      if (!host_active && host_queue.size() > 0) begin
+        host_current = host_queue.pop_front();
+        host_active = 1'b1;
+        host_beat = 0;
+        host_valid <= 1'b1;
+        host_data <= host_current.header;
+        host_last <= (host_beats(host_current) == 1);
+      end
+      if (!rsp_active && rsp_queue.size() > 0) begin
+        rsp_current = rsp_queue.pop_front();
+        rsp_active = 1'b1;
+        rsp_beat = 0;
+        rsp_valid <= 1'b1;
+        rsp_data <= rsp_current.beats[0];
+        rsp_last <= (rsp_current.count == 1);
+      end
+    endfunction
+
+    // APB ACCESSES
+    static task apb_post(input int op, input logic [11:0] address, input logic [31:0] data, input int limit = 1);
+      apb_op = op;
+      apb_request_address = address;
+      apb_request_data = data;
+      apb_request_limit = limit;
+      apb_posted++;
+      wait (apb_served == apb_posted);
+    endtask
+
+    static task apb_access(input logic write, input logic [11:0] address, input logic [31:0] write_data,
+                              output logic [31:0] read_data, output logic error, output logic completed);
+      apb_post(write ? 1 : 0, address, write_data);
+      read_data = apb_response_data;
+      error = apb_response_error;
+      completed = apb_response_completed;
+    endtask
+
+    static task apb_write(input logic [11:0] address, input logic [31:0] data, input logic expect_error = 1'b0);
+      logic [31:0] ignored;
+      logic error;
+      logic completed;
+      apb_access(1'b1, address, data, ignored, error, completed);
+      if (completed && error != expect_error)
+        fail($sformatf("APB write of %h to %h: pslverr %b, expected %b", data, address, error, expect_error));
+    endtask
+
+    static task apb_read(input logic [11:0] address, output logic [31:0] data, input logic expect_error = 1'b0);
+      logic error;
+      logic completed;
+      apb_access(1'b0, address, 32'd0, data, error, completed);
+      if (completed && error != expect_error)
+        fail($sformatf("APB read of %h: pslverr %b, expected %b", address, error, expect_error));
+    endtask
+
+    static task ctrl_write(input logic [31:0] value);
+      apb_write(CTRL, value);
+      ctrl_value = {value[15:8], 7'd0, value[0]};
+      ctrl_history.push_back('{at: cycle, ctrl: ctrl_value});
+    endtask
+
+    // COMMANDS
+    // Polls STATUS until busy is clear and returns {failed, done}.
+    static task poll_command(output logic [1:0] outcome, input int limit = 3000);
+      apb_post(2, STATUS, 32'd0, limit);
+      cmd_done_at = cycle;
+      outcome = apb_response_data[2:1];
+      if (apb_response_data[0])
+        fail($sformatf("command still busy after %0d polls", limit));
+      else if (outcome != 2'b01 && outcome != 2'b10)
+        fail($sformatf("STATUS %h after a command: exactly one of done and failed must be set", apb_response_data));
+    endtask
+
+    static task start_command(input logic [3:0] op, input logic [31:0] argument);
+      apb_write(ARG, argument);
+      apb_write(CMD, {28'd0, op});
+      cmd_written_at = cycle;
+    endtask
+
+    static task command(input logic [3:0] op, input logic [31:0] argument, output logic [1:0] outcome);
+      start_command(op, argument);
+      poll_command(outcome);
+    endtask
+
+    static task expect_done(input logic [1:0] outcome, input string what);
+      if (outcome != 2'b01)
+        fail($sformatf("%s: STATUS done %b failed %b, expected done", what, outcome[0], outcome[1]));
+    endtask
+
+    static task write_desc(input int key, input logic [127:0] descriptor, input logic check = 1'b1);
+      logic [1:0] outcome;
+      for (int i = 0; i < 4; i++)
+        apb_write(DESC0 + 12'(4 * i), descriptor[32 * i +: 32]);
+      apb_write(ARG, {21'($urandom), 11'(key)});
+      apb_write(CMD, {28'd0, OP_WRITE_DESC});
+      cmd_written_at = cycle;
+      add_version(key, descriptor);
+      poll_command(outcome);
+      if (outcome == 2'b01)
+        retire_versions(key);
+      if (check)
+        expect_done(outcome, $sformatf("WRITE_DESC of key %0d", key));
+    endtask
+
+    static task start_invalidate(input int key);
+      version_t last;
+      apb_write(ARG, {21'($urandom), 11'(key)});
+      apb_write(CMD, {28'd0, OP_INVALIDATE});
+      cmd_written_at = cycle;
+      last = versions[key][versions[key].size() - 1];
+      last.descriptor[0] = 1'b0;
+      versions[key].push_back('{descriptor: last.descriptor, created: cycle, retired: NEVER});
+      generation[key]++;
+    endtask
+
+    static task invalidate(input int key, input logic check = 1'b1);
+      logic [1:0] outcome;
+      start_invalidate(key);
+      poll_command(outcome);
+      if (outcome == 2'b01)
+        retire_versions(key);
+      if (check)
+        expect_done(outcome, $sformatf("INVALIDATE_KEY of key %0d", key));
+    endtask
+
+    // The model takes the new credit at the CMD write, which is never later than the engine does.
+    static task load_limit(input int limit, input logic check = 1'b1, output logic [1:0] outcome);
+      start_command(OP_LOAD_LIMIT, {16'($urandom), 16'(limit)});
+      srp_credit = limit;
+      srp_credit_changed = cycle;
+      poll_command(outcome);
+      if (check)
+        expect_done(outcome, "LOAD_SRP_LIMIT");
+    endtask
+
+    static task read_counter(input int number, output logic [31:0] value);
+      logic [1:0] outcome;
+      command(OP_READ_COUNTER, {26'($urandom), 6'(number)}, outcome);
+      expect_done(outcome, $sformatf("READ_COUNTER %0d", number));
+      apb_read(RDATA, value);
+    endtask
+
+    static task check_counters(input int slice);
+      logic [31:0] hits;
+      logic [31:0] misses;
+      logic [31:0] walks;
+      logic [31:0] errors_read;
+      read_counter(4 * slice, hits);
+      read_counter(4 * slice + 1, misses);
+      read_counter(4 * slice + 2, walks);
+      read_counter(4 * slice + 3, errors_read);
+      if (errors_read != tally_error[slice])
+        fail($sformatf("slice %0d error counter %0d, the ports saw %0d results other than OK", slice, errors_read, tally_error[slice]));
+      if (hits + misses != tally_ok[slice] + tally_walk_error[slice])
+        fail($sformatf("slice %0d hits %0d + misses %0d, the ports saw %0d OK and %0d WALK_ERROR", slice, hits, misses,
+                       tally_ok[slice], tally_walk_error[slice]));
+      if (walks != dir_reads_on[slice])
+        fail($sformatf("slice %0d walk counter %0d, the DMA engine saw %0d walks", slice, walks, dir_reads_on[slice]));
+      if (walks > misses)
+        fail($sformatf("slice %0d has %0d walks for %0d misses", slice, walks, misses));
+    endtask
+
+    static task check_stale_counter();
+      logic [31:0] value;
+      read_counter(32, value);
+      if (value != stale_count)
+        fail($sformatf("stale SRP_RSP counter %0d, the target sent %0d stale responses", value, stale_count));
+    endtask
+
+    static task load(input int limit);
+      logic [1:0] outcome;
+      load_limit(limit, 1'b1, outcome);
+    endtask
+
+    // SEQUENCING HELPERS
+    static task wait_cycles(input int count);
+      repeat (count) @(negedge core_clk);
+    endtask
+
+    static function logic all_quiet();
+      for (int p = 0; p < 4; p++)
+        if (lane_queue[p].size() != 0 || lane_mode[p] != 0)
+          return 1'b0;
+      return lane_valid == 0 && outstanding == 0 && walk_queue.size() == 0 && host_queue.size() == 0 && !host_active
+             && srp_sent.size() == 0 && answers.size() == 0 && rsp_queue.size() == 0 && !rsp_active
+             && cpl_expected.size() == 0 && iu_beats == 0;
+    endfunction
+
+    static task stop_streams();
+      for (int p = 0; p < 4; p++)
+        lane_mode[p] = 0;
+    endtask
+
+    static function void report_not_quiet(input int limit);
+      fail($sformatf("not quiet after %0d cycles: %0d translations, %0d walks, %0d host requests, %0d SRP_CMDs, %0d answers, %0d completions outstanding",
+                     limit, outstanding, walk_queue.size(), host_queue.size() + host_active, srp_sent.size(),
+                     answers.size() + rsp_queue.size(), cpl_expected.size()));
+    endfunction
+
+    static task wait_quiet(input int limit = 30000);
+      int waited;
+      stop_streams();
+      for (waited = 0; waited < limit && !all_quiet(); waited++)
+        @(negedge core_clk);
+      if (!all_quiet())
+        report_not_quiet(limit);
+    endtask
+
+    static task wait_core_ready();
+      logic [31:0] status;
+      for (int i = 0; i < 200; i++) begin
+        apb_read(STATUS, status);
+        if (status[3])
+          return;
+      end
+      fail("STATUS core ready never set");
+    endtask
+
+    static task start_streams(input int idle_permille = 0);
+      for (int p = 0; p < 4; p++) begin
+        lane_idle_permille[p] = idle_permille;
+        lane_mode[p] = 1;
+      end
+    endtask
+
+    static task set_dma(input int delay_min, input int delay_max, input int credit_max);
+      walk_delay_min = delay_min;
+      walk_delay_max = delay_max;
+      credit_delay_max = credit_max;
+    endtask
+
+    static function logic [127:0] page_request(input int port, input int key, input int page, input int write = -1);
+      key_info_t info;
+      logic [63:0] va;
+      logic do_write;
+      info = key_info[key];
+      va = {16'd0, info.base} + 64'(page) * 4096 + 64'($urandom_range(4095, 0));
+      if (write >= 0)
+        do_write = write[0];
+      else
+        do_write = (info.read_ok && info.write_ok) ? 1'($urandom) : info.write_ok;
+      return make_request(new_tag(port), rkey_of(key, info.key_byte), va, 13'($urandom_range(4096, 1)), do_write);
+    endfunction
+
+    static task send_page(input int port, input int key, input int page);
+      lane_queue[port].push_back(page_request(port, key, page));
+    endtask
+
+    static function logic [31:0] map_tables(input int pages, input int mapped = -1);
+      logic [31:0] root;
+      root = new_root();
+      for (int page = 0; page < (mapped < 0 ? pages : mapped); page++)
+        map_page(root, page, random_frame());
+      return root;
+    endfunction
+
+    static task add_key(input int key, input logic read_ok, input logic write_ok, input logic [47:0] base,
+                           input int pages, input int hot, input logic stream, input int mapped = -1);
+      key_info_t info;
+      info.key_byte = 8'($urandom);
+      info.read_ok = read_ok;
+      info.write_ok = write_ok;
+      info.base = base;
+      info.pages = pages;
+      info.hot = hot;
+      info.root = map_tables(pages, mapped);
+      key_info[key] = info;
+      write_desc(key, make_descriptor(1'b1, info.key_byte, read_ok, write_ok, base, 32'(pages) * 4096, info.root));
+      if (stream)
+        stream_keys.push_back(key);
+    endtask
+
+    // Gives the key fresh tables, so that every later OK result of the key shows which descriptor it used.
+    static task rewrite_key(input int key, input int valid = 1);
+      key_info_t info;
+      info = key_info[key];
+      info.root = map_tables(info.pages);
+      key_info[key] = info;
+      write_desc(key, make_descriptor(valid[0], info.key_byte, info.read_ok, info.write_ok, info.base, info.pages * 4096, info.root));
+    endtask
+
+    static task warm(input int key);
+      for (int page = 0; page < key_info[key].hot; page++)
+        send_page(page % 4, key, page);
+    endtask
+
+    static function int count_results(input int key, input logic [3:0] status, input logic [63:0] accepted_before,
+                                         input logic [63:0] taken_after, input int port = -1);
+      int total;
+      total = 0;
+      foreach (result_log[i])
+        if (result_log[i].request[34:24] == 11'(key) && result_log[i].request[47:35] == 0
+            && result_log[i].result[19:16] == status && result_log[i].accepted < accepted_before
+            && result_log[i].taken > taken_after && (port < 0 || result_log[i].port == 2'(port)))
+          total++;
+      return total;
+    endfunction
+
+
+
+    static task apb_reset_pulse(input real length_ns);
+      apb_presetn = 1'b0;
+      ctrl_value = 16'hff00;
+      ctrl_history.push_back('{at: cycle, ctrl: ctrl_value});
+      #(length_ns);
+      apb_presetn = 1'b1;
+    endtask
+
+    static task random_phase();
+      #(real'($urandom_range(999, 1)) / 100.0);
+    endtask
+
+    // DIRECTED CASES
+    // A directed case first checks that the reference gives exactly the status it was written for.
+    static task directed(input int port, input logic [127:0] request, input logic [3:0] intended, input string name);
+      expected_outcomes(request, cycle, cycle);
+      if (allowed.size() != 1 || allowed[0].status != intended)
+        fail($sformatf("bench: case %s allows%s, not status %0d", name, describe_allowed(), intended));
+      lane_queue[port].push_back(request);
+    endtask
+
+    static function logic [127:0] at_va(input int port, input int key, input logic [63:0] va, input int length,
+                                           input logic write, input logic [7:0] key_byte_flip = 8'd0);
+      return make_request(new_tag(port), rkey_of(key, key_info[key].key_byte ^ key_byte_flip), va, 13'(length), write);
+    endfunction
+
+    // WORKLOAD
+    static task test_workload();
+      real port_rate;
+      real slice_rate;
+      real lowest;
+      int reads_before;
+      logic [63:0] start;
+      logic [63:0] middle;
+      logic [63:0] stop;
+
+      ctrl_write(32'h0000_ff01);
+      set_dma(5, 30, 10);
+      for (int s = 0; s < 8; s++) begin
+        workload_key[s] = key_of(s + 1, s);
+        add_key(workload_key[s], 1'b1, 1'b1, 48'h0000_1000_0000 + 48'(s) * 48'h0100_0000, 16, 16, 1'b0);
+      end
+      for (int s = 0; s < 8; s++)
+        warm(workload_key[s]);
+      wait_quiet();
+      wait_cycles(20);
+
+      // two phases of 1,100 cycles, four ports on four slices each, rotating every cycle
+      // Results are counted from 40 cycles after a phase starts, when the pipeline is full, to the
+      // cycle the offers stop.
+      reads_before = walk_reads;
+      workload_base = 0;
+      start = cycle + 1;
+      middle = start + 1100;
+      stop = middle + 1100;
+      figure_from = start + 40;
+      figure_until = stop;
+      for (int s = 0; s < 4; s++) begin
+        slice_from[s] = start + 40;
+        slice_until[s] = middle;
+        slice_from[s + 4] = middle + 40;
+        slice_until[s + 4] = stop;
+      end
+      for (int p = 0; p < 4; p++)
+        lane_mode[p] = 2;
+      wait_cycles(1100);
+      workload_base = 4;
+      wait_cycles(1100);
+      stop_streams();
+      if (cycle + 1 != stop)
+        fail("bench: the workload phases are not 1,100 cycles each");
+      wait_quiet();
+      if (walk_reads != reads_before)
+        fail($sformatf("%0d walk reads during the hit window, so not every request was a hit", walk_reads - reads_before));
+
+      if (workload_held != 0)
+        fail($sformatf("%0d workload offers waited for ready, so ports met on a slice", workload_held));
+      port_rate = real'(figure_hits) / real'(figure_until - figure_from);
+      lowest = 8.0;
+      for (int s = 0; s < 8; s++) begin
+        slice_rate = real'(slice_hits[s]) / real'(slice_until[s] - slice_from[s]);
+        $display("slice %0d: %0d hits in %0d cycles", s, slice_hits[s], slice_until[s] - slice_from[s]);
+        if (slice_rate < lowest)
+          lowest = slice_rate;
+      end
+      $display("port window: %0d hits in %0d cycles", figure_hits, figure_until - figure_from);
+
+      // single hits with nothing else in flight
+      latency_on = 1'b1;
+      for (int p = 0; p < 4; p++)
+        for (int s = 0; s < 8; s++) begin
+          send_page(p, workload_key[s], $urandom_range(15, 0));
+          wait_quiet();
+          wait_cycles(8);
+        end
+      latency_on = 1'b0;
+      if (latency_count != 32)
+        fail($sformatf("%0d latency probes completed, expected 32", latency_count));
+
+      check_counters(0);
+      check_counters(5);
+      $display("FIGURE port_hits_per_cycle %.3f", port_rate);
+      $display("FIGURE slice_hits_per_cycle %.3f", lowest);
+      $display("FIGURE hit_latency_cycles %0d", latency_max);
+    endtask
+
+    // MISSES, MERGES AND WALK ERRORS
+    static task test_miss_merge();
+      int keys [8];
+      logic [31:0] root;
+      int before_leaf_a;
+      int before_leaf_b;
+      int before_dir;
+      int earlier;
+      int reads_before;
+      logic [63:0] mark;
+      int total;
+
+      ctrl_write(32'h0000_ff01);
+      set_dma(10, 80, 20);
+      for (int s = 0; s < 8; s++) begin
+        keys[s] = key_of(2, s);
+        add_key(keys[s], 1'b1, 1'b1, 48'h0000_5000_0000 + 48'(s) * 48'h1000_0000, 1024, 16, 1'b1, 160);
+      end
+      map_page(key_info[keys[5]].root, 200, 32'd0, 1'b0, 1'b1);
+      map_page(key_info[keys[5]].root, 600, 32'd0, 1'b1, 1'b0);
+
+      // cold misses over pages 0 to 15 of every key
+      cold_permille = 0;
+      start_streams(300);
+      wait_cycles(600);
+      wait_quiet();
+      check_counters(0);
+      check_counters(1);
+
+      // merges: one walk for every request to a page while its walk is in flight
+      set_dma(150, 150, 20);
+      root = key_info[keys[2]].root;
+      before_leaf_a = reads_of(leaf_block_of(root, 40));
+      before_leaf_b = reads_of(leaf_block_of(root, 44));
+      before_dir = reads_of(dir_block_of(root, 40));
+      for (int i = 0; i < 40; i++) begin
+        send_page(i % 4, keys[2], 40);
+        if (i % 2 == 0)
+          send_page(2 + (i / 2) % 2, keys[2], 44);
+        wait_cycles(10);
+      end
+      wait_quiet();
+      if (reads_of(leaf_block_of(root, 40)) - before_leaf_a != 1 || reads_of(leaf_block_of(root, 44)) - before_leaf_b != 1
+          || reads_of(dir_block_of(root, 40)) - before_dir != 2)
+        fail($sformatf("merge: leaf reads %0d and %0d, directory reads %0d; expected 1, 1 and 2",
+                       reads_of(leaf_block_of(root, 40)) - before_leaf_a, reads_of(leaf_block_of(root, 44)) - before_leaf_b,
+                       reads_of(dir_block_of(root, 40)) - before_dir));
+
+      // a failed leaf read ends every merged request with WALK_ERROR, and the next request walks again
+      set_dma(100, 100, 20);
+      root = key_info[keys[3]].root;
+      block_fail_next[leaf_block_of(root, 20)] = 1;
+      earlier = reads_of(leaf_block_of(root, 20));
+      for (int i = 0; i < 8; i++) begin
+        send_page(i % 4, keys[3], 20);
+        wait_cycles(2);
+      end
+      wait_quiet();
+      mark = cycle;
+      total = count_results(keys[3], WALK_ERROR, mark, 0);
+      if (total != 8)
+        fail($sformatf("%0d of 8 requests merged on a failed walk ended with WALK_ERROR", total));
+      send_page(0, keys[3], 20);
+      send_page(1, keys[3], 20);
+      wait_quiet();
+      if (count_results(keys[3], OK, NEVER, mark) != 2 || reads_of(leaf_block_of(root, 20)) - earlier != 2)
+        fail("after a failed walk the page was not walked again with an OK result");
+
+      // a failed directory read
+      root = key_info[keys[4]].root;
+      block_fail_next[dir_block_of(root, 24)] = 1;
+      for (int i = 0; i < 3; i++)
+        send_page(i, keys[4], 24);
+      wait_quiet();
+      mark = cycle;
+      if (count_results(keys[4], WALK_ERROR, mark, 0) != 3)
+        fail("requests on a walk whose directory read failed did not all end with WALK_ERROR");
+      send_page(3, keys[4], 24);
+      wait_quiet();
+      if (count_results(keys[4], OK, NEVER, mark) != 1)
+        fail("after a failed directory read the page did not translate");
+
+      // entries not present are walked again every time
+      set_dma(10, 40, 10);
+      root = key_info[keys[5]].root;
+      earlier = reads_of(leaf_block_of(root, 200));
+      for (int i = 0; i < 3; i++) begin
+        directed(i, page_request(i, keys[5], 200), WALK_ERROR, "leaf entry not present");
+        wait_quiet();
+      end
+      if (reads_of(leaf_block_of(root, 200)) - earlier != 3)
+        fail($sformatf("leaf not present: %0d leaf reads for 3 requests", reads_of(leaf_block_of(root, 200)) - earlier));
+      earlier = reads_of(dir_block_of(root, 600));
+      for (int i = 0; i < 2; i++) begin
+        directed(i, page_request(i, keys[5], 600), WALK_ERROR, "directory entry not present");
+        wait_quiet();
+      end
+      if (reads_of(dir_block_of(root, 600)) - earlier != 2)
+        fail($sformatf("directory not present: %0d directory reads for 2 requests", reads_of(dir_block_of(root, 600)) - earlier));
+
+      // walk credits run out at 16
+      wait_cycles(40);
+      if (engine_credits != 16 || credit_due.size() != 0)
+        fail($sformatf("bench: %0d walk credits held before the credit test", engine_credits));
+      credit_hold = 1'b1;
+      set_dma(5, 20, 10);
+      reads_before = walk_reads;
+      for (int s = 0; s < 8; s++)
+        for (int page = 30; page < 35; page++)
+          send_page((s + page) % 4, keys[s], page);
+      wait_cycles(400);
+      if (walk_reads - reads_before != 16)
+        fail($sformatf("%0d walk reads with 16 credits and none returned", walk_reads - reads_before));
+      credit_delay_max = 1;
+      credit_hold = 1'b0;
+      wait_quiet();
+
+      // every walk of one slice busy, with hits mixed in
+      set_dma(150, 250, 10);
+      for (int i = 0; i < 30; i++) begin
+        send_page(i % 4, keys[7], 100 + i);
+        if (i % 3 == 0)
+          send_page((i + 1) % 4, keys[7], $urandom_range(15, 0));
+      end
+      wait_quiet();
+      $display("most walk reads outstanding for one slice: %0d", walks_in_flight_max);
+
+      check_counters(2);
+      check_counters(5);
+      check_counters(7);
+    endtask
+
+    // INVALIDATION UNDER LOAD
+    static task test_invalidate_load();
+      int key_a;
+      int key_b;
+      int key_c;
+      int key_w;
+      logic [7:0] key_byte;
+      logic [63:0] mark;
+      logic [47:0] base;
+      logic [31:0] round_root;
+      int walked;
+
+      ctrl_write(32'h0000_ff01);
+      set_dma(20, 120, 20);
+      for (int s = 0; s < 8; s++)
+        add_key(key_of(1, s), 1'b1, 1'b1, 48'h0000_2000_0000 + 48'(s) * 48'h0100_0000, 64, 24, 1'b1);
+      key_a = key_of(2, 3);
+      key_b = key_of(3, 3);
+      key_c = key_of(2, 6);
+      add_key(key_a, 1'b1, 1'b1, 48'h0000_3000_0000, 64, 24, 1'b1);
+      add_key(key_b, 1'b1, 1'b1, 48'h0000_3100_0000, 64, 24, 1'b1);
+      add_key(key_c, 1'b1, 1'b1, 48'h0000_3200_0000, 64, 24, 1'b1);
+      cold_permille = 0;
+      start_streams();
+      wait_cycles(400);
+
+      // invalidation with walks of the key in flight
+      set_dma(150, 250, 20);
+      for (int i = 0; i < 8; i++)
+        send_page(i % 4, key_a, 24 + i);
+      wait_cycles(20);
+      mark = cycle;
+      invalidate(key_a);
+      wait_cycles(200);
+      set_dma(20, 120, 20);
+
+      // rewrite over the invalid descriptor, then over the valid one, under load
+      rewrite_key(key_a);
+      wait_cycles(300);
+      rewrite_key(key_a);
+      wait_cycles(100);
+
+      // two keys invalidated back to back
+      invalidate(key_b);
+      invalidate(key_c);
+      wait_cycles(100);
+
+      // the same key again: waits for the sweep started by the rewrite
+      invalidate(key_a);
+      $display("repeated invalidation under load was busy for %0d cycles", cmd_done_at - cmd_written_at);
+      wait_quiet();
+      if (count_results(key_a, KEY, mark, mark) == 0)
+        fail("no request waiting on a walk of the invalidated key completed with KEY");
+
+      // generation wrap: eight invalidations with entries cached at every generation
+      key_w = key_of(9, 5);
+      key_byte = 8'($urandom);
+      for (int round = 0; round <= 8; round++) begin
+        base = 48'h0000_7000_0000 + ((round == 8) ? 48'd0 : 48'(round) * 8 * 4096);
+        round_root = map_tables(8);
+        key_info[key_w] = '{key_byte: key_byte, read_ok: 1'b1, write_ok: 1'b1, base: base, pages: 8, hot: 8, root: round_root};
+        write_desc(key_w, make_descriptor(1'b1, key_byte, 1'b1, 1'b1, base, 8 * 4096, round_root));
+        warm(key_w);
+        wait_quiet();
+        if (round == 8) begin
+          walked = 0;
+          for (int page = 0; page < 8; page++)
+            walked += (reads_of(leaf_block_of(round_root, page)) > 0);
+          if (walked != 8)
+            fail($sformatf("after the generation wrapped only %0d of 8 pages were walked", walked));
+        end else
+          invalidate(key_w);
+      end
+      if (generation[key_w] % 8 != 0)
+        fail("bench: the wrap rounds did not return the generation to its first value");
+    endtask
+
+    // DESCRIPTOR REWRITES
+    static task test_descriptor_rewrite();
+      int key_r;
+      int key_s;
+      key_info_t info;
+      logic [127:0] descriptor;
+
+      ctrl_write(32'h0000_ff01);
+      set_dma(10, 60, 10);
+      key_r = key_of(4, 2);
+      key_s = key_of(5, 2);
+      add_key(key_r, 1'b1, 1'b1, 48'h0000_4000_0000, 32, 32, 1'b1);
+      add_key(key_s, 1'b1, 1'b1, 48'h0000_4100_0000, 32, 16, 1'b1);
+      add_key(key_of(1, 0), 1'b1, 1'b1, 48'h0000_4200_0000, 32, 16, 1'b1);
+      add_key(key_of(1, 5), 1'b1, 1'b0, 48'h0000_4300_0000, 32, 16, 1'b1);
+      ready_mode[1] = 1;
+      ready_mode[3] = 1;
+      start_streams(200);
+      wait_cycles(300);
+
+      // new tables, then a new key byte, then read only, under load
+      rewrite_key(key_r);
+      wait_cycles(200);
+      info = key_info[key_r];
+      info.key_byte = info.key_byte ^ 8'h5a;
+      key_info[key_r] = info;
+      rewrite_key(key_r);
+      wait_cycles(200);
+      write_desc(key_r, make_descriptor(1'b1, info.key_byte, 1'b1, 1'b0, info.base, 32 * 4096, map_tables(32)));
+      wait_cycles(200);
+
+      // a smaller region at another base, so that part of the traffic falls outside
+      write_desc(key_r, make_descriptor(1'b1, info.key_byte, 1'b1, 1'b1, info.base + 8 * 4096, 8 * 4096, map_tables(8)));
+      wait_cycles(200);
+
+      // the stored generation wins over the staged one
+      rewrite_key(key_r);
+      wait_cycles(400);
+      invalidate(key_r);
+      info.root = map_tables(32);
+      key_info[key_r] = info;
+      descriptor = make_descriptor(1'b1, info.key_byte, 1'b1, 1'b1, info.base, 32 * 4096, info.root);
+      descriptor[3:1] = 3'(generation[key_r] - 1);
+      write_desc(key_r, descriptor);
+      wait_cycles(300);
+
+      // a write of an invalid descriptor over a valid one, then a valid one over it
+      rewrite_key(key_r, 0);
+      wait_cycles(100);
+      rewrite_key(key_r);
+      wait_cycles(100);
+
+      // two keys of one slice back to back
+      rewrite_key(key_s);
+      rewrite_key(key_r);
+      wait_cycles(200);
+      ready_mode[1] = 0;
+      ready_mode[3] = 0;
+      wait_quiet();
+    endtask
+
+    // BOUNDS AND CHECK ORDER
+    static task test_bounds();
+      int key_read_only;
+      int key_write_only;
+      int key_large;
+      int key_top;
+      int key_invalid;
+      int key_unwritten;
+      int key_walks;
+      int key_plain;
+      logic [31:0] root;
+      logic [63:0] mark;
+      logic [127:0] marked;
+
+      ctrl_write(32'h0000_ff01);
+      set_dma(5, 30, 5);
+      key_read_only = key_of(1, 1);
+      key_write_only = key_of(1, 2);
+      key_large = key_of(1, 3);
+      key_top = key_of(1, 4);
+      key_invalid = key_of(1, 5);
+      key_unwritten = key_of(5, 0);
+      key_walks = key_of(1, 6);
+      key_plain = key_of(1, 7);
+
+      // region with a base inside a page: pages 0 to 2
+      key_info[key_read_only] = '{key_byte: 8'h3c, read_ok: 1'b1, write_ok: 1'b0, base: 48'h0000_1234_5800, pages: 3, hot: 3, root: map_tables(3)};
+      write_desc(key_read_only, make_descriptor(1'b1, 8'h3c, 1'b1, 1'b0, 48'h0000_1234_5800, 32'h2000, key_info[key_read_only].root));
+      add_key(key_write_only, 1'b0, 1'b1, 48'h0000_0040_0000, 4, 4, 1'b0);
+      key_info[key_large] = '{key_byte: 8'h77, read_ok: 1'b1, write_ok: 1'b1, base: 48'h800, pages: 0, hot: 0, root: new_root()};
+      map_page(key_info[key_large].root, 0, random_frame());
+      map_page(key_info[key_large].root, 1, random_frame());
+      map_page(key_info[key_large].root, 20'hfffff, random_frame());
+      write_desc(key_large, make_descriptor(1'b1, 8'h77, 1'b1, 1'b1, 48'h800, 32'hffff_ffff, key_info[key_large].root));
+      key_info[key_top] = '{key_byte: 8'h91, read_ok: 1'b1, write_ok: 1'b1, base: 48'hffff_ffff_f000, pages: 1, hot: 1, root: map_tables(1)};
+      write_desc(key_top, make_descriptor(1'b1, 8'h91, 1'b1, 1'b1, 48'hffff_ffff_f000, 32'hffff_ffff, key_info[key_top].root));
+      key_info[key_invalid] = '{key_byte: 8'h11, read_ok: 1'b1, write_ok: 1'b1, base: 48'h0000_0050_0000, pages: 4, hot: 4, root: map_tables(4)};
+      write_desc(key_invalid, make_descriptor(1'b0, 8'h11, 1'b1, 1'b1, 48'h0000_0050_0000, 4 * 4096, key_info[key_invalid].root));
+      key_info[key_unwritten] = '{key_byte: 8'h22, read_ok: 1'b1, write_ok: 1'b1, base: 48'h0000_0060_0000, pages: 4, hot: 4, root: 32'd0};
+      add_key(key_walks, 1'b1, 1'b1, 48'h0000_2000_0000, 4096, 4, 1'b0, 4);
+      root = key_info[key_walks].root;
+      map_page(root, 4, 32'd0, 1'b0, 1'b1);
+      map_page(root, 600, 32'd0, 1'b1, 1'b0);
+      map_page(root, 5, random_frame());
+      map_page(root, 2048, random_frame());
+      add_key(key_plain, 1'b1, 1'b1, 48'h0000_3000_0000, 4, 4, 1'b0);
+
+      // OK, and the granted length at a page end
+      directed(0, at_va(0, key_read_only, 64'h0000_1234_5800, 32'h100, 1'b0), OK, "read at the base");
+      directed(1, at_va(1, key_read_only, 64'h0000_1234_5f00, 32'h1000, 1'b0), OK, "granted up to the page end");
+      directed(2, at_va(2, key_read_only, 64'h0000_1234_6fff, 2, 1'b0), OK, "one byte granted at the page end");
+      directed(3, at_va(3, key_read_only, 64'h0000_1234_6000, 4096, 1'b0), OK, "a whole page");
+      directed(0, at_va(0, key_read_only, 64'h0000_1234_7700, 32'h100, 1'b0), OK, "ending at the region end");
+      directed(1, at_va(1, key_write_only, 64'h0000_0040_3000, 4096, 1'b1), OK, "write to a write-only region");
+      marked = at_va(2, key_plain, 64'h0000_3000_1234, 100, 1'b0);
+      marked[127:126] = 2'b11;
+      directed(2, marked, OK, "reserved request bits set");
+      wait_quiet();
+
+      // BOUNDS
+      directed(0, at_va(0, key_read_only, 64'h0000_1234_7701, 32'h100, 1'b0), BOUNDS, "one byte past the region end");
+      directed(1, at_va(1, key_read_only, 64'h0000_1234_7700, 32'h1000, 1'b0), BOUNDS, "granted part past the region end");
+      directed(2, at_va(2, key_read_only, 64'h0000_1234_57ff, 1, 1'b0), BOUNDS, "below the base");
+      directed(3, at_va(3, key_read_only, 64'h0000_1234_5800, 0, 1'b0), BOUNDS, "length 0");
+      directed(0, at_va(0, key_read_only, 64'h0000_1234_5800, 4097, 1'b0), BOUNDS, "length 4097");
+      directed(1, at_va(1, key_read_only, 64'h0000_1234_5800, 8191, 1'b0), BOUNDS, "length 8191");
+      directed(2, at_va(2, key_read_only, 64'h0001_0000_1234_5800, 1, 1'b0), BOUNDS, "va above 48 bits");
+      directed(3, at_va(3, key_large, 64'h0000_0001_0000_0000, 32'h100, 1'b0), BOUNDS, "page index 2^20");
+      directed(0, at_va(0, key_large, 64'h0000_0001_0000_07ff, 1, 1'b0), BOUNDS, "page index 2^20 at the region end");
+      directed(1, at_va(1, key_top, 64'h0001_0000_0000_0000, 1, 1'b0), BOUNDS, "va of 2^48");
+      wait_quiet();
+
+      // near the ends of the page index and of the VA space
+      directed(0, at_va(0, key_large, 64'h0000_0000_ffff_f000, 32'h100, 1'b1), OK, "page index 2^20 - 1");
+      directed(1, at_va(1, key_large, 64'h0000_0000_ffff_ffff, 32'h100, 1'b0), OK, "last byte below page 2^20");
+      directed(2, at_va(2, key_large, 64'h0000_0000_0000_0800, 32'h800, 1'b0), OK, "first page of an unaligned region");
+      directed(3, at_va(3, key_top, 64'h0000_ffff_ffff_ffff, 1, 1'b0), OK, "last byte of the VA space");
+      directed(0, at_va(0, key_top, 64'h0000_ffff_ffff_f000, 4096, 1'b1), OK, "last page of the VA space");
+      wait_quiet();
+
+      // ACCESS and KEY, with the check order
+      directed(0, at_va(0, key_read_only, 64'h0000_1234_5800, 32'h100, 1'b1), ACCESS, "write to a read-only region");
+      directed(1, at_va(1, key_write_only, 64'h0000_0040_0000, 32'h100, 1'b0), ACCESS, "read from a write-only region");
+      directed(2, at_va(2, key_read_only, 64'h0000_1234_5800, 0, 1'b1), ACCESS, "ACCESS ahead of BOUNDS");
+      directed(3, at_va(3, key_read_only, 64'h0000_1234_5800, 32'h100, 1'b0, 8'h01), KEY, "key byte differs");
+      directed(0, at_va(0, key_read_only, 64'h0000_1234_5800, 32'h100, 1'b1, 8'h80), KEY, "KEY ahead of ACCESS");
+      directed(1, make_request(new_tag(1), rkey_of(key_read_only, 8'h3c) | 32'h0008_0000, 64'h0000_1234_5800, 32'h100, 1'b0), KEY, "key index 2048");
+      directed(2, make_request(new_tag(2), rkey_of(key_read_only, 8'h3c) | 32'h8000_0000, 64'h0000_1234_5800, 32'h100, 1'b0), KEY, "rkey bit 31");
+      directed(3, at_va(3, key_invalid, 64'h0000_0050_0000, 32'h100, 1'b0), KEY, "descriptor written invalid");
+      directed(0, at_va(0, key_unwritten, 64'h0000_0060_0000, 32'h100, 1'b0), KEY, "descriptor never written");
+      directed(1, at_va(1, key_walks, 64'h0000_2100_0000, 32'h100, 1'b0), BOUNDS, "BOUNDS ahead of WALK_ERROR");
+      wait_quiet();
+
+      // WALK_ERROR
+      directed(0, at_va(0, key_walks, 64'h0000_2000_4000, 32'h10, 1'b0), WALK_ERROR, "leaf entry not present");
+      directed(1, at_va(1, key_walks, 64'h0000_2025_8000, 32'h10, 1'b0), WALK_ERROR, "directory entry not present");
+      wait_quiet();
+      block_fail_next[leaf_block_of(root, 5)] = 1;
+      block_fail_next[dir_block_of(root, 2048)] = 1;
+      lane_queue[2].push_back(at_va(2, key_walks, 64'h0000_2000_5000, 32'h10, 1'b0));
+      lane_queue[3].push_back(at_va(3, key_walks, 64'h0000_2080_0000, 32'h10, 1'b0));
+      wait_quiet();
+      mark = cycle;
+      if (count_results(key_walks, WALK_ERROR, mark, 0) != 4)
+        fail($sformatf("%0d of 4 walks with an entry not present or a failed read ended with WALK_ERROR",
+                       count_results(key_walks, WALK_ERROR, mark, 0)));
+      directed(2, at_va(2, key_walks, 64'h0000_2000_5000, 32'h10, 1'b0), OK, "page walked again after a failed leaf read");
+      directed(3, at_va(3, key_walks, 64'h0000_2080_0000, 32'h10, 1'b0), OK, "page walked again after a failed directory read");
+      wait_quiet();
+
+      // one lane tag used twice
+      mark = new_tag(0);
+      lane_queue[0].push_back(make_request(16'(mark), rkey_of(key_plain, key_info[key_plain].key_byte), 64'h0000_3000_2000, 64, 1'b0));
+      lane_queue[0].push_back(make_request(16'(mark), rkey_of(key_plain, key_info[key_plain].key_byte), 64'h0000_3000_2100, 64, 1'b1));
+      wait_quiet();
+
+      // DISABLED comes first
+      ctrl_write(32'h0000_7f01);
+      wait_cycles(80);
+      directed(0, at_va(0, key_plain, 64'h0000_3000_0000, 32'h100, 1'b0), DISABLED, "slice 7 disabled");
+      directed(1, at_va(1, key_plain, 64'h0000_3000_0000, 32'h100, 1'b0, 8'hff), DISABLED, "DISABLED ahead of KEY");
+      directed(2, make_request(new_tag(2), rkey_of(key_of(2, 7), 8'h00) | 32'h0100_0000, 64'h0, 0, 1'b0), DISABLED,
+               "DISABLED ahead of a key index of 2048");
+      directed(3, at_va(3, key_walks, 64'h0000_2000_0000, 32'h100, 1'b0), OK, "slice 6 still enabled");
+      wait_quiet();
+      ctrl_write(32'h0000_ff00);
+      wait_cycles(80);
+      directed(0, at_va(0, key_walks, 64'h0000_2000_0000, 32'h100, 1'b0), DISABLED, "global enable clear");
+      directed(1, at_va(1, key_read_only, 64'h0000_1234_5800, 0, 1'b1), DISABLED, "global enable clear ahead of ACCESS");
+      wait_quiet();
+      ctrl_write(32'h0000_ff01);
+      wait_cycles(80);
+      directed(2, at_va(2, key_plain, 64'h0000_3000_0000, 32'h100, 1'b0), OK, "enabled again");
+      wait_quiet();
+
+      for (int s = 1; s < 8; s++)
+        check_counters(s);
+    endtask
+
+    // SRP COMMANDS AND RESPONSES
+    static function host_request_t host_request(input int count);
+      return make_host_request(16'($urandom), count, 1'($urandom));
+    endfunction
+
+    static task release_tag(input int tag, input int delta);
+      foreach (held_tags[i])
+        if (held_tags[i] == tag) begin
+          held_tags.delete(i);
+          break;
+        end
+      rsp_queue.push_back(make_rsp(8'hc1, 64'(tag), 32'(delta)));
+    endtask
+
+    static task expect_headers(input int count, input string what);
+      if (headers_taken != count)
+        fail($sformatf("%s: %0d host requests taken, expected %0d", what, headers_taken, count));
+    endtask
+
+    static task test_srp();
+      int stale_before;
+      int free_tag;
+      logic [31:0] value;
+      host_request_t request;
+
+      target_delay_max = 40;
+      cmd_ready_permille = 200;
+      cpl_ready_permille = 200;
+      host_idle_permille = 100;
+
+      // no credit after reset
+      host_queue.push_back(host_request(1));
+      wait_cycles(300);
+      expect_headers(0, "credit 0");
+
+      // limit 3 with the target holding its answers
+      target_hold = 1'b1;
+      load(3);
+      host_queue.push_back(host_request(0));
+      host_queue.push_back(host_request(16));
+      host_queue.push_back(host_request(2));
+      host_queue.push_back(host_request(5));
+      wait_cycles(500);
+      expect_headers(3, "limit 3");
+      if (held_tags.size() != 3)
+        fail($sformatf("%0d SRP_CMDs seen, expected 3", held_tags.size()));
+
+      // a delta of 2, then -1 at 0 credit, then 1
+      release_tag(iu_tags[1], 2);
+      wait_cycles(400);
+      expect_headers(5, "delta 2");
+      release_tag(iu_tags[0], -1);
+      host_queue.push_back(host_request(3));
+      wait_cycles(300);
+      expect_headers(5, "delta -1 at credit 0");
+      release_tag(iu_tags[2], 1);
+      wait_cycles(300);
+      expect_headers(6, "delta 1");
+
+      // a negative delta from a positive credit: 4 left after one request, then 1
+      load(5);
+      host_queue.push_back(host_request(1));
+      wait_cycles(300);
+      expect_headers(7, "limit 5");
+      release_tag(iu_tags[3], -3);
+      wait_cycles(200);
+      host_queue.push_back(host_request(1));
+      host_queue.push_back(host_request(1));
+      wait_cycles(400);
+      expect_headers(8, "delta -3 from 4");
+
+      // stale and foreign responses change nothing but the stale counter
+      stale_before = stale_count;
+      free_tag = 31;
+      while (tag_used[free_tag])
+        free_tag--;
+      rsp_queue.push_back(make_rsp(8'h81, 64'(held_tags[0]), 32'd5));
+      rsp_queue.push_back(make_rsp(8'hc1, 64'd40, 32'd5));
+      rsp_queue.push_back(make_rsp(8'hc1, 64'h0000_0001_0000_0002, 32'd5));
+      rsp_queue.push_back(make_rsp(8'hc1, 64'(free_tag), 32'd5));
+      free_tag--;
+      while (tag_used[free_tag])
+        free_tag--;
+      rsp_queue.push_back(make_rsp(8'hc1, 64'(free_tag), 32'd5));
+      wait_cycles(300);
+      if (stale_count - stale_before != 5)
+        fail($sformatf("bench: %0d of 5 responses were stale", stale_count - stale_before));
+      expect_headers(8, "stale responses");
+      check_stale_counter();
+
+      // answer everything
+      target_hold = 1'b0;
+      while (held_tags.size() > 0)
+        release_tag(held_tags[0], 1);
+      wait_quiet();
+      expect_headers(9, "all answered");
+
+      // tag exhaustion at 32
+      load(40);
+      target_hold = 1'b1;
+      for (int i = 0; i < 34; i++)
+        host_queue.push_back(host_request($urandom_range(2, 0)));
+      for (int i = 0; i < 3000 && headers_taken < 9 + 32; i++)
+        wait_cycles(1);
+      wait_cycles(300);
+      expect_headers(9 + 32, "32 tags in use");
+      for (int i = 0; i < 32; i++)
+        if (iu_tags[iu_tags.size() - 32 + i] != 5'(i))
+          fail($sformatf("with every tag free the %0dth request got tag %0d", i, iu_tags[iu_tags.size() - 32 + i]));
+      release_tag(5, 1);
+      wait_cycles(300);
+      expect_headers(9 + 33, "tag 5 freed");
+      if (iu_tags[iu_tags.size() - 1] != 5)
+        fail($sformatf("the request after tag 5 was freed got tag %0d", iu_tags[iu_tags.size() - 1]));
+      release_tag(0, 1);
+      wait_cycles(300);
+      expect_headers(9 + 34, "tag 0 freed");
+      if (iu_tags[iu_tags.size() - 1] != 0)
+        fail($sformatf("the request after tag 0 was freed got tag %0d", iu_tags[iu_tags.size() - 1]));
+      target_hold = 1'b0;
+      while (held_tags.size() > 0)
+        release_tag(held_tags[$urandom_range(held_tags.size() - 1, 0)], 1);
+      wait_quiet();
+
+      // random traffic, with a repeated request id and multi-beat responses
+      cmd_ready_permille = 300;
+      cpl_ready_permille = 300;
+      target_delay_max = 80;
+      for (int i = 0; i < 30; i++) begin
+        request = host_request($urandom_range(16, 0));
+        if (i == 7)
+          request.header[15:0] = 16'h7777;
+        if (i == 8)
+          request.header[15:0] = 16'h7777;
+        host_queue.push_back(request);
+      end
+      wait_quiet();
+      check_stale_counter();
+      for (int number = 33; number < 64; number += 15) begin
+        read_counter(number, value);
+        if (value != 0)
+          fail($sformatf("counter %0d reads %h, expected 0", number, value));
+      end
+    endtask
+
+    // LANE STALLS
+    static task test_lane_stall();
+      int key_k;
+      int earlier [4];
+      logic [63:0] start;
+      logic [63:0] mark;
+      real rate;
+
+      ctrl_write(32'h0000_ff01);
+      set_dma(5, 30, 10);
+      for (int s = 0; s < 8; s++) begin
+        add_key(key_of(1, s), 1'b1, 1'b1, 48'h0000_6000_0000 + 48'(s) * 48'h0100_0000, 16, 16, 1'b1);
+        warm(key_of(1, s));
+      end
+      wait_quiet();
+
+      // port 0 stalls up to the lane rule while the others run at full rate
+      ready_mode[0] = 2;
+      start_streams();
+      wait_cycles(100);
+      start = cycle;
+      for (int p = 0; p < 4; p++)
+        earlier[p] = results_on[p];
+      wait_cycles(1500);
+      for (int p = 1; p < 4; p++) begin
+        rate = real'(results_on[p] - earlier[p]) / real'(cycle - start);
+        $display("port %0d: %.3f results per cycle while port 0 stalls", p, rate);
+        if (rate < 0.5)
+          fail($sformatf("port %0d gave %.3f results per cycle while port 0 stalled", p, rate));
+      end
+      if (results_on[0] == earlier[0])
+        fail("port 0 took no result in 1,500 cycles");
+      lane_mode[0] = 0;
+      ready_mode[0] = 0;
+      while (outstanding_on[0] != 0)
+        wait_cycles(1);
+
+      // invalidation done waits for the stalled port's old results
+      key_k = key_of(1, 4);
+      ready_mode[0] = 2;
+      for (int i = 0; i < 12; i++)
+        send_page(0, key_k, i);
+      wait_cycles(60);
+      mark = cycle;
+      invalidate(key_k);
+      $display("%0d old OK results of the key were accepted at the stalled port between the CMD write and done",
+               count_results(key_k, OK, mark, mark, 0));
+      stop_streams();
+      ready_mode[0] = 0;
+      wait_quiet();
+      if (count_results(key_k, OK, mark, mark, 0) == 0)
+        fail("bench: no OK result of the key was waiting at the stalled port when the invalidation was written");
+    endtask
+
+    // REGISTERS
+    static task test_registers();
+      logic [31:0] value;
+      logic [31:0] earlier;
+      logic [31:0] written;
+      logic [1:0] outcome;
+      logic error;
+      logic completed;
+      logic [11:0] unmapped [5];
+      int key;
+      int busy_seen;
+
+      apb_read(CTRL, value);
+      if (value != 32'h0000_ff00)
+        fail($sformatf("CTRL reads %h after reset, expected 0000ff00", value));
+      apb_read(STATUS, value);
+      if (value != 32'h0000_0008)
+        fail($sformatf("STATUS reads %h with the core ready and no command, expected 00000008", value));
+      ctrl_write(32'hffff_ffff);
+      apb_read(CTRL, value);
+      if (value != 32'h0000_ff01)
+        fail($sformatf("CTRL reads %h after writing ones, expected 0000ff01", value));
+      ctrl_write(32'h0000_0000);
+      apb_read(CTRL, value);
+      if (value != 0)
+        fail($sformatf("CTRL reads %h after writing zeros", value));
+      ctrl_write(32'h0000_a501);
+      apb_read(CTRL, value);
+      if (value != 32'h0000_a501)
+        fail($sformatf("CTRL reads %h, expected 0000a501", value));
+      ctrl_write(32'h0000_ff01);
+
+      // staging registers hold all 32 bits, and paddr[1:0] is ignored
+      for (int i = 0; i < 5; i++) begin
+        written = $urandom;
+        apb_write(ARG + 12'(4 * i), written);
+        apb_read(ARG + 12'(4 * i), value);
+        if (value != written)
+          fail($sformatf("register %h reads %h after writing %h", ARG + 12'(4 * i), value, written));
+      end
+      written = $urandom;
+      apb_write(ARG | 12'h002, written);
+      apb_read(ARG | 12'h003, value);
+      if (value != written)
+        fail($sformatf("ARG through paddr %h reads %h, expected %h", ARG | 12'h003, value, written));
+
+      // read-only registers ignore writes without an error
+      apb_read(STATUS, earlier);
+      apb_write(STATUS, 32'hffff_ffff);
+      apb_read(STATUS, value);
+      if (value != earlier)
+        fail($sformatf("STATUS changed from %h to %h on a write", earlier, value));
+      apb_read(RDATA, earlier);
+      apb_write(RDATA, ~earlier);
+      apb_read(RDATA, value);
+      if (value != earlier)
+        fail($sformatf("RDATA changed from %h to %h on a write", earlier, value));
+
+      // offsets outside the map
+      unmapped = '{12'h024, 12'h040, 12'h100, 12'h800, 12'hffc};
+      foreach (unmapped[i]) begin
+        apb_read(unmapped[i], value, 1'b1);
+        if (value != 0)
+          fail($sformatf("unmapped offset %h reads %h", unmapped[i], value));
+        apb_write(unmapped[i], $urandom, 1'b1);
+      end
+      apb_read(CTRL, value);
+      if (value != 32'h0000_ff01)
+        fail($sformatf("CTRL reads %h after writes outside the map", value));
+
+      // no operation, opcodes without a command, and CMD read back
+      apb_read(STATUS, earlier);
+      apb_write(CMD, 32'd0);
+      apb_read(STATUS, value);
+      if (value != earlier)
+        fail($sformatf("STATUS changed from %h to %h on a write of opcode 0", earlier, value));
+      for (int op = 5; op < 16; op += 5) begin
+        command(4'(op), $urandom, outcome);
+        expect_done(outcome, $sformatf("opcode %0d", op));
+        apb_read(CMD, value);
+        if (value != op)
+          fail($sformatf("CMD reads %h after writing opcode %0d", value, op));
+      end
+
+      // counters 32 to 63, and RDATA kept until the next READ_COUNTER
+      for (int i = 0; i < 3; i++)
+        rsp_queue.push_back(make_rsp(8'hc1, 64'(20 + i), 32'd1));
+      wait_quiet();
+      check_stale_counter();
+      load(1);
+      apb_read(RDATA, value);
+      if (value != 3)
+        fail($sformatf("RDATA reads %h after another command, expected the counter value 3", value));
+      for (int number = 33; number < 64; number += 10) begin
+        read_counter(number, value);
+        if (value != 0)
+          fail($sformatf("counter %0d reads %h", number, value));
+      end
+
+      // writes while busy: a repeated invalidation waits for the sweep while slice 2 is saturated
+      set_dma(5, 20, 5);
+      key = key_of(1, 2);
+      add_key(key, 1'b1, 1'b1, 48'h0000_0b00_0000, 16, 16, 1'b1);
+      warm(key);
+      wait_quiet();
+      start_streams();
+      wait_cycles(50);
+      invalidate(key);
+      start_invalidate(key);
+      busy_seen = 0;
+
+      apb_read(ARG, earlier);
+      written = ~earlier;
+      apb_access(1'b1, ARG, written, value, error, completed);
+      apb_read(STATUS, value);
+      if (value[0]) begin
+        busy_seen++;
+        if (!error)
+          fail("a write to ARG while busy gave no pslverr");
+      end
+      apb_read(ARG, value);
+      if (value != (error ? earlier : written))
+        fail($sformatf("ARG reads %h after a write with pslverr %b", value, error));
+
+      apb_read(DESC0 + 12'd4, earlier);
+      apb_access(1'b1, DESC0 + 12'd4, ~earlier, value, error, completed);
+      apb_read(STATUS, value);
+      if (value[0]) begin
+        busy_seen++;
+        if (!error)
+          fail("a write to DESC1 while busy gave no pslverr");
+      end
+      apb_read(DESC0 + 12'd4, value);
+      if (value != (error ? earlier : ~earlier))
+        fail($sformatf("DESC1 reads %h after a write with pslverr %b", value, error));
+
+      apb_access(1'b1, CMD, 32'd7, value, error, completed);
+      apb_read(STATUS, value);
+      if (value[0]) begin
+        busy_seen++;
+        if (!error)
+          fail("a write to CMD while busy gave no pslverr");
+      end
+      apb_access(1'b1, CTRL, 32'h0000_ff01, value, error, completed);
+      if (error)
+        fail("a write to CTRL while busy gave pslverr");
+      poll_command(outcome);
+      if (outcome == 2'b01)
+        retire_versions(key);
+      expect_done(outcome, "repeated INVALIDATE_KEY");
+      apb_read(CMD, value);
+      if (busy_seen == 3 && value != OP_INVALIDATE)
+        fail($sformatf("CMD reads %h after an ignored write while busy", value));
+      if (busy_seen != 3)
+        fail($sformatf("bench: the command was busy for only %0d of 3 writes", busy_seen));
+      wait_quiet();
+    endtask
+
+    // CORE RESET
+    static task test_reset_core();
+      int key_busy;
+      int key_other;
+      logic [31:0] status;
+      logic [1:0] outcome;
+      real fell;
+      real length;
+      logic [63:0] released;
+      int reads_before;
+
+      ctrl_write(32'h0000_ff01);
+      load(30);
+      set_dma(10, 60, 10);
+      for (int s = 0; s < 8; s++)
+        add_key(key_of(1, s), 1'b1, 1'b1, 48'h0000_8000_0000 + 48'(s) * 48'h0100_0000, 32, 16, 1'b1);
+      key_other = key_of(2, 6);
+      add_key(key_other, 1'b1, 1'b1, 48'h0000_8800_0000, 16, 16, 1'b0);
+      ready_mode[2] = 1;
+      cmd_ready_permille = 200;
+      cpl_ready_permille = 200;
+      target_delay_max = 40;
+      for (int i = 0; i < 12; i++)
+        host_queue.push_back(host_request($urandom_range(16, 0)));
+      cold_permille = 200;
+      start_streams();
+      wait_cycles(300);
+
+      // the repeated invalidation of a key waits for its sweep while the slice is saturated
+      key_busy = key_of(1, 6);
+      stream_keys.delete();
+      stream_keys.push_back(key_busy);
+      stream_keys.push_back(key_other);
+      invalidate(key_busy);
+      start_invalidate(key_busy);
+      wait_cycles(100);
+      apb_read(STATUS, status);
+      if (!status[0])
+        fail("a repeated invalidation under full load finished within 100 cycles, before its sweep could");
+
+      // core reset in mid-traffic, with transfers offered while it lasts
+      junk_enable = 1'b1;
+      length = 300.0 + real'($urandom_range(100, 0));
+      random_phase();
+      fell = $realtime;
+      core_rst_n = 1'b0;
+      poll_command(outcome);
+      if (outcome != 2'b10)
+        fail($sformatf("a command cut by core reset ended with done %b failed %b", outcome[0], outcome[1]));
+      start_command(OP_READ_COUNTER, 32'd32);
+      poll_command(outcome);
+      if (outcome != 2'b10)
+        fail($sformatf("a command written in core reset ended with done %b failed %b", outcome[0], outcome[1]));
+
+      // offered in the first cycle after release
+      for (int p = 0; p < 4; p++)
+        lane_queue[p].push_back(page_request(p, key_of(1, 2 * p), 0));
+      host_queue.push_back(host_request(2));
+      rsp_queue.push_back(make_rsp(8'hc1, 64'd0, 32'd3));
+      if ($realtime < fell + length)
+        #(fell + length - $realtime);
+      core_rst_n = 1'b1;
+      released = cycle;
+      junk_enable = 1'b0;
+
+      // first APB access right after release, then traffic as soon as STATUS shows the clear done
+      load_limit(20, 1'b0, outcome);
+      if (outcome != 2'b01) begin
+        wait_core_ready();
+        load(20);
+      end
+      wait_core_ready();
+      for (int p = 0; p < 4; p++)
+        lane_queue[p].push_back(page_request(p, key_of(1, 2 * p + 1), 0));
+      rewrite_key(key_of(1, 7));
+      for (int p = 0; p < 4; p++)
+        send_page(p, key_of(1, 7), p);
+      wait_quiet();
+      if (count_results(key_of(1, 4), KEY, NEVER, released) != 1)
+        fail("the request offered in the first cycle after core reset did not complete with KEY");
+      if (iu_tags.size() != 1 || iu_tags[0] != 0)
+        fail("the first host request after core reset did not get tag 0");
+      check_stale_counter();
+      check_counters(6);
+
+      // walk credits are 16 again
+      for (int s = 0; s < 4; s++)
+        rewrite_key(key_of(1, s));
+      wait_cycles(40);
+      credit_hold = 1'b1;
+      set_dma(5, 20, 10);
+      reads_before = walk_reads;
+      for (int s = 0; s < 4; s++)
+        for (int page = 0; page < 6; page++)
+          send_page((s + page) % 4, key_of(1, s), page);
+      wait_cycles(400);
+      if (walk_reads - reads_before != 16)
+        fail($sformatf("%0d walk reads after core reset with no credit returned, expected 16", walk_reads - reads_before));
+      credit_hold = 1'b0;
+      wait_quiet();
+      check_counters(1);
+    endtask
+
+    // APB RESET
+    static task test_reset_apb();
+      int key_busy;
+      int key_other;
+      int key_new;
+      logic [31:0] value;
+      real length;
+
+      ctrl_write(32'h0000_ff01);
+      load(30);
+      set_dma(10, 60, 10);
+      for (int s = 0; s < 8; s++)
+        add_key(key_of(1, s), 1'b1, 1'b1, 48'h0000_9000_0000 + 48'(s) * 48'h0100_0000, 16, 16, 1'b1);
+      key_other = key_of(2, 4);
+      add_key(key_other, 1'b1, 1'b1, 48'h0000_9800_0000, 16, 16, 1'b0);
+      target_delay_max = 40;
+      for (int i = 0; i < 10; i++)
+        host_queue.push_back(host_request($urandom_range(16, 0)));
+      start_streams();
+      wait_cycles(300);
+
+      key_busy = key_of(1, 4);
+      stream_keys.delete();
+      stream_keys.push_back(key_busy);
+      stream_keys.push_back(key_other);
+      invalidate(key_busy);
+      start_invalidate(key_busy);
+      wait_cycles(100);
+      apb_read(STATUS, value);
+      if (!value[0])
+        fail("a repeated invalidation under full load finished within 100 cycles, before its sweep could");
+
+      // APB reset in mid-command, with requests offered around its release
+      length = 80.0 + real'($urandom_range(70, 0));
+      random_phase();
+      apb_presetn = 1'b0;
+      ctrl_value = 16'hff00;
+      ctrl_history.push_back('{at: cycle, ctrl: ctrl_value});
+      #(length - 2.0);
+      for (int p = 0; p < 4; p++)
+        lane_queue[p].push_back(page_request(p, key_of(1, p), 1));
+      #(2.0);
+      apb_presetn = 1'b1;
+
+      // first APB access right after release
+      apb_read(STATUS, value);
+      if (value[2:0] != 0)
+        fail($sformatf("STATUS reads %h after APB reset", value));
+      apb_read(CTRL, value);
+      if (value != 32'h0000_ff00)
+        fail($sformatf("CTRL reads %h after APB reset", value));
+      wait_cycles(20);
+      ctrl_write(32'h0000_ff01);
+
+      // a new command waits behind the old one and is not reported done by it
+      key_new = key_of(3, 1);
+      key_info[key_new] = '{key_byte: 8'($urandom), read_ok: 1'b1, write_ok: 1'b1, base: 48'h0000_9900_0000, pages: 8, hot: 8, root: map_tables(8)};
+      write_desc(key_new, make_descriptor(1'b1, key_info[key_new].key_byte, 1'b1, 1'b1, 48'h0000_9900_0000, 8 * 4096,
+                                          key_info[key_new].root));
+      $display("the command after APB reset was busy for %0d cycles", cmd_done_at - cmd_written_at);
+      stop_streams();
+      for (int p = 0; p < 4; p++)
+        send_page(p, key_new, p);
+      wait_quiet();
+
+      // APB reset while idle, first access a write
+      random_phase();
+      apb_reset_pulse(80.0);
+      ctrl_write(32'h0000_ff01);
+      apb_read(CTRL, value);
+      if (value != 32'h0000_ff01)
+        fail($sformatf("CTRL reads %h after the first write following APB reset", value));
+      wait_cycles(40);
+      for (int p = 0; p < 4; p++)
+        send_page(p, key_new, 4 + p);
+      wait_quiet();
+      check_stale_counter();
+    endtask
+
+    // JOINT AND SWEPT RESETS
+    static task random_state(input int choice);
+      case (choice)
+        1: begin
+          cold_permille = 300;
+          start_streams();
+        end
+        2: begin
+          for (int i = 0; i < 4; i++)
+            host_queue.push_back(host_request($urandom_range(16, 0)));
+        end
+        3: begin
+          credit_hold = 1'b1;
+          cold_permille = 800;
+          start_streams();
+        end
+        4: begin
+          ready_mode[0] = 2;
+          start_streams();
+          for (int i = 0; i < 3; i++)
+            host_queue.push_back(host_request($urandom_range(16, 0)));
+        end
+        5: begin
+          ready_mode[1] = 1;
+          cmd_ready_permille = 500;
+          start_streams(200);
+          for (int i = 0; i < 3; i++)
+            host_queue.push_back(host_request($urandom_range(16, 0)));
+        end
+        default: ;
+      endcase
+      wait_cycles($urandom_range(150, 20));
+    endtask
+
+    static task recover(input int kind);
+      logic [31:0] value;
+      logic [1:0] outcome;
+      int slice;
+
+      // kind 0 core reset alone, 1 APB reset alone, 2 both
+      if (kind == 0)
+        poll_command(outcome);
+      else begin
+        apb_read(STATUS, value);
+        if (value[2:0] != 0)
+          fail($sformatf("STATUS reads %h after APB reset", value));
+        apb_read(CTRL, value);
+        if (value != 32'h0000_ff00)
+          fail($sformatf("CTRL reads %h after APB reset", value));
+        ctrl_write(32'h0000_ff01);
+      end
+      credit_hold = 1'b0;
+      for (int p = 0; p < 4; p++)
+        ready_mode[p] = 0;
+      cmd_ready_permille = 0;
+      wait_quiet();
+
+      if (kind != 1) begin
+        load_limit(100, 1'b0, outcome);
+        if (outcome != 2'b01) begin
+          wait_core_ready();
+          load(100);
+        end
+        stream_keys.delete();
+        for (int i = 0; i < 2; i++) begin
+          slice = $urandom_range(7, 0);
+          rewrite_key(key_of(1, slice));
+          stream_keys.push_back(key_of(1, slice));
+        end
+        host_queue.push_back(host_request(1));
+        wait_quiet();
+        if (iu_tags.size() != 1 || iu_tags[0] != 0)
+          fail("the first host request after core reset did not get tag 0");
+      end
+      for (int p = 0; p < 4; p++)
+        send_page(p, stream_keys[p % stream_keys.size()], p);
+      read_counter(32, value);
+      if (value != stale_count)
+        fail($sformatf("stale SRP_RSP counter %0d, expected %0d", value, stale_count));
+      wait_quiet();
+    endtask
+
+    static task test_reset_joint();
+      real started;
+      real handshake_ns;
+      real offset;
+      logic [1:0] outcome;
+      int positions;
+      logic [3:0] op;
+
+      ctrl_write(32'h0000_ff01);
+      load(100);
+      set_dma(10, 60, 10);
+      for (int s = 0; s < 8; s++)
+        add_key(key_of(1, s), 1'b1, 1'b1, 48'h0000_a000_0000 + 48'(s) * 48'h0100_0000, 16, 8, 1'b1);
+      target_delay_max = 40;
+
+      // one handshake, from the CMD write to the STATUS read that shows it done
+      start_command(OP_LOAD_LIMIT, 32'd100);
+      started = $realtime;
+      poll_command(outcome);
+      handshake_ns = $realtime - started;
+      positions = int'(handshake_ns / 5.0) + 1;
+      $display("one command handshake takes %.1f ns; the reset is swept over %0d positions 5 ns apart", handshake_ns, positions);
+
+      for (int kind = 0; kind < 3; kind++)
+        for (int position = 0; position < positions; position++) begin
+          random_state($urandom_range(5, 0));
+          op = $urandom_range(1, 0) ? OP_LOAD_LIMIT : OP_READ_COUNTER;
+          start_command(op, op == OP_LOAD_LIMIT ? 32'd100 : 32'd32);
+          if (op == OP_LOAD_LIMIT) begin
+            srp_credit = 100;
+            srp_credit_changed = cycle;
+          end
+          offset = 5.0 * position + real'($urandom_range(499, 0)) / 100.0;
+          #(offset);
+          if (kind != 1)
+            core_rst_n = 1'b0;
+          if (kind != 0) begin
+            apb_presetn = 1'b0;
+            ctrl_value = 16'hff00;
+            ctrl_history.push_back('{at: cycle, ctrl: ctrl_value});
+          end
+          #(80.0);
+          core_rst_n = 1'b1;
+          apb_presetn = 1'b1;
+          recover(kind);
+        end
+    endtask
+
+    // RUN
+    static task finish_run();
+      int by_status [6];
+      wait_quiet();
+      foreach (by_status[i])
+        by_status[i] = 0;
+      foreach (result_log[i])
+        if (result_log[i].result[19:16] < 6)
+          by_status[result_log[i].result[19:16]]++;
+      $display("%0d translations checked (OK %0d, KEY %0d, ACCESS %0d, BOUNDS %0d, WALK_ERROR %0d, DISABLED %0d), %0d SRP_CMDs, %0d completions, %0d walk reads",
+               result_log.size(), by_status[0], by_status[1], by_status[2], by_status[3], by_status[4], by_status[5], iu_count,
+               completions, walk_reads);
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL %0d errors", errors);
+      $finish;
+    endtask
+  endclass
+
+  // INPUTS OF THE DESIGN
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      tp_req_valid[p] = core_rst_n ? lane_valid[p] : junk_on;
+      tp_req_data[p] = core_rst_n ? lane_data[p] : junk_data[127:0];
+      tp_res_ready[p] = core_rst_n ? lane_ready[p] : junk_on;
+    end
+    host_req_valid = core_rst_n ? host_valid : junk_on;
+    host_req_data = core_rst_n ? host_data : junk_data;
+    host_req_last = core_rst_n ? host_last : 1'b1;
+    host_cpl_ready = core_rst_n ? cpl_ready : junk_on;
+    iu_cmd_ready = core_rst_n ? cmd_ready : junk_on;
+    iu_rsp_valid = core_rst_n ? rsp_valid : junk_on;
+    iu_rsp_data = core_rst_n ? rsp_data : junk_data;
+    iu_rsp_last = core_rst_n ? rsp_last : 1'b1;
+    walk_req_credit = core_rst_n ? dma_credit : junk_walk;
+    walk_rsp_valid = core_rst_n ? dma_valid : junk_walk;
+    walk_rsp_data = core_rst_n ? dma_data : junk_data;
+    walk_rsp_tag = core_rst_n ? dma_tag : junk_data[6:0];
+    walk_rsp_error = core_rst_n ? dma_error : junk_data[7];
+  end
+
+  // CLOCKS
+  // apb_pclk starts at an odd offset so that its edges sweep across the core_clk period.
+  initial begin
+    real high_ns;
+    real low_ns;
+    period_ns = 0.941;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    low_ns = period_ns - high_ns;
+    core_clk = 1'b0;
+    forever begin
+      #(low_ns) core_clk = 1'b1;
+      #(high_ns) core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    apb_pclk = 1'b0;
+    #(3.217);
+    forever #5 apb_pclk = ~apb_pclk;
+  end
+
+  // CORE-SIDE MODELS
+  always @(posedge core_clk) begin
+    cycle = cycle + 1;
+    if (!core_rst_n) begin
+      core_reset_edges++;
+      since_release = 0;
+      if (core_reset_edges == 1)
+        steps::reset_core_models();
+      else
+        steps::preload_drivers();
+      junk_data <= {8{$urandom}};
+      junk_on <= junk_enable;
+      junk_walk <= junk_enable && core_reset_edges >= QUIET_EDGE - 1 && $urandom_range(1, 0) == 1;
+      if (core_checks && core_reset_edges >= QUIET_EDGE
+          && (tp_req_ready != 0 || tp_res_valid != 0 || host_req_ready || host_cpl_valid || iu_cmd_valid
+              || iu_rsp_ready || walk_req_valid))
+        fail($sformatf("core reset edge %0d: ready or valid high (req_ready %b res_valid %b host %b%b iu %b%b walk %b)",
+                       core_reset_edges, tp_req_ready, tp_res_valid, host_req_ready, host_cpl_valid, iu_cmd_valid,
+                       iu_rsp_ready, walk_req_valid));
+    end else begin
+      core_reset_edges = 0;
+      junk_on <= 1'b0;
+      junk_walk <= 1'b0;
+      since_release++;
+      if (since_release == 1)
+        rsp_ready_seen_after = 0;
+      if (tp_res_valid != 0 && since_release < CLEAR_CYCLES) begin
+        clear_violations++;
+        if (clear_violations == 1)
+          fail($sformatf("a translation result is valid %0d cycles after core reset", since_release));
+      end
+      if (core_checks && since_release == 32 && rsp_ready_seen_after == 0)
+        fail("iu_rsp_ready has not risen 32 cycles after core reset");
+      steps::lane_cycle();
+      steps::dma_cycle();
+      steps::srp_cycle();
+    end
+  end
+
+  // APB RESET CHECKS
+  always @(posedge apb_pclk) begin
+    if (!apb_presetn) begin
+      apb_reset_edges++;
+      apb_since_release = 0;
+      if (apb_checks && apb_reset_edges >= 2 && (apb_pready || apb_prdata != 0 || apb_pslverr))
+        fail($sformatf("APB reset edge %0d: pready %b prdata %h pslverr %b", apb_reset_edges, apb_pready, apb_prdata, apb_pslverr));
+    end else begin
+      apb_reset_edges = 0;
+      apb_since_release++;
+      if (apb_checks && apb_since_release >= 4 && !apb_pready)
+        fail("apb_pready low outside APB reset");
+    end
+  end
+
+  // APB SERVER
+  // Every APB access runs in this one process, and the sequence only posts a request and waits.
+  initial begin
+    apb_posted = 0;
+    apb_served = 0;
+    forever begin
+      wait (apb_posted != apb_served);
+      apb_response_polls = 0;
+      do begin
+        @(posedge apb_pclk);
+        apb_psel <= 1'b1;
+        apb_penable <= 1'b0;
+        apb_pwrite <= (apb_op == 1);
+        apb_paddr <= (apb_op == 2) ? STATUS : apb_request_address;
+        apb_pwdata <= apb_request_data;
+        @(posedge apb_pclk);
+        apb_penable <= 1'b1;
+        apb_response_completed = 1'b0;
+        apb_response_data = 0;
+        apb_response_error = 1'b0;
+        for (int i = 0; i < 40 && !apb_response_completed; i++) begin
+          @(posedge apb_pclk);
+          if (apb_pready) begin
+            apb_response_completed = 1'b1;
+            apb_response_data = apb_prdata;
+            apb_response_error = apb_pslverr;
+          end
+        end
+        apb_psel <= 1'b0;
+        apb_penable <= 1'b0;
+        if (!apb_response_completed)
+          fail($sformatf("APB access to %h did not complete", apb_op == 2 ? STATUS : apb_request_address));
+        apb_response_polls++;
+      end while (apb_op == 2 && apb_response_completed && apb_response_data[0] && apb_response_polls < apb_request_limit);
+      apb_served++;
+    end
+  end
+
+  // WATCHDOG
+  initial begin
+    string name;
+    real watchdog_us;
+    name = "workload";
+    void'($value$plusargs("test=%s", name));
+    watchdog_us = (name == "reset_joint") ? 150.0 : 60.0;
+    #(watchdog_us * 1000.0);
+    $display("ERROR watchdog: the run is still going after %.0f us", watchdog_us);
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  // SEQUENCE
+  initial begin
+    errors = 0;
+    cycle = 0;
+    core_rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    lane_valid = '0;
+    lane_ready = '0;
+    for (int p = 0; p < 4; p++) begin
+      lane_data[p] = '0;
+      lane_mode[p] = 0;
+      lane_idle_permille[p] = 0;
+      ready_mode[p] = 0;
+      next_tag[p] = 16'(p * 4096);
+      results_on[p] = 0;
+      res_previous[p] = '0;
+    end
+    res_held = '0;
+    host_valid = 1'b0;
+    host_data = '0;
+    host_last = 1'b0;
+    cpl_ready = 1'b0;
+    cmd_ready = 1'b0;
+    rsp_valid = 1'b0;
+    rsp_data = '0;
+    rsp_last = 1'b0;
+    dma_credit = 1'b0;
+    dma_valid = 1'b0;
+    dma_data = '0;
+    dma_tag = '0;
+    dma_error = 1'b0;
+    junk_on = 1'b0;
+    junk_walk = 1'b0;
+    junk_data = '0;
+    junk_enable = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    next_directory = 32'h0010_0000;
+    next_leaf = 32'h0020_0000;
+    ctrl_value = 16'hff00;
+    ctrl_history.push_back('{at: 0, ctrl: 16'hff00});
+    cold_permille = 0;
+    credit_hold = 1'b0;
+    steps::set_dma(5, 30, 10);
+    walk_reads = 0;
+    walks_in_flight_max = 0;
+    host_idle_permille = 0;
+    cmd_ready_permille = 0;
+    cpl_ready_permille = 0;
+    target_hold = 1'b0;
+    target_delay_max = 20;
+    target_delta = 1;
+    headers_taken = 0;
+    iu_count = 0;
+    completions = 0;
+    rsp_ready_seen_after = 0;
+    core_checks = 1'b0;
+    apb_checks = 1'b0;
+    clear_violations = 0;
+    core_reset_edges = 0;
+    since_release = 0;
+    apb_reset_edges = 0;
+    apb_since_release = 0;
+    figure_from = NEVER;
+    figure_until = 0;
+    figure_hits = 0;
+    for (int s = 0; s < 8; s++) begin
+      slice_from[s] = NEVER;
+      slice_until[s] = 0;
+      slice_hits[s] = 0;
+    end
+    latency_on = 1'b0;
+    latency_max = 0;
+    workload_held = 0;
+    latency_count = 0;
+    steps::reset_core_models();
+
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("test %s, seed %0d", test_name, seed);
+
+    // both resets at power-up
+    #(100.0);
+    apb_presetn = 1'b1;
+    #(2.3);
+    core_rst_n = 1'b1;
+    core_checks = 1'b1;
+    apb_checks = 1'b1;
+    steps::wait_core_ready();
+
+    case (test_name)
+      "workload": steps::test_workload();
+      "miss_merge": steps::test_miss_merge();
+      "invalidate_load": steps::test_invalidate_load();
+      "descriptor_rewrite": steps::test_descriptor_rewrite();
+      "bounds": steps::test_bounds();
+      "srp": steps::test_srp();
+      "lane_stall": steps::test_lane_stall();
+      "reset_core": steps::test_reset_core();
+      "reset_apb": steps::test_reset_apb();
+      "reset_joint": steps::test_reset_joint();
+      "registers": steps::test_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    steps::finish_run();
+  end
+
+endmodule
