@@ -219,9 +219,11 @@ specification (Rules from the second review).
        result credits, port 1's request to that slice never runs, and no
        invalidation can finish.
      - serious
-     - Adopted as a rule on the lanes with no RTL change. A lane never waits
-       on another port and holds ready low at most 64 cycles while valid is
-       high. The receive buffer lets each port take its own oldest entry.
+     - Adopted, and the design was changed. A lane never waits on another
+       port and holds ready low at most 64 cycles while valid is high. Each
+       transport port also limits its translations in flight to 12 and holds
+       a 12-entry result queue, so a stalled lane never holds a slice's
+       result buffers.
      - ``+test=lane_stall``
    * - 5
      - Both resets are asserted together from a random state with unequal

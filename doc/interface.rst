@@ -60,12 +60,11 @@ and walk credits are ignored. A transfer completed in the cycles between the
 fall of ``core_rst_n`` and that edge is lost with the rest of the state.
 
 After release each slice writes zeros to its three SRAMs, which takes 256
-cycles. ``tpN_req_ready`` can rise before the clear ends. Requests taken then
-wait in their port queue and are dispatched when the clear ends, so no
-translation result is valid earlier than 256 cycles after release. A request
-offered in the first cycle after release is taken when ``tpN_req_ready``
-rises and completes normally. The slice enables are taken again from CTRL
-before the clear ends.
+cycles. ``tpN_req_ready`` stays low until every slice has finished its clear,
+so no translation result is valid earlier than 256 cycles after release. A
+request offered in the first cycle after release is taken when
+``tpN_req_ready`` rises and completes normally. The slice enables are taken
+again from CTRL before the clear ends.
 
 After release ``iu_rsp_ready`` rises within a few cycles. Every SRP_RSP is
 then stale, since the tag table is empty. ``host_req_ready`` stays low until
@@ -89,6 +88,10 @@ affected.
 While ``apb_presetn`` is low (as seen by the engine, from the first
 ``apb_pclk`` rising edge after it falls) ``apb_pready`` is low, so no APB
 transfer completes, and ``apb_prdata`` and ``apb_pslverr`` are 0.
+``apb_pready`` rises one edge after the engine's synchronized reset ends. A
+transfer started in the first cycle after ``apb_presetn`` rises therefore gets
+wait states (three were measured) and then completes normally. This is the
+only case with wait states.
 
 A command that the core is still running when the APB reset arrives runs to
 its end in the core. A command written after the APB reset waits behind it,
@@ -127,8 +130,9 @@ return:
   protocol error of the DMA engine.
 * ``walk_rsp_valid`` is taken in every cycle it is high.
 
-APB is APB3 without ``pstrb`` or ``pprot``. Outside reset ``apb_pready`` is
-always high, so every transfer ends in its first access cycle.
+APB is APB3 without ``pstrb`` or ``pprot``. Outside reset and the first
+cycles after it (see APB reset) ``apb_pready`` is high, so every transfer ends
+in its first access cycle.
 
 Ports
 -----
@@ -363,8 +367,14 @@ reserved    other     ignored
 
 A descriptor beat holds two 128-bit descriptors, the first in bits [127:0]
 and the second in bits [255:128]. When ``n`` is odd the second half of the
-last beat is ignored. A count above 16, or a ``last`` that does not match the
-count, is a protocol error of the host and its outcome is not specified.
+last beat is ignored. A request always ends on the beat with
+``host_req_last``, so a malformed request never disturbs the next one:
+
+* a count above 16 is taken as 16,
+* descriptor beats beyond ``ceil(n / 2)`` are taken and dropped,
+* a ``last`` before ``ceil(n / 2)`` descriptor beats gives an SRP_CMD with the
+  descriptors received, whose count is twice the number of descriptor beats,
+* a header beat with ``last`` gives an SRP_CMD with ``n = 0``.
 
 =========== ========= ======================================================
 descriptor  bits      meaning
@@ -461,7 +471,8 @@ bytes   size  contents
 ======= ===== ======================================================================
 
 Other bytes are ignored. An SRP_RSP is stale when its opcode is not 0xC1,
-its tag is 32 or more, or its tag names a free table entry. A stale SRP_RSP
+its tag is 32 or more (any of bytes 8 to 14 not zero, or byte 15 at 32 or
+more), or its tag names a free table entry. A stale SRP_RSP
 is counted in the stale counter (counter 32) and dropped. It changes neither
 the credit nor the table.
 
@@ -473,13 +484,18 @@ free entry and the request-limit credit is above 0. Otherwise
 ``host_req_ready`` stays low before the header and nothing is lost. A taken
 request gets the lowest free entry of the 32 as its tag and costs one
 credit. Its entry stays in use until its completion has been accepted on
-``host_cpl_*``. SRP_CMDs leave in the order of the host requests, one at a
-time, and ``host_req_ready`` can be low between the beats of one request
-while its IU is sent.
+``host_cpl_*``, and is free from the next cycle. SRP_CMDs leave in the order
+of the host requests, one at a time. The engine takes a whole request before
+its SRP_CMD starts, and ``host_req_ready`` never falls between the beats of
+one request. It is low from the last beat of a request until the last beat of
+its SRP_CMD is valid on ``iu_cmd_*``, so the next header waits for it.
 
 The credit is 16 bits and is 0 after core reset. LOAD_SRP_LIMIT sets it to
 ARG[15:0]. Each SRP_RSP that is not stale adds its REQUEST LIMIT DELTA, and
-the sum saturates at 0 and at 65535.
+the sum saturates at 0 and at 65535. A load or a delta reaches the credit a
+few cycles after the command or the SRP_RSP, and the exact cycle is free. A
+testbench must allow ``host_req_ready`` to follow a change of the credit
+from 0 within a few cycles.
 
 Each SRP_RSP that is not stale gives one completion with the request id of
 its entry, in the order in which the SRP_RSPs arrive, so requests complete in
@@ -567,7 +583,9 @@ next READ_COUNTER.
 
 A command is failed instead of done when the core domain was in reset at any
 time between the CMD write and the end of the command, or when CMD is
-written while the APB side sees the core in reset. A failed WRITE_DESC or
+written while the APB side sees the core in reset. It also completes failed
+at once when CMD is written in the few cycles after overlapping resets in
+which the handshake is still settling. A failed WRITE_DESC or
 INVALIDATE_KEY may or may not have taken effect, and after a core reset every
 descriptor is invalid anyway.
 
@@ -580,11 +598,15 @@ Counter ``4s + k`` belongs to slice ``s``:
 ====== ======== =================================================================
 k      counter  counts
 ====== ======== =================================================================
-0      hits     requests that passed the checks and found their translation cached
+0      hits     OK results found in the cache, including from a fill met in flight
 1      misses   requests that passed the checks and missed, once per request
-2      walks    walks started, one per walk of two reads
-3      errors   results with a status other than OK
+2      walks    walks started (directory reads sent), one per walk of two reads
+3      errors   results with a status other than OK, DISABLED included
 ====== ======== =================================================================
+
+A request that misses counts once as a miss and is not counted again when it
+is replayed. Its result from the walk counts as an error if it is not OK and
+is not a hit.
 
 Counter 32 counts stale SRP_RSPs. Counter numbers 33 to 63 read 0. A counter
 is read at some cycle during its READ_COUNTER, so events in the same cycles
@@ -603,15 +625,23 @@ Requests and results
   request per cycle, chosen by a rotating priority over the ports. The other
   request waits in its port queue, and no request is lost.
 * A request waiting for a busy slice. Each port keeps a queue of 4 requests
-  and sends the oldest request whose slice can take it, so a younger request
-  can pass an older one of the same port. A port whose queue is full of
-  requests for busy slices holds ``tpN_req_ready`` low.
+  and each cycle offers its oldest request whose slice can take it, so a
+  younger request can pass an older one of the same port. A port that loses
+  the rotation sends nothing in that cycle, not even a request for another
+  slice. A port whose queue is full of requests for busy slices holds
+  ``tpN_req_ready`` low.
+* Translations in flight per port. A port has at most 12 requests dispatched
+  whose results its lane has not yet accepted, and dispatches nothing more
+  until one is accepted. A lane that stalls its results therefore holds back
+  only its own requests.
 * Results of one port. They return in any order. A hit can pass an earlier
   miss, and results of different slices for one port are taken in
   round-robin order.
 * A slice whose 16 waiting places are full, or whose walks are all busy. The
   slice takes no new request until a place frees. Requests that miss while
   every walk is busy wait, and the oldest of them takes the next free walk.
+  While any request waits without a walk, a later miss that does not join a
+  walk in flight waits behind it in order, even when a walk is free.
 
 Walks and fills
 ~~~~~~~~~~~~~~~
@@ -633,7 +663,8 @@ Invalidations and descriptor writes
   nothing. A request that reads the descriptor after it sees the new one.
   Which requests around the command fall on which side is free.
 * Walks of the old generation. They fill nothing, and every request waiting
-  on them completes with KEY, which can happen after done.
+  on them completes with KEY, even when the walk also failed. This can happen
+  after done.
 * After done. No result granted under the old descriptor or an older
   generation is accepted at any port. A result of the key accepted after
   done is KEY or agrees with the new descriptor.
@@ -645,6 +676,9 @@ Invalidations and descriptor writes
 * Enables. A change of CTRL reaches the slices a few ``core_clk`` cycles
   later. Requests near the change get DISABLED or their normal outcome, and
   that order is free. Requests already past the checks complete normally.
+  A request waiting on a walk completes with the outcome of the walk. A
+  request waiting without a walk is checked again when it gets one, so it
+  can get DISABLED.
 
 SRP
 ~~~

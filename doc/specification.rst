@@ -59,15 +59,18 @@ Top units:
    * - unit
      - job
    * - ``tp_port`` (x4)
-     - request input register, 4-entry request queue, result output register
+     - request input register and 4-entry request queue, limit of 12
+       translations in flight, 12-entry result queue ending in the output
+       register
    * - ``req_xbar``
      - at the west end of the spine: slice decode from ``rkey[10:8]``, one
        request credit counter per slice, dispatch of at most one request per
        port and per slice each cycle, and the 4:1 select beside each column
    * - ``res_xbar``
-     - at the west end: an 8-entry receive buffer per slice, one 8:1
-       round-robin arbiter per port, result credits, and the per-slice and
-       per-epoch count of results not yet accepted (``res_pending``)
+     - at the west end: an 8-entry receive buffer and one registered offer
+       per slice, one 8:1 round-robin arbiter per port, result credits, and
+       the per-slice and per-epoch flags of results not yet accepted
+       (``res_pending``)
    * - ``walk_port``
      - 8:1 arbiter over slice walk requests, the 16 request credits toward the
        DMA engine, request formatting, and the broadcast of walk returns
@@ -163,15 +166,61 @@ reservation in S4.
 
 S1 slots are given in this order:
 
-#. one slot in 16 to a pending invalidation sweep,
+#. descriptor writes and invalidations,
+#. the invalidation sweep, when its slot of 16 is due,
 #. fills and waiter completions,
 #. replays of parked requests,
 #. new requests from the input buffer.
 
-Descriptor writes and invalidations also take S1 slots. A port dispatches the
-oldest request in its queue whose slice has a credit and is not taken by a
-port of higher rotating priority, so a request may pass an older one of its
-own port that waits for a busy slice.
+The sweep also takes any slot that nothing else wants. A descriptor command
+uses two slots, a read and later a write (see Generations and invalidation).
+
+Dispatch
+~~~~~~~~
+
+Each port holds up to five requests, in its input register and four queue
+entries, and a matrix keeps their arrival order. ``tpN_req_ready`` is
+registered and falls once four are held, and the fifth place takes the
+request accepted in the cycle it falls. It stays low after reset until every
+slice has sent its first request credit.
+
+Dispatch is done in one pass. Each port proposes its oldest request whose
+slice has a credit and is not reserved for another port, and each slice takes
+the proposal of the port that is first in a rotation that moves every cycle.
+A port that loses waits a cycle and does not fall back to its next request.
+The greedy fallback measured 1.94 ns in one cycle, and split over two cycles
+it would raise the hit latency to 11. One pass keeps the latency at 10. When
+there is no conflict, a request still passes an older one of its own port
+that waits for a busy slice.
+
+Rotation alone lets one port take every credit of a busy slice as it
+returns. A port whose oldest request finds its slice without a credit
+therefore reserves that slice, and the slice's next credit goes to that port.
+Each slice grants its reservation round robin over the ports. A reservation
+is dropped when its port stops asking, as a port at its limit of translations
+in flight does, so a stalled lane never closes a slice to the other ports.
+The request credit counters are 4 bits wide.
+
+Results
+~~~~~~~
+
+Each slice keeps one registered offer in ``res_xbar``, the oldest entry of its
+receive buffer for a port with room, until that port takes it. Each port
+takes one offer per cycle, round robin over the slices offering to it, and at
+most one result credit per slice is returned each cycle.
+
+Each port allows at most 12 translations in flight, counted from dispatch
+until its lane accepts the result, and holds a 12-entry result queue whose
+head is the output register. A port at the limit proposes nothing. Every
+result therefore has a place waiting in its port, and a stalled lane never
+leaves results in the receive buffers, where they would hold result credits
+that every port needs. A result goes straight into the output register when
+nothing is queued ahead of it, so the queue adds no latency. Twelve covers
+the hit latency with some margin, so a port still sustains one hit per cycle.
+
+``res_pending`` is formed from the valid bits of the receive buffers and the
+port result queues, so it is exact. A result counts from the cycle after it
+reaches the receive buffer until the cycle after its lane accepts it.
 
 Credit loops
 ~~~~~~~~~~~~
@@ -189,9 +238,14 @@ cycle only if it holds at least one credit for every cycle of its loop.
   S1 (cycle 4 above). The result reaches the receive buffer in cycle 9 and
   leaves it in cycle 10, when ``res_credit`` is sent. The slice counts the
   credit in cycle 11 and can start a request on it in cycle 12. The receive
-  buffer holds 8 entries per slice (``RES_CREDITS``), exactly the loop.
+  buffer holds 8 entries per slice (``RES_CREDITS``), exactly the loop, so
+  full hit rate needs ``res_credit`` no later than 2 cycles after the slice's
+  ``res_valid``.
 * Walk request hop, ``WALK_CREDITS`` = 2 entries per slice in ``walk_port``.
   A walk makes two reads, so this hop is far from limiting.
+
+In the slice, ``res_credit`` and ``walk_req_credit`` go straight into their
+counters, and the walk return is registered at the pins.
 
 Note that the three spare cycles of hit latency are not free. A repeater
 register on the request path adds one cycle to the request loop, which the
@@ -269,9 +323,26 @@ walk request (addresses in the interface specification). On the leaf return:
   frame until its last waiter has left, so a number is never reused under a
   parked waiter.
 
+The way to fill comes from one LRU bit per set, held in flops. A hit points
+the bit at the other way and a fill toggles it, so two fills to one set in
+consecutive slots take different ways.
+
 A miss that finds every walk entry busy stays parked without a walk. When an
 entry frees, it is reserved for the oldest such request, which is replayed
-from S1 and takes the entry in S4, so a newer miss cannot take it first.
+from S1 and takes the entry in S4, so a newer miss cannot take it first. One
+reservation is held at a time. While any request is parked without a walk, a
+new miss that does not merge queues behind it in order instead of
+allocating, even when an entry is free.
+
+A walk that fails, or goes stale by an invalidation, fills nothing. A stale
+walk issues no further reads. The entry of a failed or stale walk is hidden
+from the check once its first completion has passed S4, and then waits for
+its last waiter like any other.
+
+Completions of waiters take their status in this order: KEY when the walk
+went stale, then WALK_ERROR when it failed, and OK otherwise. DISABLED is
+checked on lookups and replays only, so a waiter completes with the outcome
+of its walk even if its slice has been disabled since.
 
 ``walk_port`` holds 16 request credits toward the DMA engine for the whole
 engine, while the slices together can hold up to 64 walks. Miss throughput
@@ -279,6 +350,8 @@ therefore scales with ``WALKS`` only while fewer than 16 walk reads are
 outstanding across the engine. A walk return is never refused, because every
 outstanding read owns its return. Returns are broadcast to all slices with
 one register stage per column, and the slice named by the tag takes them.
+The pin register serves as the stage of the east column, so the slices of
+column ``c`` see a return 4 - ``c`` cycles after it is at the pin.
 
 Generations and invalidation
 ----------------------------
@@ -287,18 +360,25 @@ The 3-bit generation of a descriptor belongs to the hardware. Every cache way
 entry and walk entry records the generation under which it was made, and a
 hit or a merge needs the current one.
 
-* An invalidation clears the valid bit and increments the generation by a
-  read and a write in two S1 slots, so old way entries stop hitting at once.
-* A descriptor write keeps the stored generation and ignores the generation
-  field of the staged word. A write over a valid descriptor is an
-  invalidation first.
-* The write is forwarded to S3 and S4, so a request of that key that read the
-  old word ends with status KEY and allocates nothing.
-* Walks of that key with an older generation are marked stale. Their returns
-  fill nothing and their waiters complete with KEY.
-* The slice epoch bit flips when an addressed write or invalidation takes
-  effect in S3 and S4. Every result carries the epoch of its slice on
-  ``res_epoch``.
+Both commands read the old word in one S1 slot and write the new one in a
+later slot:
+
+* An invalidation writes the old word back with valid 0 and the generation
+  plus 1, even when the descriptor is already invalid, so old way entries
+  stop hitting at once.
+* A descriptor write ignores the generation field of the staged word. It
+  keeps the stored generation, adding 1 when the old descriptor was valid, so
+  a write over a valid descriptor is an invalidation first.
+* After its read, either command waits while the key is pending or active in
+  the sweep (see Sweeps). A write over an invalid descriptor never waits.
+
+The write is forwarded to S2 to S4 as a kill. In the cycle the write is in
+S1, every lookup or completion of that key in S2 to S4 ends with status KEY
+and allocates or merges nothing. In the same cycle the walks of that key are
+marked stale, the key's pending bit is set and the slice epoch bit flips.
+Every result carries the epoch of its slice on ``res_epoch``. The result that
+leaves S4 in that cycle still carries the old epoch. ``mgmt_ack`` leaves the
+slice 5 cycles after the write was in S1.
 
 Sweeps
 ~~~~~~
@@ -310,9 +390,13 @@ pending bit and an active bit for each of its 256 local keys (rule 1 below).
 * An invalidation of key K sets pending[K].
 * A pass starts when any pending bit is set and no pass runs. It copies the
   pending bits into the active bits and clears the pending bits.
-* The pass visits the 256 sets, reading both ways and clearing every entry
-  whose local key is active, in 512 S1 slots. At one slot in 16 under full
-  load it ends within 8,192 cycles (7.7 us).
+* The pass visits the 256 sets and clears every way entry whose local key is
+  active. A visit takes a read slot, looks up the active bits of both entries
+  one cycle after S3, and takes a write slot only when a way holds a valid
+  entry of an active key. A fill to that set between the read and the write
+  replaces the way it wrote, so the write leaves that way alone. A pass takes
+  at most 512 S1 slots, and at one slot in 16 under full load it ends within
+  8,192 cycles (7.7 us).
 * An invalidation of K waits, unacknowledged, while pending[K] or active[K]
   is set. It therefore waits at most two passes (16,384 cycles). Commands for
   other keys do not wait.
@@ -335,18 +419,27 @@ A command is done on the APB side as follows:
        write has left S4) and every result of that slice from the old epoch
        has been accepted at its port (rule 2)
    * - LOAD_SRP_LIMIT
-     - the limit is loaded into ``srp_cmd``
+     - the cycle of the ``srp_limit_load`` pulse to ``srp_cmd``
    * - READ_COUNTER
-     - the counter value is held in RDATA
+     - the counter value is held in RDATA, which is loaded only by a
+       READ_COUNTER that ends done
    * - unknown opcode
      - at once, with no effect
 
-Unaddressed slices acknowledge a broadcast at once. ``mgmt`` starts a command
-only once every slice has left reset and finished its SRAM clear, and runs
-one command at a time. For the epoch drain, ``mgmt`` keeps each slice's epoch
-bit, flips it on every addressed acknowledge, and from two cycles after the
-acknowledge waits until ``res_pending[2*slice + old epoch]`` is zero. The lane
-rule bounds that wait.
+Unaddressed slices acknowledge a broadcast in the next cycle. ``mgmt`` starts
+a command only once every slice has left reset and finished its SRAM clear,
+and runs one command at a time. For the epoch drain, ``mgmt`` keeps each
+slice's epoch bit and flips it when the addressed slice acknowledges. Once it
+holds all eight acknowledges it waits two cycles and then waits until its
+registered copy of ``res_pending[2*slice + old epoch]`` is zero. The lane rule
+bounds that wait.
+
+The drain relies on the last old-epoch result reaching ``res_pending`` before
+``mgmt`` samples it. The measured margin is 3 cycles, so the path from the
+slice's ``res_valid`` to ``res_pending`` may grow by up to 3 cycles relative
+to the path of ``mgmt_ack`` to ``mgmt`` before a result can be missed. A
+register stage added to the result path, or removed from the acknowledge
+path, uses this margin.
 
 Rules from the second review
 ----------------------------
@@ -372,12 +465,13 @@ came out of it and are part of the design.
    with that value. Without this, a command lost in a core reset reads as
    done, and after an APB reset the old command's acknowledge would report a
    new command done before it ran.
-#. **Lane rule.** A lane holds ``tpN_res_ready`` low only for its own flow
-   control, and never for more than 64 consecutive cycles while
-   ``tpN_res_valid`` is high. Rule 2 makes done wait on lanes, so a lane that
-   waits on another port could stall commands without bound or deadlock.
-   The receive buffer lets each port take its own oldest entry, so a stall
-   holds back only that port's results. This rule needs no RTL.
+#. **Lane rule and port result queues.** A lane holds ``tpN_res_ready`` low
+   only for its own flow control, and never for more than 64 consecutive
+   cycles while ``tpN_res_valid`` is high. Rule 2 makes done wait on lanes,
+   so a lane that waits on another port could stall commands without bound.
+   Each port also limits its translations in flight to 12 and queues their
+   results itself (see Results), so a stalled lane never holds the receive
+   buffers and result credits of a slice, and the other ports keep running.
 #. **Joint reset.** In core reset the core toggles load 0 while the
    synchronized APB reset is asserted and the synchronized APB toggle
    otherwise, and in APB reset the APB toggle loads the synchronized core
@@ -406,6 +500,46 @@ SRP_RSP by tag, writes the host completion and frees the entry. A response
 with an unknown opcode or a tag not in use is counted and dropped. The byte
 layouts are in the interface specification.
 
+Framing
+~~~~~~~
+
+``srp_cmd`` takes a whole host request before its IU starts. A request ends
+on ``host_req_last`` whatever its count says, so the engine never loses
+framing on a malformed request:
+
+* a count above 16 is taken as 16,
+* descriptor beats beyond ``ceil(n / 2)`` are taken and dropped,
+* a ``last`` before ``ceil(n / 2)`` descriptor beats gives an IU with the
+  descriptors received, so its count is twice the descriptor beats, and a
+  header beat with ``last`` gives an IU with ``n = 0``.
+
+The unused second descriptor of an odd count is stored as zeros and adds
+nothing to the total length, which is the sum modulo 2^32.
+
+``host_req_ready`` never falls within a request. It is low after reset, while
+the credit is 0, while the tag table is full, and from a request's last beat
+until the last beat of its IU is loaded into the output register.
+
+Credit
+~~~~~~
+
+The request-limit credit is 16 bits, 0 after reset, and saturates at 0 and
+65535. A load, a response's delta and an allocation each take a cycle of
+their own, so the credit path holds one adder. A load takes effect one cycle
+after ``srp_limit_load``. A delta is applied one cycle after it is valid, or
+one cycle later when a load falls in that cycle. A tag is never allocated in
+a cycle that applies a load or a delta.
+
+Responses
+~~~~~~~~~
+
+``srp_rsp`` handles one SRP_RSP at a time and takes the later beats of an IU
+and drops them. A response is stale when its opcode is not 0xC1, any of tag
+bytes 8 to 14 is not zero, byte 15 is 32 or more, or the entry is not in use.
+A stale response only pulses ``srp_stale_pulse`` to the counter. Otherwise
+the completion is valid 2 cycles after the first beat, and the entry is freed
+one cycle after the completion is accepted.
+
 Registers, clocks, resets and test
 ----------------------------------
 
@@ -418,9 +552,22 @@ staged descriptor are held stable from the CMD write until the acknowledge,
 so they cross without synchronizers and are captured only after the
 synchronized toggle shows the command. Only the toggles, the reset states,
 CTRL and core ready pass through ``cdc_sync``. Counter reads return by the
-same handshake. The staging registers and CMD have no reset, and opcode 0 is
-no operation. ``mgmt`` broadcasts commands and slice enables to the slices
-over registered buses with one stage per column.
+same handshake. The staging registers, CMD and RDATA have no reset, and
+opcode 0 is no operation. While the two toggles disagree, which happens only
+for a few cycles after overlapping resets, a start is refused and the command
+ends at once as failed. ``mgmt`` broadcasts commands and slice enables to the
+slices over registered buses with one stage per column, and column ``c``
+drives slices ``c`` and ``c`` + 4. Core ready is the registered AND of the
+registered ready bits of the slices.
+
+``apb_regs`` answers every transfer with zero wait states. Such a slave loads
+its read data at the end of the setup phase, so the APB inputs are not
+registered at the pins. They are decoded straight into the registers within
+the 5 ns input budget, and only the read data and ``apb_pslverr`` are
+registered. ``apb_pready`` is itself a register. It is low while the
+synchronized APB reset is asserted and rises one edge after it ends, so a
+transfer started in the first cycle after ``apb_presetn`` rises gets wait
+states (three were measured) and then completes normally.
 
 Clocks
 ~~~~~~
@@ -509,6 +656,12 @@ twice the margin:
 A random start state is cleared by the same chains, because every flop on
 them is reloaded while its reset holds. The resets may be released in either
 order.
+
+While ``mgmt`` is idle and does not see the APB reset, it copies its seen
+toggle into its acknowledge toggle. This repairs the handshake after resets
+shorter than the minimum. Resets outside the specification can still rerun
+the last command, which was seen in about 1 of 200 rounds of overlapping
+short resets.
 
 Test
 ~~~~
@@ -739,7 +892,9 @@ simulated with the project's own models of the same pins.
 
 Minimum input delays are 20 ps on core ports and 0 on APB, minimum output
 delays 0, all counted from the mean clock arrival at the registers. Every top
-port is registered next to its pin.
+port is registered next to its pin. The APB inputs are the exception (see
+Registers), and a few SRP inputs pass some gates before their first register
+(see Known limitations).
 
 Spine hop
 ~~~~~~~~~
@@ -799,8 +954,8 @@ ECO provisions
 
 The ECO revision raises hold uncertainty to 10 ps at both corners and lowers
 max transition to 100 ps, with logic, clock tree and SRAM placement frozen and
-at most 4% of instances added or moved per level (about 960 in the slice and
-680 at the top at the estimated sizes). The base layouts leave room for hold
+at most 4% of instances added or moved per level (about 980 in the slice and
+1,700 at the top at the sizes below). The base layouts leave room for hold
 cells near the register banks and SRAM inputs. The ECO configurations include
 the locked limits, raise hold uncertainty by their own clock entries and set
 100 ps by ``set_max_transition`` in the ECO constraints, since the locked
@@ -813,32 +968,106 @@ Size
    :header-rows: 1
 
    * - level
-     - cells, estimate
-     - ceiling in the locked limits
+     - cells
+     - source
+     - size in the locked limits
      - SRAMs
    * - slice
-     - 24,000
+     - 24,424
+     - flow run, slice placement, ``WALKS`` = 8, scan flops
      - 48,000
      - 1 x 256x128, 2 x 256x64
    * - top
-     - 17,000
+     - about 43,000
+     - first synthesis of the units
      - 34,000
      - none
    * - whole engine
-     - 209,000 placed
+     - about 240,000 placed, estimate
+     - 8 x 24,424 and the top
      -
      - 24
 
-The top's flops alone come to about 10,600 (6,272 in the receive buffers,
-2,048 in the port queues and about 2,300 port registers), so its estimate of
-17,000 cells may be low. SLVT cells stay at or under 32% of each level's
-cells and hold cells under 8% of each level's cell area.
+The plan put the top at 17,000 cells, which cannot hold. The buffers, queues
+and pin registers that the plan itself fixes come to about 15,400 flops at
+the top before any logic. The first synthesis of the top units gave:
 
-Measured cell counts and ``WALKS``
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+.. list-table::
+   :header-rows: 1
 
-This section is filled in at the first synthesis of each level. The measured
-cell count of the slice and of the top go here, with the value of ``WALKS``
-then chosen within 4 to 12 to bring the slice nearest 24,000 cells. If the
-count is still off, the estimate above is corrected and nothing is padded or
-cut.
+   * - unit
+     - cells
+   * - ``tp_port``
+     - 1,527 (x4)
+   * - ``req_xbar``
+     - 4,725
+   * - ``res_xbar``
+     - 14,889
+   * - ``walk_port``
+     - 3,346
+   * - ``srp_cmd``
+     - 5,555
+   * - ``srp_rsp``
+     - 1,806
+   * - ``mgmt``
+     - 5,809
+   * - ``apb_regs``
+     - 550
+
+That is about 43,000 cells, above the locked size of 34,000 but within the
+51,000 that synthesis may reach (1.5 times the locked size). These counts
+were taken before the port result queues were added. The queues add 11
+entries of 81 bits per port, about 3,400 flops net of the skid registers they
+replace, so the top's margin under 51,000 is small and is checked at its next
+synthesis.
+The top's placed count replaces the estimate when the flow reaches placement.
+The requirements put the engine at about 209,000 placed cells, and most of
+the difference is the top.
+
+SLVT cells stay at or under 32% of each level's cells and hold cells under
+8% of each level's cell area.
+
+``WALKS``
+~~~~~~~~~
+
+``WALKS`` stays at 8. Synthesis of the slice without scan (Yosys and ABC, RVT
+cells) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``WALKS``
+     - cells
+   * - 4
+     - 16,757
+   * - 8
+     - 19,547
+   * - 12
+     - 20,804
+
+With scan flops and the buffers of placement, 8 walks place at 24,424 cells,
+424 over the planned 24,000. By the synthesis differences, 4 walks would
+place about 2,400 under it and 12 walks about 1,700 over it, so 8 is nearest.
+
+Known limitations
+-----------------
+
+* A waiter completion waits one extra cycle, because the readiness of the
+  next completion is registered.
+* The LRU choice can miss a hit in the same cycle. This affects only which
+  way is replaced.
+* Requests that read the ways before the first completion of a failed walk
+  can start a second walk of the same failing page. Nothing is cached by it.
+* A busy port can delay younger entries of other ports in the same slice's
+  receive buffer by up to about 7 cycles, because the slice's single offer
+  waits for that port.
+* A port with 12 translations in flight dispatches nothing, so a port with
+  12 misses waiting on walks sends no hits until one completes.
+* A failed WRITE_DESC or INVALIDATE_KEY may still have taken effect, which
+  the interface allows.
+* A management broadcast driven in the cycle the core reset reaches ``mgmt``
+  can still reach a slice, which is two stages further down the reset tree.
+* Some SRP inputs pass 2 to 6 gates before their first register
+  (``iu_cmd_ready`` about 6), to keep full-rate valid and ready with
+  registered outputs.
+* ``host_cpl_data[127:96]`` is driven by tie cells, not by registers.
