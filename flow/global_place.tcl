@@ -1,0 +1,19 @@
+source flow/load.tcl
+source flow/$::env(FLOW_LEVEL)/settings.tcl
+read_db $::env(FLOW_BUILD)/floorplan.odb
+read_sdc $sdc_file
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Scan enable and test mode are left free in the flow, so that their nets are
+# buffered and repaired like any other. Sign-off holds them in each mode.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# PORT BUFFERS
+buffer_ports
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density
+write_db $::env(FLOW_BUILD)/global_place.odb

@@ -1,0 +1,99 @@
+#!/usr/bin/env bash
+# Usage: scripts/stage.sh LEVEL STAGE, with LEVEL srpe_slice or srpe and STAGE
+# synth, floorplan, place or abstract. A stage reruns only when the hash of its
+# inputs differs from the one stamped by its last good run.
+set -euo pipefail
+
+level=$1
+stage=$2
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+threads=4
+build=build/$level
+synth_work=$root/$build/synth
+results=$synth_work/results/asap7/$level/base
+objects=$synth_work/objects/asap7/$level/base
+config=$root/flow/$level/config.mk
+# The platform sets its own list, so DFFHQx4, which has no scan twin, is
+# barred here on make's command line.
+dont_use="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+
+orfs() {
+  make -s --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$config" WORK_HOME="$synth_work" \
+    NUM_CORES=$threads DONT_USE_CELLS="$dont_use" "$@"
+}
+
+orfs_value() {
+  orfs "print-$1" | sed -n "s/^$1: //p"
+}
+
+sdc=$(orfs_value SDC_FILE)
+macros="$(orfs_value ADDITIONAL_LIBS) $(orfs_value ADDITIONAL_LEFS)"
+case $stage in
+  synth)
+    inputs="$config $sdc $(orfs_value VERILOG_FILES) $macros"
+    outputs="$results/1_2_yosys.v $objects/vars.tcl"
+    ;;
+  floorplan)
+    inputs="$results/1_2_yosys.v $objects/vars.tcl $macros $sdc flow/load.tcl flow/scan.tcl flow/$level/settings.tcl flow/$level/floorplan.tcl"
+    outputs="$build/floorplan.odb"
+    ;;
+  place)
+    inputs="$build/floorplan.odb $objects/vars.tcl $macros $sdc flow/load.tcl flow/scan.tcl flow/global_place.tcl flow/place.tcl flow/$level/settings.tcl flow/$level/chains.tcl"
+    outputs="$build/place.odb"
+    ;;
+  abstract)
+    inputs="$build/place.odb $objects/vars.tcl $macros $sdc flow/load.tcl flow/abstract.tcl flow/$level/settings.tcl"
+    outputs="$build/$level.lef $build/$level.lib $build/${level}_typical.lib $build/${level}_fast.lib"
+    ;;
+  *)
+    echo "unknown stage $stage" >&2
+    exit 2
+    ;;
+esac
+
+mkdir -p "$build/logs"
+stamp=$build/$stage.stamp
+hash=$({
+  echo "$level $stage $threads $dont_use"
+  openroad -version
+  yosys -V
+  sha256sum scripts/stage.sh $inputs | cut -c1-64
+} | sha256sum | cut -c1-64)
+
+current=1
+for output in $outputs; do
+  [ -f "$output" ] || current=0
+done
+if [ $current = 1 ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
+  echo "$level $stage: up to date"
+  exit 0
+fi
+
+rm -f "$stamp"
+log=$build/logs/$stage.log
+echo "$level $stage: running, log in $log"
+export ORFS_VARS=$objects/vars.tcl ORFS_RESULTS=$results FLOW_BUILD=$build FLOW_LEVEL=$level
+case $stage in
+  synth)
+    orfs clean_synth > "$log" 2>&1
+    orfs synth >> "$log" 2>&1
+    orfs vars >> "$log" 2>&1
+    ;;
+  floorplan)
+    openroad -no_init -threads $threads -exit "flow/$level/floorplan.tcl" > "$log" 2>&1
+    ;;
+  place)
+    openroad -no_init -threads $threads -exit flow/global_place.tcl > "$log" 2>&1
+    openroad -no_init -threads $threads -exit flow/place.tcl >> "$log" 2>&1
+    ;;
+  abstract)
+    : > "$log"
+    for corner in WC TC BC; do
+      FLOW_CORNER=$corner openroad -no_init -threads $threads -exit flow/abstract.tcl >> "$log" 2>&1
+    done
+    ;;
+esac
+echo "$hash" > "$stamp"
+echo "$level $stage: done"
