@@ -1,0 +1,44 @@
+# Buller-SRPE build entry points. Every result rebuilds from the committed files.
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+
+SIGNOFF_JOBS ?= 8
+
+.PHONY: all test lint model pytest bench bench-slice early fourstate place-checks
+all: test
+
+include flow/Makefile.inc
+
+# CI
+# The test that every landing runs: the reference model, lock, design, bench and
+# mutants at the top, design and bench for the slice, the slice placed with its
+# floorplan checks, and early constraint checks on both levels.
+test: pytest fourstate bench bench-slice place-checks early
+
+pytest:
+	/usr/bin/python3 -m pytest -q tests
+
+fourstate:
+	tests/fourstate/run.sh
+
+bench:
+	signoff run signoff/srpe.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/srpe.bench
+
+bench-slice:
+	signoff run signoff/srpe_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/srpe_slice.bench
+
+place-checks: check-floorplan
+
+early: slice-place top-synth
+	signoff run signoff/srpe_slice.toml -j $(SIGNOFF_JOBS) --early build/srpe_slice/place.odb --out build/signoff/srpe_slice.early
+	signoff run signoff/srpe.toml -j $(SIGNOFF_JOBS) --early build/srpe/synth/results/asap7/srpe/base/1_2_yosys.v --out build/signoff/srpe.early
+
+# MODELS
+# Murphi model checks of the walk messages and the slice pipeline, outside CI.
+model:
+	scripts/run_models.sh
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-TIMESCALEMOD --top-module srpe \
+	  rtl/srpe_pkg.sv $$(ls rtl/*.sv | grep -v srpe_pkg) sim/*.sv \
+	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
