@@ -261,3 +261,74 @@ specification. These figures changed:
   repeaters and 710 ps with BUFx4, against about 640 ps before.
 * SRAM input hold cells are estimated at about 0.5% of the slice's cell area
   in the base revision, against about 3% before.
+
+Review of later changes
+-----------------------
+
+Two changes came after the plan was reviewed: one-pass dispatch with a
+reservation per slice, and the limit of 12 translations in flight per port
+with its 12-entry result queue. We worked them through again as the earlier
+reviews did. The credit loops, deadlock between ports and slices, starvation,
+invalidation with results held in the port queues, and a core reset in
+mid-traffic were found sound (``+test=workload``, ``+test=lane_stall``,
+``+test=miss_merge``). A port at its limit drops its reservation, the port
+queue never refuses a result, and done still waits for old results in the
+queues, which the lane rule bounds to about 12 times 65 cycles. Four faults
+remain open in this revision: the fixes below are planned, not yet built. The rates in row 1 come from a cycle model of the dispatch rule, and
+the split in row 2 was measured on ``req_xbar`` alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 40 8 30 19
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 1
+     - Four lanes each offer a request every cycle, with keys spread evenly
+       over the eight slices. A port whose oldest request loses its slice
+       sends nothing that cycle, so the ports sustain about 3.27 requests
+       per cycle (0.82 each), against 3.99 when a losing port falls back to
+       its next request. The requirements ask for four per cycle at the
+       ports.
+     - moderate
+     - Open. Planned: dispatch the greedy way over two cycles. The hit latency becomes 11
+       of 13, the request loop 6 cycles with 7 input buffer entries, and the
+       port limit 13.
+     - none yet, since ``+test=workload`` keeps two ports off one slice in
+       one cycle
+   * - 2
+     - Lanes 0 and 1 send every request to slice 0. The slice never runs out
+       of credits, so no reservation is made, and the rotation gives port 0
+       the slice in three cycles of four. Over 4,000 cycles ``req_xbar``
+       granted 3,000 to port 0 and 1,000 to port 1. Ports 0 and 2 split
+       evenly.
+     - minor
+     - Open. Planned: give each slice its own round-robin pointer that moves past the
+       winner. The pairwise priority bits of each slice are registered, so
+       the contest keeps its depth.
+     - none yet
+   * - 3
+     - A hit at full rate is counted for 9 cycles, from its grant to its
+       acceptance, so only 3 of the 12 places are spare. A lane reading a
+       cold 32 KiB region has 8 misses waiting on walks, and its hits to
+       other slices fall to 4 in 9 cycles for the whole walk. Every repeater
+       stage that the spare latency allows also takes one place.
+     - moderate
+     - Open. None in area, because each queue entry costs about 160 cells (row 4).
+       The interface specification should give the rate, (12 - k) / 9 hits
+       per cycle with k translations waiting, rather than only the case of
+       12.
+     - ``+test=miss_merge``
+   * - 4
+     - ``tp_port`` with its result queue synthesizes to 3,288 cells (Yosys
+       and ABC, RVT cells), against 1,527 before, so the four queues add
+       about 7,050 cells rather than about 3,400. The top's units come to
+       about 49,800 cells against the 51,000 that synthesis may reach, before
+       scan.
+     - moderate
+     - Open. Correct the top estimate in the specification, and synthesize the
+       whole top before more logic is added to it.
+     - top synthesis
