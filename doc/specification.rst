@@ -973,18 +973,18 @@ Size
      - size in the locked limits
      - SRAMs
    * - slice
-     - 24,424
-     - flow run, slice placement, ``WALKS`` = 8, scan flops
+     - 24,397
+     - slice placement (run S5), ``WALKS`` = 8, scan flops
      - 48,000
      - 1 x 256x128, 2 x 256x64
    * - top
-     - about 43,000
-     - first synthesis of the units
+     - 55,296 synthesized, 67,011 placed
+     - top synthesis and placement (run T3)
      - 34,000
      - none
    * - whole engine
-     - about 240,000 placed, estimate
-     - 8 x 24,424 and the top
+     - about 262,000 placed
+     - 8 x 24,397 and the top's 67,011
      -
      - 24
 
@@ -1015,14 +1015,14 @@ the top before any logic. The first synthesis of the top units gave:
      - 550
 
 That is about 43,000 cells, above the locked size of 34,000 but within the
-51,000 that synthesis may reach (1.5 times the locked size). These counts
-were taken before the port result queues were added. The queues add 11
-entries of 81 bits per port, about 3,400 flops net of the skid registers they
-replace, so the top's margin under 51,000 is small and is checked at its next
-synthesis.
-The top's placed count replaces the estimate when the flow reaches placement.
-The requirements put the engine at about 209,000 placed cells, and most of
-the difference is the top.
+51,000 that synthesis may reach (1.5 times the locked size, buffers and ties
+aside). These counts were taken before the port result queues were added,
+which take ``tp_port`` from 1,527 to 3,288 cells, about 7,050 cells for the
+four ports. The whole top then synthesized to 55,296 cells, buffers included
+(top synthesis of run T3), and placed at 67,011 cells with 8 x 24,397 in the
+slices, about 262,000 placed cells for the engine against the requirements'
+estimate of 209,000. Whether the top stays under 51,000 once buffers and ties
+are set aside is for the sign-off size check, which has not been run yet.
 
 SLVT cells stay at or under 32% of each level's cells and hold cells under
 8% of each level's cell area.
@@ -1045,7 +1045,7 @@ cells) gave:
    * - 12
      - 20,804
 
-With scan flops and the buffers of placement, 8 walks place at 24,424 cells,
+With scan flops and the buffers of placement, 8 walks place at 24,397 cells,
 424 over the planned 24,000. By the synthesis differences, 4 walks would
 place about 2,400 under it and 12 walks about 1,700 over it, so 8 is nearest.
 
