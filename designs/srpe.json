@@ -68,7 +68,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_joint",
-      "+test=registers"
+      "+test=registers",
+      "+test=generation_wrap"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1739,12 +1739,18 @@ module srpe_tb;
       int reads_before;
       logic [63:0] mark;
       int total;
+      int leaf_before [8];
+      logic [38:0] target_block [8];
+      logic [7:0] joined;
+      int second_keys [8];
 
       ctrl_write(32'h0000_ff01);
       set_dma(10, 80, 20);
       for (int s = 0; s < 8; s++) begin
         keys[s] = key_of(2, s);
         add_key(keys[s], 1'b1, 1'b1, 48'h0000_5000_0000 + 48'(s) * 48'h1000_0000, 1024, 16, 1'b1, 160);
+        second_keys[s] = key_of(3, s);
+        add_key(second_keys[s], 1'b1, 1'b1, 48'h0000_5800_0000 + 48'(s) * 48'h1000_0000, 1024, 16, 1'b0, 160);
       end
       map_page(key_info[keys[5]].root, 200, 32'd0, 1'b0, 1'b1);
       map_page(key_info[keys[5]].root, 600, 32'd0, 1'b1, 1'b0);
@@ -1775,6 +1781,72 @@ module srpe_tb;
         fail($sformatf("merge: leaf reads %0d and %0d, directory reads %0d; expected 1, 1 and 2",
                        reads_of(leaf_block_of(root, 40)) - before_leaf_a, reads_of(leaf_block_of(root, 44)) - before_leaf_b,
                        reads_of(dir_block_of(root, 40)) - before_dir));
+
+      // Merges onto every walk entry of every slice. Pages with no directory entry hold the lower
+      // entries for one read, and the second request to the target page is sent while its leaf
+      // read is out, when the other entries are free again.
+      set_dma(100, 100, 10);
+      for (int i = 0; i < 8; i++) begin
+        for (int s = 0; s < 8; s++) begin
+          target_block[s] = leaf_block_of(key_info[keys[s]].root, 48 + i);
+          leaf_before[s] = reads_of(target_block[s]);
+          joined[s] = 1'b0;
+          for (int j = 0; j < i; j++)
+            send_page(s % 4, second_keys[s], 512 + j);
+          send_page(s % 4, keys[s], 48 + i);
+        end
+        for (int waited = 0; waited < 3000 && joined != 8'hff; waited++) begin
+          for (int s = 0; s < 8; s++)
+            if (!joined[s] && reads_of(target_block[s]) != leaf_before[s]) begin
+              send_page(s % 4, keys[s], 48 + i);
+              joined[s] = 1'b1;
+            end
+          wait_cycles(1);
+        end
+        wait_quiet();
+        for (int s = 0; s < 8; s++)
+          if (reads_of(target_block[s]) - leaf_before[s] != 1)
+            fail($sformatf("merge onto walk entry %0d of slice %0d: %0d leaf reads for two requests to one page", i, s,
+                           reads_of(target_block[s]) - leaf_before[s]));
+      end
+
+      // Every walk is busy in two slices at a time, so that four misses of each wait for a free
+      // walk. The waiting misses use another key than the walks and the hits from ports 2 and 3,
+      // so that a replay never finds its own descriptor and set already read in the cycle before.
+      set_dma(60, 120, 10);
+      for (int group = 0; group < 4; group++) begin
+        for (int k = 0; k < 2; k++)
+          for (int i = 0; i < 12; i++)
+            send_page(k, (i < 8) ? keys[group + 4 * k] : second_keys[group + 4 * k], 130 + 2 * i);
+        for (int h = 0; h < 400; h++)
+          send_page(2 + h % 2, keys[group + 4 * ((h / 2) % 2)], h % 16);
+        wait_quiet();
+      end
+
+      // A slice keeps taking hits while misses wait in up to 15 of its 16 places. The walk reads
+      // of the misses stay out for 1,500 cycles, longer than the whole series of hits.
+      for (int group = 0; group < 4; group++) begin
+        set_dma(5, 20, 10);
+        for (int k = 0; k < 2; k++)
+          for (int page = 0; page < 4; page++)
+            send_page(2 * k, keys[group + 4 * k], page);
+        wait_quiet();
+        set_dma(1500, 1500, 10);
+        for (int waiting = 1; waiting < 16; waiting++) begin
+          for (int k = 0; k < 2; k++)
+            send_page(2 * k + waiting % 2, second_keys[group + 4 * k], 100 + waiting);
+          wait_cycles(20);
+          mark = cycle;
+          for (int k = 0; k < 2; k++)
+            send_page(2 * k + (waiting + 1) % 2, keys[group + 4 * k], waiting % 4);
+          wait_cycles(60);
+          for (int k = 0; k < 2; k++)
+            if (count_results(keys[group + 4 * k], OK, NEVER, mark) != 1)
+              fail($sformatf("slice %0d with %0d misses waiting gave no hit within 60 cycles", group + 4 * k, waiting));
+        end
+        set_dma(5, 20, 10);
+        wait_quiet();
+      end
 
       // a failed leaf read ends every merged request with WALK_ERROR, and the next request walks again
       set_dma(100, 100, 20);
@@ -1858,6 +1930,37 @@ module srpe_tb;
       check_counters(2);
       check_counters(5);
       check_counters(7);
+    endtask
+
+    // GENERATION WRAP
+    // Eight writes over a valid descriptor bring the 3-bit generation back to its first value, so
+    // only the sweeps keep the first tables' translations from hitting again.
+    static task test_generation_wrap();
+      int keys [8];
+
+      ctrl_write(32'h0000_ff01);
+      set_dma(5, 30, 10);
+      for (int s = 0; s < 8; s++) begin
+        keys[s] = key_of(3, s);
+        add_key(keys[s], 1'b1, 1'b1, 48'h0000_7000_0000 + 48'(s) * 48'h0100_0000, 16, 16, 1'b0);
+        warm(keys[s]);
+      end
+      wait_quiet();
+
+      for (int round = 0; round < 8; round++)
+        for (int s = 0; s < 8; s++)
+          rewrite_key(keys[s]);
+      if (generation[keys[0]] % 8 != 0)
+        fail("bench: the generation has not wrapped");
+
+      for (int s = 0; s < 8; s++)
+        warm(keys[s]);
+      wait_quiet();
+      for (int s = 0; s < 8; s++)
+        if (count_results(keys[s], OK, NEVER, cycle - 2000) != 16)
+          fail($sformatf("key %0d: %0d of 16 requests after the generation wrap were OK", keys[s],
+                         count_results(keys[s], OK, NEVER, cycle - 2000)));
+      check_counters(3);
     endtask
 
     // INVALIDATION UNDER LOAD
@@ -2011,6 +2114,11 @@ module srpe_tb;
       logic [31:0] root;
       logic [63:0] mark;
       logic [127:0] marked;
+      int key;
+      logic [47:0] base;
+      logic [31:0] length;
+      logic [47:0] region_end;
+      logic [47:0] last_page;
 
       ctrl_write(32'h0000_ff01);
       set_dma(5, 30, 5);
@@ -2112,6 +2220,45 @@ module srpe_tb;
       mark = new_tag(0);
       lane_queue[0].push_back(make_request(16'(mark), rkey_of(key_plain, key_info[key_plain].key_byte), 64'h0000_3000_2000, 64, 1'b0));
       lane_queue[0].push_back(make_request(16'(mark), rkey_of(key_plain, key_info[key_plain].key_byte), 64'h0000_3000_2100, 64, 1'b1));
+      wait_quiet();
+
+      // Region ends in every slice, with random high bits in the base and length, and with a small
+      // region whose high bits are all zero, where any carry added into the end sum shows.
+      for (int s = 0; s < 8; s++)
+        for (int r = 0; r < 4; r++) begin
+          key = key_of(6 + r, s);
+          if (r < 2) begin
+            base = {1'b0, 35'({$urandom, $urandom}), 12'h400};
+            length = {1'b0, 19'($urandom) | 19'h10, 12'h400};
+          end else if (r == 3) begin
+            base = 48'h400;
+            length = 32'h400;
+          end else begin
+            base = {1'b0, 3'($urandom), 32'($urandom), 12'h800};
+            length = 32'hffff_ffff;
+          end
+          region_end = base + 48'(length);
+          last_page = (r != 2) ? (region_end - 48'd1) >> 12 : (base >> 12) + 48'h0f_ffff;
+          key_info[key] = '{key_byte: 8'($urandom), read_ok: 1'b1, write_ok: 1'b1, base: base, pages: 0, hot: 0, root: new_root()};
+          map_page(key_info[key].root, 0, random_frame());
+          if (last_page != base >> 12)
+            map_page(key_info[key].root, 32'(last_page - (base >> 12)), random_frame());
+          write_desc(key, make_descriptor(1'b1, key_info[key].key_byte, 1'b1, 1'b1, base, length, key_info[key].root));
+          directed((s + r) % 4, at_va((s + r) % 4, key, {16'd0, base}, 32'h100, 1'b0), OK, "at the base");
+          directed((s + r + 1) % 4, at_va((s + r + 1) % 4, key, {16'd0, base - 48'd1}, 1, 1'b1), BOUNDS, "one byte below the base");
+          if (r != 2) begin
+            directed((s + r + 2) % 4, at_va((s + r + 2) % 4, key, {16'd0, region_end - 48'h10}, 32'h10, 1'b0), OK,
+                     "ending at the region end");
+            directed((s + r + 3) % 4, at_va((s + r + 3) % 4, key, {16'd0, region_end - 48'h10}, 32'h11, 1'b1), BOUNDS,
+                     "one byte past the region end");
+            directed((s + r) % 4, at_va((s + r) % 4, key, {16'd0, region_end}, 1, 1'b0), BOUNDS, "at the region end");
+          end else begin
+            directed((s + r + 2) % 4, at_va((s + r + 2) % 4, key, {16'd0, last_page << 12}, 32'h100, 1'b0), OK,
+                     "page index 2^20 - 1");
+            directed((s + r + 3) % 4, at_va((s + r + 3) % 4, key, {16'd0, (last_page + 48'd1) << 12}, 32'h100, 1'b1), BOUNDS,
+                     "page index 2^20 inside the region length");
+          end
+        end
       wait_quiet();
 
       // DISABLED comes first
@@ -2334,6 +2481,20 @@ module srpe_tb;
       wait_quiet();
       if (count_results(key_k, OK, mark, mark, 0) == 0)
         fail("bench: no OK result of the key was waiting at the stalled port when the invalidation was written");
+
+      // Ports 2 and 3 offer one slice in every cycle. Each port heads the rotation once in four
+      // cycles, so port 3 takes a share of the slice while port 2 is still sending.
+      key_k = key_of(1, 5);
+      for (int i = 0; i < 200; i++) begin
+        send_page(2, key_k, i % 16);
+        send_page(3, key_k, (i + 8) % 16);
+      end
+      while (lane_queue[2].size() != 0 && lane_queue[3].size() != 0)
+        wait_cycles(1);
+      if (lane_queue[2].size() > 170 || lane_queue[3].size() > 170)
+        fail($sformatf("one slice shared by ports 2 and 3: %0d and %0d requests still queued when the other port ended",
+                       lane_queue[2].size(), lane_queue[3].size()));
+      wait_quiet();
     endtask
 
     // REGISTERS
@@ -2901,6 +3062,12 @@ module srpe_tb;
         if (clear_violations == 1)
           fail($sformatf("a translation result is valid %0d cycles after core reset", since_release));
       end
+      if (tp_req_ready != 0 && since_release < CLEAR_CYCLES) begin
+        clear_violations++;
+        if (clear_violations == 1)
+          fail($sformatf("tpN_req_ready %b high %0d cycles after core reset, before the SRAM clear ended", tp_req_ready,
+                         since_release));
+      end
       if (core_checks && since_release == 32 && rsp_ready_seen_after == 0)
         fail("iu_rsp_ready has not risen 32 cycles after core reset");
       steps::lane_cycle();
@@ -3083,6 +3250,7 @@ module srpe_tb;
       "reset_apb": steps::test_reset_apb();
       "reset_joint": steps::test_reset_joint();
       "registers": steps::test_registers();
+      "generation_wrap": steps::test_generation_wrap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     steps::finish_run();
