@@ -10,7 +10,7 @@ The design is **not signed off**. This revision has the full RTL, its testbench 
 
 | target | limit | measured | run |
 |---|---|---|---|
-| hit results per cycle at the four ports | at least 3.96 | 4.000 | `signoff run signoff/srpe.toml --only bench`, `+test=workload` |
+| hit results per cycle at the four ports, no two ports on one slice | at least 3.96 | 4.000 | `signoff run signoff/srpe.toml --only bench`, `+test=workload` |
 | hits per cycle per slice | at least 0.99 | 1.000 | same run |
 | hit latency, port to port | at most 13 cycles | 10 | same run |
 | core setup at 941 ps, slice | met | +102 ps | slice placement (ideal clocks, SS, 5% OCV, 28 ps uncertainty), `runs/slice-place-1.rst` |
@@ -23,6 +23,7 @@ The design is **not signed off**. This revision has the full RTL, its testbench 
 | hold buffers | under 8% of cell area | not measured yet | |
 | max transition | 150 ps (base), 100 ps (ECO) | not measured yet | |
 | static IR drop | 1.5% per level | not run | |
+| requests per cycle at the four ports, keys spread at random | four | about 3.27 (cycle model of the dispatch rule, not the RTL) | design review, review of later changes |
 | constraints at both levels | locked budgets | early checks pass at both levels (lock, sdc, constrained, exceptions; taps on the slice) | `signoff run --early` on the placed slice and the synthesized top |
 
 Every figure comes from the commit that carries this file. Open items and their figures are listed in `signoff/pending` and `runs/runs.rst`.
@@ -33,7 +34,7 @@ Every figure comes from the commit that carries this file. Open items and their 
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
 | `sim/` | simulation models of the two SRAM macros (a write overwrites, read data holds) |
-| `tb/` | self-checking top-level testbench, eleven runs |
+| `tb/` | self-checking top-level testbench, twelve runs |
 | `model/` | Python reference model and the two Murphi models |
 | `tests/` | reference-model tests, directed cases from model checking, the four-state reset check |
 | `flow/` | constraints by level and mode, ORFS synthesis settings, the Tcl stages (floorplan, macros, pins, power grid, scan, placement) |
@@ -55,7 +56,8 @@ Other targets: `make model` (Murphi model checks, about five minutes, outside CI
 
 ## Status
 
-- RTL, testbench, reference model and Murphi models are complete at full size. All eleven bench runs pass.
-- The mutant score at the top is below its bar, and the testbench is being strengthened against the survivors.
+- RTL, testbench, reference model and Murphi models are complete at full size. All twelve bench runs pass.
+- Mutants at the top: 24 of 30 drawn mutants caught (bar 26) and 17 of 20 in control logic (bar 14), in the sign-off mutants run on this commit's RTL and bench. Four of the six survivors change nothing seen at the ports, and one needs 262,144 counted events. It is listed in `signoff/pending`.
+- A review of the two changes made after the plan's review (one-pass dispatch, and the cap of 12 translations in flight per port) found that the ports sustain about 3.27 requests per cycle, not four, when keys spread at random over the slices (a cycle model of the dispatch rule). The locked workload, with no two ports on one slice in a cycle, measures 4.000. A two-cycle greedy dispatch is the planned fix. The review's four open faults are in the design review document.
 - Both levels are placed on the designed floorplan with positive setup slack before clock tree synthesis.
 - Not yet done: clock trees, routing, GDS, the full sign-off run, flat timing, scan shift simulation, the SLVT, hold-buffer and IR checks, and RTL freeze.
