@@ -83,13 +83,14 @@ module res_xbar
     logic [PAIRS-1:0]      ahead;
     logic [ENTRY_BITS-1:0] arriving;
 
-    // Reserved result bits [95:77] are dropped here and driven as zero at the port
+    // Reserved result bits [95:77] are dropped here and driven as zero at the
+    // port. Status bit 3 is never set by a slice, so it is not stored either.
     /* verilator lint_off UNUSEDSIGNAL */
     logic [97:0]           slice_data;
     /* verilator lint_on UNUSEDSIGNAL */
 
     assign slice_data = slice_res_data[s*98 +: 98];
-    assign arriving = {slice_res_epoch[s], slice_data[97:96], slice_data[76:0]};
+    assign arriving = {slice_res_epoch[s], slice_data[97:96], slice_data[76:20], 1'b0, slice_data[18:0]};
     assign write_entry = {ENTRIES{slice_res_valid[s]}} & ~entry_valid & (entry_valid + ENTRIES'(1));
     assign read_entry = {ENTRIES{slice_taken[s]}} & offer_entry[s];
 

@@ -83,8 +83,10 @@ module tp_port
       .gated_clk (slot_clk)
     );
 
+    // The slice number is held decoded beside the request, and no slice reads
+    // it or the reserved bits, so those bits are not stored.
     always_ff @(posedge slot_clk) begin
-      stored <= tp_req_data;
+      stored <= {2'b0, tp_req_data[125:SLICE_LSB+3], 3'b0, tp_req_data[SLICE_LSB-1:0]};
       stored_target <= arriving_target;
     end
 

@@ -88,8 +88,10 @@ module walk_port
         .gated_clk (entry_clk)
       );
 
+      // Walk reads are 32-byte aligned and walk numbers stop at 7, so address
+      // bits [4:0] and walk bit 3 are not stored.
       always_ff @(posedge entry_clk) begin
-        stored <= slice_walk_req_data[s*48 +: 48];
+        stored <= {1'b0, slice_walk_req_data[s*48+5 +: 42], 5'b0};
       end
 
       assign entry[s][i] = stored;

@@ -14,16 +14,6 @@ set_case_analysis 1 [get_ports scan_en]
 # Test mode hands the resets to the pins, as scan needs.
 set_case_analysis 1 [get_ports test_mode]
 
-# SLICE OUTPUTS TIED LOW
-# The slice ties these outputs low, so its timing view has no arc for them:
-# status bit 3 (status codes stop at 5), walk read address bits 4 to 0 (every
-# walk read is 32-byte aligned) and walk number bit 3 (WALKS is 8 in the slice
-# source, so walk numbers stop at 7). Stating the constant keeps the west-end
-# registers that store them from reading as unconstrained.
-set_case_analysis 0 [get_pins {u_slice_*/res_data[19]}]
-set_case_analysis 0 [get_pins {u_slice_*/walk_req_data[0] u_slice_*/walk_req_data[1] u_slice_*/walk_req_data[2] u_slice_*/walk_req_data[3] u_slice_*/walk_req_data[4]}]
-set_case_analysis 0 [get_pins {u_slice_*/walk_req_data[47]}]
-
 # ELECTRICAL
 set_max_transition 150 [current_design]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
