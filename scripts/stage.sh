@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Usage: scripts/stage.sh LEVEL STAGE, with LEVEL srpe_slice or srpe and STAGE
-# synth, floorplan, place or abstract. A stage reruns only when the hash of its
-# inputs differs from the one stamped by its last good run.
+# synth, floorplan, place, abstract, cts, route, final, gds or views. A stage
+# reruns only when the hash of its inputs differs from the one stamped by its
+# last good run.
 set -euo pipefail
 
 level=$1
@@ -10,6 +11,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 threads=4
+route_threads=8
 build=build/$level
 synth_work=$root/$build/synth
 results=$synth_work/results/asap7/$level/base
@@ -30,6 +32,13 @@ orfs_value() {
 
 sdc=$(orfs_value SDC_FILE)
 macros="$(orfs_value ADDITIONAL_LIBS) $(orfs_value ADDITIONAL_LEFS)"
+# A hardened block's routed views and layout, where the level has one
+views=""
+gds_inputs=""
+if [ "$level" = srpe ]; then
+  views="build/srpe_slice/views/srpe_slice.lef build/srpe_slice/views/srpe_slice.lib build/srpe_slice/views/srpe_slice_fast.lib"
+  gds_inputs="build/srpe_slice/final.gds"
+fi
 case $stage in
   synth)
     inputs="$config $sdc $(orfs_value VERILOG_FILES) $macros"
@@ -42,6 +51,26 @@ case $stage in
   place)
     inputs="$build/floorplan.odb $objects/vars.tcl $macros $sdc flow/load.tcl flow/scan.tcl flow/global_place.tcl flow/place.tcl flow/$level/settings.tcl flow/$level/chains.tcl"
     outputs="$build/place.odb"
+    ;;
+  cts)
+    inputs="$build/place.odb $objects/vars.tcl $macros $views $sdc flow/corners.tcl flow/cts.tcl flow/$level/settings.tcl flow/$level/settings_route.tcl"
+    outputs="$build/cts.odb"
+    ;;
+  route)
+    inputs="$build/cts.odb $objects/vars.tcl $macros $views $sdc flow/corners.tcl flow/route.tcl flow/$level/settings.tcl flow/$level/settings_route.tcl"
+    outputs="$build/route.odb"
+    ;;
+  final)
+    inputs="$build/route.odb $objects/vars.tcl $macros $views $sdc flow/corners.tcl flow/final.tcl flow/$level/settings.tcl flow/$level/settings_route.tcl"
+    outputs="$build/final.odb $build/final.def $build/final.v $build/final.spef"
+    ;;
+  gds)
+    inputs="$build/final.def $objects/vars.tcl $macros $views scripts/gds.sh $gds_inputs"
+    outputs="$build/final.gds"
+    ;;
+  views)
+    inputs="$build/final.odb $build/final.spef $objects/vars.tcl $macros $sdc flow/load.tcl flow/views.tcl flow/$level/settings.tcl"
+    outputs="$build/views/$level.lef $build/views/$level.lib $build/views/${level}_typical.lib $build/views/${level}_fast.lib"
     ;;
   abstract)
     inputs="$build/place.odb $objects/vars.tcl $macros $sdc flow/load.tcl flow/abstract.tcl flow/$level/settings.tcl"
@@ -57,9 +86,12 @@ mkdir -p "$build/logs"
 stamp=$build/$stage.stamp
 hash=$({
   echo "$level $stage $threads $dont_use"
+  [ "$stage" != final ] || echo "detailed routing on $route_threads threads"
   openroad -version
   yosys -V
-  sha256sum scripts/stage.sh $inputs | cut -c1-64
+  # The stage's own entries in this file count, the rest of it does not.
+  sed -n "/^  $stage)/,/;;/p" scripts/stage.sh
+  sha256sum $inputs | cut -c1-64
 } | sha256sum | cut -c1-64)
 
 current=1
@@ -87,6 +119,30 @@ case $stage in
   place)
     openroad -no_init -threads $threads -exit flow/global_place.tcl > "$log" 2>&1
     openroad -no_init -threads $threads -exit flow/place.tcl >> "$log" 2>&1
+    ;;
+  cts)
+    : > "$log"
+    if [ "$level" = srpe ]; then
+      # The top is carried to the routed slice views through its placed DEF.
+      export FLOW_PLACE_DEF=$build/place.def
+      openroad -no_init -threads $threads -exit flow/write_def.tcl >> "$log" 2>&1
+    fi
+    openroad -no_init -threads $threads -exit flow/cts.tcl >> "$log" 2>&1
+    ;;
+  route)
+    openroad -no_init -threads $threads -exit flow/route.tcl > "$log" 2>&1
+    ;;
+  final)
+    openroad -no_init -threads $route_threads -exit flow/final.tcl > "$log" 2>&1
+    ;;
+  gds)
+    scripts/gds.sh "$level" > "$log" 2>&1
+    ;;
+  views)
+    : > "$log"
+    for corner in WC TC BC; do
+      FLOW_CORNER=$corner openroad -no_init -threads $threads -exit flow/views.tcl >> "$log" 2>&1
+    done
     ;;
   abstract)
     : > "$log"

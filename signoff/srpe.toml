@@ -2,6 +2,11 @@ include = "signoff/srpe.limits.toml"
 design = "designs/srpe.json"
 patience = 4
 
+# The slice's views from its routed layout. Checks before routing name the
+# views of its placed layout instead (-D slice_views=build/srpe_slice).
+[vars]
+slice_views = "build/srpe_slice/views"
+
 [files]
 synth = "build/srpe/synth/results/asap7/srpe/base/1_2_yosys.v"
 odb = "build/srpe/final.odb"
@@ -17,8 +22,8 @@ model = ["sim/fakeram_256x64.sv"]
 
 [[macro]]
 name = "srpe_slice"
-lef = "build/srpe_slice/srpe_slice.lef"
-lib = { slow = "build/srpe_slice/srpe_slice.lib", typical = "build/srpe_slice/srpe_slice_typical.lib", fast = "build/srpe_slice/srpe_slice_fast.lib" }
+lef = "$slice_views/srpe_slice.lef"
+lib = { slow = "$slice_views/srpe_slice.lib", typical = "$slice_views/srpe_slice_typical.lib", fast = "$slice_views/srpe_slice_fast.lib" }
 gds = "build/srpe_slice/final.gds"
 
 [[mode]]

@@ -40,6 +40,45 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set width [expr {ceil(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
 set height [expr {ceil($core_area / $width / $row_height) * $row_height}]
+
+# The SRAM pins are 24 nm squares on M4 at the SRAM's edge, so the router
+# reaches them only along an M4 track. The SRAMs stand flush with the core's
+# top edge, so the core grows a row at a time until their pins lie on the M4
+# track grid (tracks every 48 nm from 12 nm, as the platform makes them). The
+# ways are 42 um tall, a whole number of tracks, so the lower way follows.
+set m4_pitch 48
+set m4_offset 12
+set rows [expr {round($height / $row_height)}]
+set pin_rows {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M4"} {
+          lappend pin_rows [expr {[$master getHeight] - ([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+  }
+}
+proc off_track {top pins pitch offset} {
+  foreach depth $pins {
+    if {($top - $depth - $offset) % $pitch != 0} { return 1 }
+  }
+  return 0
+}
+set margin_dbu [expr {round($core_margin * $dbu)}]
+set row_dbu [expr {round($row_height * $dbu)}]
+if {![llength $pin_rows]} {
+  error "no M4 signal pin found on the SRAMs"
+}
+while {[off_track [expr {$margin_dbu + $rows * $row_dbu}] [lsort -unique $pin_rows] $m4_pitch $m4_offset]} {
+  incr rows
+}
+set height [expr {$rows * $row_height}]
 puts [format "core size: cells %.0f um2, as scan flops %.0f, grown %.0f, SRAMs %.0f; core %.3f x %.3f um" \
   $cell_area $scan_area [expr {$scan_area * (1.0 + $growth_after_place)}] $sram_area $width $height]
 
