@@ -8,6 +8,8 @@ SIGNOFF_JOBS ?= 8
 all: test
 
 include flow/Makefile.inc
+-include flow/Makefile.scan
+-include flow/Makefile.checks
 
 # CI
 # The test that every landing runs: the reference model, lock, design, bench and
@@ -31,7 +33,20 @@ place-checks: check-floorplan
 
 early: slice-place top-synth
 	signoff run signoff/srpe_slice.toml -j $(SIGNOFF_JOBS) --early build/srpe_slice/place.odb --out build/signoff/srpe_slice.early
-	signoff run signoff/srpe.toml -j $(SIGNOFF_JOBS) --early build/srpe/synth/results/asap7/srpe/base/1_2_yosys.v --out build/signoff/srpe.early
+	signoff run signoff/srpe.toml -j $(SIGNOFF_JOBS) -D slice_views=build/srpe_slice --early build/srpe/synth/results/asap7/srpe/base/1_2_yosys.v --out build/signoff/srpe.early
+
+# SIGN-OFF
+# Rebuilds both levels from this checkout to GDS and the routed views, runs the
+# sign-off command on each level, slice first, and then the project's own
+# checks. Every part runs even when an earlier one fails; the exit status is
+# that of the worst.
+.PHONY: signoff
+signoff: slice-gds slice-views top-gds
+	status=0; \
+	signoff run signoff/srpe_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/srpe.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k scan-shift cell-checks clock-report flat-timing || status=1; \
+	exit $$status
 
 # MODELS
 # Murphi model checks of the walk messages and the slice pipeline, outside CI.
