@@ -14,6 +14,8 @@ module srpe_tb;
   localparam int ENABLE_SLACK = 32;        // core cycles for a CTRL change to reach the slices
   localparam int QUIET_EDGE = 4;           // first sampled edge after core_rst_n falls with every ready and valid low
   localparam int CLEAR_CYCLES = 256;
+  localparam int KILL_ACCEPT_OFFSET = 4;   // measured: accepted this many cycles after the CMD write, in S4 when the write is in S1
+  localparam logic [127:0] IDLE_SLOT = '1;  // a lane queue entry that offers nothing for a cycle
 
   // APB MAP
   localparam logic [11:0] CTRL = 12'h000;
@@ -216,6 +218,10 @@ module srpe_tb;
   int lane_idle_permille [4];
   int ready_mode [4];                      // 0 always ready, 1 random, 2 long stalls
   int low_count [4];
+  int kill_key;                            // key written against a full pipeline, or -1
+  logic [63:0] kill_accept_at;
+  int kill_port [3];                       // requests in S4, S3 and S2 when the write is in S1
+  logic [15:0] kill_tag [3];
   logic [15:0] next_tag [4];
   logic [3:0] res_held;
   logic [95:0] res_previous [4];
@@ -236,6 +242,14 @@ module srpe_tb;
   int latency_count;
   logic latency_on;
 
+  // DIRECTED CASES
+  localparam logic [63:0] T0_VA = 64'h0000_0000_0001_0000;
+  localparam logic [63:0] T1_VA = 64'h0000_0000_0011_0000;
+  localparam logic [63:0] T2_VA = 64'h0000_0000_0001_1000;
+  localparam real APB_FIRST_EDGE = 8.217;  // first apb_pclk rising edge, then every 10 ns
+  logic [31:0] case_root_a [16];           // trees of the case keys by key index
+  logic [31:0] case_root_b [16];
+
   // DMA ENGINE
   typedef struct packed {
     logic [43:0] address;
@@ -252,6 +266,8 @@ module srpe_tb;
   int credit_delay_max;
   int block_fail_next [logic [38:0]];
   int reads_of_block [logic [38:0]];
+  int held_blocks [logic [38:0]];          // reads of these blocks wait until released
+  logic [63:0] read_times [logic [38:0]][$];
   logic [255:0] dir_return [128];
   logic [127:0] dir_return_ok;
   logic [127:0] walk_tag_busy;
@@ -262,6 +278,7 @@ module srpe_tb;
 
   // HOST AND QUEUE ENGINES
   typedef struct packed {
+    logic [4:0] beats;                     // beats sent, or 0 for the number the count needs
     logic [15:0][127:0] descriptors;
     logic [255:0] header;
   } host_request_t;
@@ -690,6 +707,10 @@ module srpe_tb;
       pending[{2'(port), copy, request[15:0]}] = '{request: request, accepted: cycle};
       outstanding++;
       outstanding_on[port]++;
+      if (cycle >= kill_accept_at && cycle < kill_accept_at + 3 && request[47:35] == 0 && int'(request[34:24]) == kill_key) begin
+        kill_port[cycle - kill_accept_at] = port;
+        kill_tag[cycle - kill_accept_at] = request[15:0];
+      end
 
       // blocks that a walk of this request may read
       if (request[47:35] == 0) begin
@@ -819,7 +840,7 @@ module srpe_tb;
           end else if ($urandom_range(999, 0) >= lane_idle_permille[p]) begin
             if (lane_queue[p].size() > 0) begin
               next = lane_queue[p].pop_front();
-              have = 1'b1;
+              have = (next != IDLE_SLOT);
             end else if (lane_mode[p] == 1 && stream_keys.size() > 0) begin
               next = stream_request(p);
               have = 1'b1;
@@ -887,7 +908,9 @@ module srpe_tb;
         end
         reads_of_block[block] = reads_of(block) + 1;
         walk_reads++;
-        walk_queue.push_back('{address: address, tag: tag, due: cycle + 64'($urandom_range(walk_delay_max, walk_delay_min))});
+        read_times[block].push_back(cycle);
+        walk_queue.push_back('{address: address, tag: tag,
+                               due: held_blocks.exists(block) ? NEVER : cycle + 64'($urandom_range(walk_delay_max, walk_delay_min))});
         credit_due.push_back(cycle + 64'($urandom_range(credit_delay_max, 1)));
       end
       if (dma_credit)
@@ -945,17 +968,34 @@ module srpe_tb;
       request.header[15:0] = id;
       request.header[20:16] = 5'(count);
       request.header[24] = data_out;
+      request.beats = 0;
       return request;
     endfunction
 
     static function int host_beats(input host_request_t request);
+      if (request.beats != 0)
+        return request.beats;
       return 1 + (int'(request.header[20:16]) + 1) / 2;
     endfunction
 
     static function logic [255:0] host_beat_data(input host_request_t request, input int beat);
       if (beat == 0)
         return request.header;
+      if (beat > 8)
+        return {8{$urandom}};
       return {request.descriptors[2 * beat - 1], request.descriptors[2 * beat - 2]};
+    endfunction
+
+    // A count above 16 is taken as 16, and a last beat before the count is reached keeps the
+    // descriptors of the beats received.
+    static function int sent_count(input host_request_t request);
+      int count;
+      count = request.header[20:16];
+      if (count > 16)
+        count = 16;
+      if (host_beats(request) - 1 < (count + 1) / 2)
+        count = 2 * (host_beats(request) - 1);
+      return count;
     endfunction
 
     static function void put_big(input int offset, input int size, input logic [63:0] value);
@@ -968,7 +1008,7 @@ module srpe_tb;
       logic data_out;
       logic [31:0] total;
       logic [127:0] descriptor;
-      count = request.header[20:16];
+      count = sent_count(request);
       data_out = request.header[24];
       for (int i = 0; i < 352; i++)
         iu_expected[i] = 8'd0;
@@ -1030,7 +1070,7 @@ module srpe_tb;
         return;
       end
       sent = srp_sent.pop_front();
-      count = sent.request.header[20:16];
+      count = sent_count(sent.request);
 
       // tag: the lowest entry free when the header was taken
       tag = seen_big(8, 8);
@@ -1743,6 +1783,7 @@ module srpe_tb;
       logic [38:0] target_block [8];
       logic [7:0] joined;
       int second_keys [8];
+      int stale_blocks [logic [38:0]];
 
       ctrl_write(32'h0000_ff01);
       set_dma(10, 80, 20);
@@ -1913,9 +1954,32 @@ module srpe_tb;
       wait_cycles(400);
       if (walk_reads - reads_before != 16)
         fail($sformatf("%0d walk reads with 16 credits and none returned", walk_reads - reads_before));
+
+      // Slice 6 has five walks that wait for a credit or sit in its two walk_port entries. An
+      // invalidation makes them stale, so at most those two reads still go out and every
+      // request on them ends with KEY.
+      mark = cycle;
+      invalidate(keys[6]);
+      stale_blocks.delete();
+      root = key_info[keys[6]].root;
+      for (int page = 30; page < 35; page++) begin
+        stale_blocks[dir_block_of(root, page)] = 1;
+        stale_blocks[leaf_block_of(root, page)] = 1;
+      end
+      earlier = 0;
+      foreach (stale_blocks[block])
+        earlier += reads_of(block);
       credit_delay_max = 1;
       credit_hold = 1'b0;
       wait_quiet();
+      total = 0;
+      foreach (stale_blocks[block])
+        total += reads_of(block);
+      if (total - earlier > 2)
+        fail($sformatf("%0d walk reads of the invalidated key after done, from walks that had at most 2 in walk_port", total - earlier));
+      if (count_results(keys[6], KEY, mark, mark) != 5)
+        fail($sformatf("%0d of 5 requests on walks made stale while waiting for a credit ended with KEY",
+                       count_results(keys[6], KEY, mark, mark)));
 
       // every walk of one slice busy, with hits mixed in
       set_dma(150, 250, 10);
@@ -1927,6 +1991,12 @@ module srpe_tb;
       wait_quiet();
       $display("most walk reads outstanding for one slice: %0d", walks_in_flight_max);
 
+      set_dma(5, 20, 10);
+      case_setup();
+      case_fill_race();
+      case_walk_freed_under_waiter();
+      case_replay_reservation();
+
       check_counters(2);
       check_counters(5);
       check_counters(7);
@@ -1937,6 +2007,14 @@ module srpe_tb;
     // only the sweeps keep the first tables' translations from hitting again.
     static task test_generation_wrap();
       int keys [8];
+      logic [38:0] held_leaf;
+      logic [38:0] held_dir;
+      logic [38:0] held_dir_new;
+      logic [15:0] stale_t0;
+      logic [15:0] stale_t2;
+      logic [15:0] late_t0;
+      logic [15:0] late_t2;
+      int reads_before;
 
       ctrl_write(32'h0000_ff01);
       set_dma(5, 30, 10);
@@ -1947,11 +2025,48 @@ module srpe_tb;
       end
       wait_quiet();
 
-      for (int round = 0; round < 8; round++)
+      // Cases stale_walk_must_not_fill on K0 and merge_onto_stale_walk on K1 go through the
+      // same eight rounds. The T0 walk holds its leaf read over the first write, and the T2 walk
+      // holds its directory read over all eight.
+      case_setup(1'b1);
+      held_leaf = block_of(0, case_root_a[0], T0_VA, 1'b1);
+      held_dir = block_of(8, case_root_a[8], T2_VA, 1'b0);
+      held_blocks[held_leaf] = 1;
+      held_blocks[held_dir] = 1;
+      reads_before = reads_of(held_leaf);
+      stale_t0 = case_send(0, 0, T0_VA);
+      wait_read(held_leaf, reads_before, "the leaf of T0");
+      reads_before = reads_of(held_dir);
+      stale_t2 = case_send(1, 8, T2_VA);
+      wait_read(held_dir, reads_before, "the directory of T2");
+
+      for (int round = 0; round < 8; round++) begin
         for (int s = 0; s < 8; s++)
           rewrite_key(keys[s]);
-      if (generation[keys[0]] % 8 != 0)
+        case_write(0, (round % 2 == 0 || round == 7) ? case_root_b[0] : case_root_a[0]);
+        if (round == 0)
+          release_block(held_leaf, 1);
+        case_write(8, case_root_b[8]);
+      end
+      if (generation[keys[0]] % 8 != 0 || generation[0] % 8 != 0 || generation[8] % 8 != 0)
         fail("bench: the generation has not wrapped");
+
+      held_dir_new = block_of(8, case_root_b[8], T2_VA, 1'b0);
+      held_blocks[held_dir_new] = 1;
+      reads_before = reads_of(held_dir_new);
+      late_t2 = case_send(3, 8, T2_VA);
+      wait_read(held_dir_new, reads_before, "the directory of T2 in the new tables");
+      release_block(held_dir, 1);
+      release_block(held_dir_new, 11);
+      reads_before = reads_of(block_of(0, case_root_b[0], T0_VA, 1'b1));
+      late_t0 = case_send(2, 0, T0_VA);
+      wait_quiet();
+      expect_status(1, stale_t2, KEY, "merge_onto_stale_walk: request of the stale walk");
+      expect_status(3, late_t2, OK, "merge_onto_stale_walk: T2 after the wrap");
+      expect_status(0, stale_t0, KEY, "stale_walk_must_not_fill: request whose walk went stale");
+      expect_status(2, late_t0, OK, "stale_walk_must_not_fill: T0 after the wrap");
+      if (reads_of(block_of(0, case_root_b[0], T0_VA, 1'b1)) != reads_before + 1)
+        fail("stale_walk_must_not_fill: T0 after the wrap did not walk the new tables");
 
       for (int s = 0; s < 8; s++)
         warm(keys[s]);
@@ -1961,6 +2076,409 @@ module srpe_tb;
           fail($sformatf("key %0d: %0d of 16 requests after the generation wrap were OK", keys[s],
                          count_results(keys[s], OK, NEVER, cycle - 2000)));
       check_counters(3);
+      case_stale_walk_keeps_its_return();
+      case_stale_marking();
+      case_stale_after_fill();
+    endtask
+
+    // DIRECTED CASES FROM THE MODEL CHECKING
+    // K0 is key 0 and K1 key 8, both in set 0x10 of slice 0 for T0, T1 and T2. Each key has its
+    // own trees, so that the reads of one key's walks can be held apart from the other's.
+    static function logic [38:0] block_of(input int key, input logic [31:0] root, input logic [63:0] va, input logic leaf);
+      int page;
+      page = int'(va[47:12]);
+      return leaf ? leaf_block_of(root, page) : dir_block_of(root, page);
+    endfunction
+
+    static task case_write(input int key, input logic [31:0] root, input logic valid = 1'b1);
+      key_info_t info;
+      info = key_info[key];
+      info.root = root;
+      key_info[key] = info;
+      write_desc(key, make_descriptor(valid, info.key_byte, 1'b1, 1'b1, 48'd0, 32'h0020_0000, root));
+    endtask
+
+    // Registers K0 and K1, and K0's counterparts (local key 0) in slices 1 to 7 with keys_more.
+    static task case_setup(input logic keys_more = 1'b0);
+      int key;
+      for (int p = 0; p < 4; p++)
+        lane_idle_permille[p] = 0;
+      for (int i = 0; i < (keys_more ? 9 : 2); i++) begin
+        key = (i < 2) ? 8 * i : i - 1;
+        key_info[key] = '{key_byte: (key == 0) ? 8'hc3 : ((key == 8) ? 8'h5a : 8'($urandom)), read_ok: 1'b1, write_ok: 1'b1,
+                          base: 48'd0, pages: 512, hot: 0, root: 32'd0};
+        case_root_a[key] = map_tables(512);
+        case_root_b[key] = map_tables(512);
+        case_write(key, case_root_a[key]);
+      end
+    endtask
+
+    static function logic [15:0] case_send(input int port, input int key, input logic [63:0] va);
+      logic [15:0] tag;
+      tag = new_tag(port);
+      lane_queue[port].push_back(make_request(tag, rkey_of(key, key_info[key].key_byte), va, 8, 1'b0));
+      return tag;
+    endfunction
+
+    // status of the last result of that port and tag, or 15 when there is none
+    static function logic [3:0] case_status(input int port, input logic [15:0] tag);
+      for (int i = result_log.size() - 1; i >= 0; i--)
+        if (result_log[i].port == 2'(port) && result_log[i].request[15:0] == tag)
+          return result_log[i].result[19:16];
+      return 4'hf;
+    endfunction
+
+    // Releases the held reads of a block, or the oldest few of them while the block stays held.
+    static task release_block(input logic [38:0] block, input int delay, input int count = 1000);
+      release_block_at(block, cycle + 64'(delay), count);
+    endtask
+
+    static task release_block_at(input logic [38:0] block, input logic [63:0] due, input int count = 1000);
+      walk_t walk;
+      if (count == 1000)
+        held_blocks.delete(block);
+      foreach (walk_queue[i]) begin
+        walk = walk_queue[i];
+        if (walk.address[43:5] == block && walk.due == NEVER && count > 0) begin
+          walk.due = due;
+          walk_queue[i] = walk;
+          count--;
+        end
+      end
+    endtask
+
+    // The core cycle at which an APB write posted now completes: the server starts it at the
+    // next apb_pclk rising edge and ends it two edges later.
+    static function logic [63:0] apb_write_end_cycle();
+      real start;
+      real finish;
+      real low;
+      start = APB_FIRST_EDGE + 10.0 * $ceil(($realtime - APB_FIRST_EDGE) / 10.0 + 0.000001);
+      finish = start + 20.0;
+      low = period_ns - $floor(period_ns * 500.0) / 1000.0;
+      return 64'($floor((finish - low) / period_ns)) + 1;
+    endfunction
+
+    // Writes or invalidates a key with a held leaf returned so that the fill's S1 slot comes
+    // offset cycles after the command's write slot. The write is granted 10 cycles after the
+    // CMD write, and the fill 8 - c cycles after the return at the pins in column c.
+    static task case_command_with_return(input int key, input logic [3:0] op, input logic [31:0] root,
+                                         input logic [38:0] leaf, input int offset);
+      key_info_t info;
+      logic [127:0] descriptor;
+      logic [63:0] finish;
+      logic [1:0] outcome;
+      info = key_info[key];
+      info.root = root;
+      key_info[key] = info;
+      descriptor = make_descriptor(1'b1, info.key_byte, 1'b1, 1'b1, 48'd0, 32'h0020_0000, root);
+      if (op == OP_WRITE_DESC)
+        for (int i = 0; i < 4; i++)
+          apb_write(DESC0 + 12'(4 * i), descriptor[32 * i +: 32]);
+      apb_write(ARG, 32'(key));
+      finish = apb_write_end_cycle();
+      release_block_at(leaf, finish + 64'(2 + offset + key % 4));
+      apb_write(CMD, {28'd0, op});
+      cmd_written_at = cycle;
+      if (cycle != finish)
+        fail($sformatf("bench: the CMD write ended at cycle %0d, predicted %0d", cycle, finish));
+      if (op == OP_WRITE_DESC)
+        add_version(key, descriptor);
+      else begin
+        descriptor = versions[key][versions[key].size() - 1].descriptor;
+        descriptor[0] = 1'b0;
+        versions[key].push_back('{descriptor: descriptor, created: cycle, retired: NEVER});
+        generation[key]++;
+      end
+      poll_command(outcome);
+      if (outcome == 2'b01)
+        retire_versions(key);
+      expect_done(outcome, $sformatf("command %0d on key %0d around the fill", op, key));
+    endtask
+
+    // stale_marking
+    // The offsets take K0 and its counterparts in the other slices in turn, so that no write
+    // waits for the sweep of the one before. K0 comes twice, the second time with T1, since T0
+    // is cached by then.
+    static task case_stale_marking();
+      logic [38:0] leaf;
+      logic [15:0] first;
+      logic [15:0] later;
+      logic [31:0] root;
+      logic [63:0] va;
+      int key;
+      case_write(0, case_root_a[0]);
+      for (int offset = -2; offset <= 6; offset++) begin
+        key = (offset + 2) % 8;
+        va = (offset == 6) ? T1_VA : T0_VA;
+        root = key_info[key].root;
+        leaf = block_of(key, root, va, 1'b1);
+        held_blocks[leaf] = 1;
+        first = case_send(0, key, va);
+        wait_read(leaf, reads_of(leaf), "the leaf of T0");
+        root = (root == case_root_a[key]) ? case_root_b[key] : case_root_a[key];
+        case_command_with_return(key, OP_WRITE_DESC, root, leaf, offset);
+        later = case_send(1, key, va);
+        wait_quiet();
+        if (case_status(0, first) != KEY && case_status(0, first) != OK)
+          fail($sformatf("stale_marking at offset %0d: status %0d for the request of the stale walk", offset,
+                         case_status(0, first)));
+        expect_status(1, later, OK, $sformatf("stale_marking at offset %0d: T0 after done", offset));
+      end
+    endtask
+
+    // stale_after_fill
+    // Slices 1 to 7 take one offset each, on the page in set 0x10 that stale_marking left
+    // uncached.
+    static task case_stale_after_fill();
+      logic [38:0] leaf;
+      logic [15:0] tags [16];
+      int ports [16];
+      logic [15:0] later;
+      int key;
+      for (int offset = 0; offset >= -6; offset--) begin
+        key = 1 - offset;
+        leaf = block_of(key, key_info[key].root, T1_VA, 1'b1);
+        held_blocks[leaf] = 1;
+        send_each_cycle(key, T1_VA, 3, tags, ports);
+        wait_read(leaf, reads_of(leaf), "the leaf of T1");
+        wait_cycles(10);
+        case_command_with_return(key, OP_INVALIDATE, key_info[key].root, leaf, offset);
+        later = case_send(3, key, T1_VA);
+        wait_quiet();
+        for (int i = 0; i < 3; i++)
+          if (case_status(ports[i], tags[i]) != KEY && case_status(ports[i], tags[i]) != OK)
+            fail($sformatf("stale_after_fill at offset %0d: status %0d for request %0d", offset,
+                           case_status(ports[i], tags[i]), i));
+        expect_status(3, later, KEY, $sformatf("stale_after_fill at offset %0d: T0 after done", offset));
+      end
+    endtask
+
+    // stale_walk_keeps_its_return
+
+    static task wait_read(input logic [38:0] block, input int reads_before, input string what);
+      for (int i = 0; i < 2000 && reads_of(block) == reads_before; i++)
+        wait_cycles(1);
+      if (reads_of(block) == reads_before)
+        fail($sformatf("bench: %s was never read", what));
+    endtask
+
+    static task expect_status(input int port, input logic [15:0] tag, input logic [3:0] status, input string what);
+      if (case_status(port, tag) != status)
+        fail($sformatf("%s: status %0d, expected %0d", what, case_status(port, tag), status));
+    endtask
+
+    // cycle of the n-th read of a block after a cycle, or NEVER
+    static function logic [63:0] read_after(input logic [38:0] block, input logic [63:0] from, input int n = 1);
+      if (!read_times.exists(block))
+        return NEVER;
+      foreach (read_times[block][i])
+        if (read_times[block][i] > from) begin
+          n--;
+          if (n == 0)
+            return read_times[block][i];
+        end
+      return NEVER;
+    endfunction
+
+    // Queues requests so that one is offered in each of the next cycles, from port 0 upward.
+    static task send_each_cycle(input int key, input logic [63:0] va, input int count, output logic [15:0] tags [16],
+                                output int ports [16]);
+      for (int i = 0; i < count; i++) begin
+        ports[i] = i % 4;
+        for (int p = 0; p < 4; p++)
+          if (p == i % 4)
+            tags[i] = case_send(p, key, va);
+          else
+            lane_queue[p].push_back(IDLE_SLOT);
+      end
+    endtask
+
+    // fill_race
+    static task case_fill_race();
+      logic [38:0] dir;
+      logic [38:0] leaf;
+      logic [38:0] leaf_t1;
+      logic [38:0] leaf_t2;
+      logic [15:0] first;
+      logic [15:0] tags [16];
+      int ports [16];
+      int dir_reads;
+      int leaf_reads;
+      int t1_reads;
+      int t2_reads;
+      logic [31:0] walks_before;
+      logic [31:0] walks_after;
+      dir = block_of(0, case_root_a[0], T0_VA, 1'b0);
+      leaf = block_of(0, case_root_a[0], T0_VA, 1'b1);
+      read_counter(2, walks_before);
+      dir_reads = reads_of(dir);
+      leaf_reads = reads_of(leaf);
+      held_blocks[leaf] = 1;
+      first = case_send(0, 0, T0_VA);
+      wait_read(leaf, leaf_reads, "the leaf of T0");
+
+      // the return reaches the pins as the seventh of thirteen requests is accepted
+      send_each_cycle(0, T0_VA, 13, tags, ports);
+      release_block(leaf, 7);
+      wait_quiet();
+      if (reads_of(dir) - dir_reads != 1 || reads_of(leaf) - leaf_reads != 1)
+        fail($sformatf("fill_race: %0d directory and %0d leaf reads for T0, expected one of each", reads_of(dir) - dir_reads,
+                       reads_of(leaf) - leaf_reads));
+      expect_status(0, first, OK, "fill_race: the request that walked");
+      for (int i = 0; i < 13; i++)
+        expect_status(ports[i], tags[i], OK, $sformatf("fill_race: request %0d around the return", i));
+      read_counter(2, walks_after);
+      if (walks_after != walks_before + 1)
+        fail($sformatf("fill_race: the walk counter rose by %0d, expected 1", walks_after - walks_before));
+
+      // T1 and T2 take the other way and then the LRU way, and both hit on repeat
+      leaf_t1 = block_of(0, case_root_a[0], T1_VA, 1'b1);
+      leaf_t2 = block_of(8, case_root_a[8], T2_VA, 1'b1);
+      t1_reads = reads_of(leaf_t1);
+      t2_reads = reads_of(leaf_t2);
+      for (int round = 0; round < 2; round++) begin
+        tags[0] = case_send(1, 0, T1_VA);
+        wait_quiet();
+        tags[1] = case_send(2, 8, T2_VA);
+        wait_quiet();
+        expect_status(1, tags[0], OK, "fill_race: T1");
+        expect_status(2, tags[1], OK, "fill_race: T2");
+      end
+      if (reads_of(leaf_t1) - t1_reads != 1 || reads_of(leaf_t2) - t2_reads != 1)
+        fail($sformatf("fill_race: %0d and %0d walks of T1 and T2 for two requests each, expected one each",
+                       reads_of(leaf_t1) - t1_reads, reads_of(leaf_t2) - t2_reads));
+    endtask
+
+    // walk_freed_under_waiter
+    static task case_walk_freed_under_waiter();
+      logic [38:0] dir_k1;
+      logic [38:0] leaf;
+      logic [38:0] leaf_t1;
+      logic [15:0] t0_tags [16];
+      logic [15:0] t1_tags [16];
+      int t0_ports [16];
+      int t1_ports [16];
+      int reads_before;
+      int t1_reads;
+      dir_k1 = block_of(8, case_root_a[8], T2_VA, 1'b0);
+      leaf = block_of(0, case_root_a[0], T0_VA, 1'b1);
+      leaf_t1 = block_of(0, case_root_a[0], T1_VA, 1'b1);
+      case_write(0, case_root_a[0]);
+      case_write(8, case_root_a[8]);
+
+      // seven walks of K1 hold their directory reads, so one walk entry stays free
+      held_blocks[dir_k1] = 1;
+      reads_before = reads_of(dir_k1);
+      for (int i = 0; i < 7; i++)
+        void'(case_send(i % 4, 8, 64'h0004_0000 + 64'(i) * 4096));
+      for (int i = 0; i < 2000 && reads_of(dir_k1) < reads_before + 7; i++)
+        wait_cycles(1);
+
+      held_blocks[leaf] = 1;
+      reads_before = reads_of(leaf);
+      t1_reads = reads_of(leaf_t1);
+      send_each_cycle(0, T0_VA, 3, t0_tags, t0_ports);
+      wait_read(leaf, reads_before, "the leaf of T0");
+      wait_cycles(20);
+      release_block(leaf, 1);
+      wait_cycles(2);
+      send_each_cycle(0, T1_VA, 8, t1_tags, t1_ports);
+      wait_cycles(100);
+      release_block(dir_k1, 1);
+      wait_quiet();
+      if (reads_of(leaf) != reads_before + 1 || reads_of(leaf_t1) != t1_reads + 1)
+        fail($sformatf("walk_freed_under_waiter: %0d and %0d leaf reads for T0 and T1, expected one each",
+                       reads_of(leaf) - reads_before, reads_of(leaf_t1) - t1_reads));
+      for (int i = 0; i < 3; i++)
+        expect_status(t0_ports[i], t0_tags[i], OK, $sformatf("walk_freed_under_waiter: T0 request %0d", i));
+      for (int i = 0; i < 8; i++)
+        expect_status(t1_ports[i], t1_tags[i], OK, $sformatf("walk_freed_under_waiter: T1 request %0d", i));
+    endtask
+
+    // replay_reservation
+    static task case_replay_reservation();
+      logic [38:0] dir_k0;
+      logic [38:0] dir_k1;
+      logic [15:0] x;
+      logic [15:0] y;
+      logic [15:0] t2_tags [16];
+      int t2_ports [16];
+      logic [63:0] freed;
+      logic [63:0] x_walk;
+      logic [63:0] y_walk;
+      logic [63:0] t2_walk;
+      int reads_before;
+      dir_k0 = block_of(0, case_root_a[0], T0_VA, 1'b0);
+      dir_k1 = block_of(8, case_root_a[8], T2_VA, 1'b0);
+      case_write(0, case_root_a[0]);
+      case_write(8, case_root_a[8]);
+
+      // eight walks of K1 hold their directory reads, so every walk entry is busy
+      held_blocks[dir_k1] = 1;
+      reads_before = reads_of(dir_k1);
+      for (int i = 0; i < 8; i++)
+        void'(case_send(i % 4, 8, 64'h0008_0000 + 64'(i) * 4096));
+      for (int i = 0; i < 2000 && reads_of(dir_k1) < reads_before + 8; i++)
+        wait_cycles(1);
+      x = case_send(0, 0, T0_VA);
+      wait_cycles(1);
+      y = case_send(1, 0, T1_VA);
+      wait_cycles(40);
+
+      // one walk of K1 finishes, then T2 misses in each of the next six cycles
+      freed = cycle;
+      release_block(dir_k1, 1, 1);
+      send_each_cycle(8, T2_VA, 6, t2_tags, t2_ports);
+      wait_cycles(50);
+      release_block(dir_k1, 1);
+      wait_quiet();
+      x_walk = read_after(dir_k0, freed, 1);
+      y_walk = read_after(dir_k0, freed, 2);
+      t2_walk = read_after(dir_k1, freed, 1);
+      if (!(x_walk < y_walk && y_walk < t2_walk))
+        fail($sformatf("replay_reservation: walks of X, Y and T2 started %0d, %0d and %0d cycles after an entry freed",
+                       x_walk - freed, y_walk - freed, t2_walk - freed));
+      expect_status(0, x, OK, "replay_reservation: X");
+      expect_status(1, y, OK, "replay_reservation: Y");
+      for (int i = 0; i < 6; i++)
+        expect_status(t2_ports[i], t2_tags[i], OK, $sformatf("replay_reservation: T2 request %0d", i));
+    endtask
+
+    // stale_walk_keeps_its_return
+    // The DMA model fails any walk read whose tag is still outstanding.
+    static task case_stale_walk_keeps_its_return();
+      logic [38:0] dir_a;
+      logic [38:0] dir_b;
+      logic [38:0] leaf_a;
+      logic [15:0] first;
+      logic [15:0] t1;
+      logic [15:0] t0;
+      int reads_before;
+      dir_a = block_of(0, case_root_a[0], T0_VA, 1'b0);
+      dir_b = block_of(0, case_root_b[0], T0_VA, 1'b0);
+      leaf_a = block_of(0, case_root_a[0], T0_VA, 1'b1);
+      case_write(0, case_root_a[0]);
+      held_blocks[dir_a] = 1;
+      held_blocks[dir_b] = 1;
+      reads_before = reads_of(dir_a);
+      first = case_send(0, 0, T0_VA);
+      wait_read(dir_a, reads_before, "the directory of T0");
+      case_write(0, case_root_b[0]);
+      reads_before = reads_of(dir_b);
+      t1 = case_send(1, 0, T1_VA);
+      t0 = case_send(2, 0, T0_VA);
+      for (int i = 0; i < 2000 && reads_of(dir_b) < reads_before + 2; i++)
+        wait_cycles(1);
+      reads_before = reads_of(leaf_a);
+      release_block(dir_a, 1);
+      release_block(dir_b, 11);
+      wait_quiet();
+      expect_status(0, first, KEY, "stale_walk_keeps_its_return: request of the stale walk");
+      if (reads_of(leaf_a) != reads_before)
+        fail("stale_walk_keeps_its_return: the stale walk read its leaf after the directory return");
+      expect_status(1, t1, OK, "stale_walk_keeps_its_return: T1 after done");
+      expect_status(2, t0, OK, "stale_walk_keeps_its_return: T0 after done");
     endtask
 
     // INVALIDATION UNDER LOAD
@@ -2308,6 +2826,7 @@ module srpe_tb;
       int free_tag;
       logic [31:0] value;
       host_request_t request;
+      int shapes [9][2];                   // header count and beats sent
 
       target_delay_max = 40;
       cmd_ready_permille = 200;
@@ -2421,6 +2940,36 @@ module srpe_tb;
         host_queue.push_back(request);
       end
       wait_quiet();
+
+      // malformed requests: early last, extra descriptor beats, a count above 16
+      shapes = '{'{5, 2}, '{3, 1}, '{2, 4}, '{16, 5}, '{20, 0}, '{31, 9}, '{7, 4}, '{0, 3}, '{1, 1}};
+      foreach (shapes[i]) begin
+        request = host_request(0);
+        request.header[20:16] = 5'(shapes[i][0]);
+        request.beats = 5'(shapes[i][1]);
+        host_queue.push_back(request);
+      end
+      host_queue.push_back(host_request(16));
+      wait_quiet();
+      expect_headers(9 + 34 + 30 + 10, "malformed requests");
+
+      // the credit saturates at 65535 instead of wrapping
+      target_hold = 1'b1;
+      load(65534);
+      host_queue.push_back(host_request(1));
+      wait_cycles(200);
+      expect_headers(9 + 34 + 30 + 11, "limit 65534");
+      release_tag(held_tags[0], 5);
+      wait_cycles(100);
+      for (int i = 0; i < 8; i++)
+        host_queue.push_back(host_request($urandom_range(2, 0)));
+      wait_cycles(500);
+      expect_headers(9 + 34 + 30 + 19, "credit saturated at 65535");
+      target_hold = 1'b0;
+      while (held_tags.size() > 0)
+        release_tag(held_tags[0], 0);
+      wait_quiet();
+
       check_stale_counter();
       for (int number = 33; number < 64; number += 15) begin
         read_counter(number, value);
@@ -2495,6 +3044,85 @@ module srpe_tb;
         fail($sformatf("one slice shared by ports 2 and 3: %0d and %0d requests still queued when the other port ended",
                        lane_queue[2].size(), lane_queue[3].size()));
       wait_quiet();
+
+      // DESCRIPTOR WRITE AGAINST A FULL PIPELINE
+      // Slice s takes a hit of its key in every cycle, one port after the other, and each port
+      // sends two hits to other slices between its own. The key's requests accepted from 4
+      // cycles after the CMD write on are misses to pages not yet cached, and walk reads take 600
+      // cycles from the CMD write on. The first three are in S4 to S2 when the write reaches S1,
+      // so they must end with KEY and start no walk of the old tables. A walk started for one of
+      // them would also give an OK of the old tables long after done.
+      for (int s = 0; s < 8; s++) begin
+        add_key(key_of(3, s), 1'b1, 1'b1, 48'h0000_6808_0000 + 48'(s) * 48'h0100_0000, 64, 16, 1'b0);
+        warm(key_of(3, s));
+      end
+      wait_quiet();
+      for (int s = 0; s < 8; s++) begin
+        for (int t = 0; t < 300; t++)
+          for (int p = 0; p < 4; p++)
+            case ((t + 4 - p) % 4)
+              0: lane_queue[p].push_back(page_request(p, key_of(3, s), $urandom_range(15, 0)));
+              3: lane_queue[p].push_back(IDLE_SLOT);
+              default: lane_queue[p].push_back(page_request(p, key_of(1, (s + 1 + (t + p) % 7) % 8), $urandom_range(15, 0)));
+            endcase
+        wait_cycles(60);
+        write_in_kill_window(key_of(3, s));
+      end
+    endtask
+
+    // Rewrites the key with fresh tables while the lane queues hold a full pipeline of its hits.
+    static task write_in_kill_window(input int key);
+      key_info_t info;
+      logic [31:0] old_root;
+      logic [127:0] descriptor;
+      logic [1:0] outcome;
+      int old_reads;
+      int page;
+      info = key_info[key];
+      old_root = info.root;
+      info.root = map_tables(info.pages);
+      key_info[key] = info;
+      descriptor = make_descriptor(1'b1, info.key_byte, info.read_ok, info.write_ok, info.base, info.pages * 4096, info.root);
+      for (int i = 0; i < 4; i++)
+        apb_write(DESC0 + 12'(4 * i), descriptor[32 * i +: 32]);
+      apb_write(ARG, 32'(key));
+      kill_key = key;
+      kill_port = '{-1, -1, -1};
+      apb_write(CMD, {28'd0, OP_WRITE_DESC});
+      cmd_written_at = cycle;
+      kill_accept_at = cycle + KILL_ACCEPT_OFFSET;
+      add_version(key, descriptor);
+      old_reads = reads_of(dir_block_of(old_root, 0));
+
+      // queue entry i is accepted i + 2 cycles after the CMD write
+      page = 16;
+      for (int p = 0; p < 4; p++)
+        for (int i = KILL_ACCEPT_OFFSET - 2; i < 16 && i < lane_queue[p].size(); i++)
+          if (lane_queue[p][i] != IDLE_SLOT && int'(lane_queue[p][i][34:24]) == key) begin
+            lane_queue[p][i] = page_request(p, key, page);
+            page++;
+          end
+      set_dma(600, 600, 10);
+      poll_command(outcome);
+      if (outcome == 2'b01)
+        retire_versions(key);
+      expect_done(outcome, $sformatf("WRITE_DESC of key %0d against a full pipeline", key));
+
+      for (int p = 0; p < 4; p++)
+        lane_queue[p].delete();
+      set_dma(5, 30, 10);
+      wait_quiet();
+      if (reads_of(dir_block_of(old_root, 0)) != old_reads)
+        fail($sformatf("key %0d: %0d walks of the old tables started after the CMD write, when every request to them had been killed",
+                       key, reads_of(dir_block_of(old_root, 0)) - old_reads));
+      for (int k = 0; k < 3; k++)
+        if (kill_port[k] < 0)
+          fail($sformatf("bench: no request of key %0d was accepted %0d cycles after the CMD write", key, KILL_ACCEPT_OFFSET + k));
+        else if (case_status(kill_port[k], kill_tag[k]) != KEY)
+          fail($sformatf("the request of key %0d in S%0d when the write was in S1 ended with status %0d", key, 4 - k,
+                         case_status(kill_port[k], kill_tag[k])));
+      kill_key = -1;
+      kill_accept_at = NEVER;
     endtask
 
     // REGISTERS
@@ -3027,7 +3655,7 @@ module srpe_tb;
 
   initial begin
     apb_pclk = 1'b0;
-    #(3.217);
+    #(APB_FIRST_EDGE - 5.0);
     forever #5 apb_pclk = ~apb_pclk;
   end
 
@@ -3065,7 +3693,7 @@ module srpe_tb;
       if (tp_req_ready != 0 && since_release < CLEAR_CYCLES) begin
         clear_violations++;
         if (clear_violations == 1)
-          fail($sformatf("tpN_req_ready %b high %0d cycles after core reset, before the SRAM clear ended", tp_req_ready,
+          fail($sformatf("tpN_req_ready %b high %0d cycles after core reset, reads_before the SRAM clear ended", tp_req_ready,
                          since_release));
       end
       if (core_checks && since_release == 32 && rsp_ready_seen_after == 0)
@@ -3188,6 +3816,9 @@ module srpe_tb;
     ctrl_history.push_back('{at: 0, ctrl: 16'hff00});
     cold_permille = 0;
     credit_hold = 1'b0;
+    kill_key = -1;
+    kill_accept_at = NEVER;
+    kill_port = '{-1, -1, -1};
     steps::set_dma(5, 30, 10);
     walk_reads = 0;
     walks_in_flight_max = 0;
