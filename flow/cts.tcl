@@ -95,7 +95,11 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 15
+# At the top, a stop at the buffer cap is reported and the stage goes on, so
+# that the run shows the misses that remain.
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
+  puts "hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 write_db $::env(FLOW_BUILD)/cts.odb

@@ -33,7 +33,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 15
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
+  puts "hold repair stopped: $message"
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/reports/route_congestion_timing.rpt

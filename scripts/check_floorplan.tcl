@@ -68,9 +68,9 @@ if {[llength $descriptors] != 1 || [llength $ways] != 2} {
       fail "[$way getName] is [$way getOrient], not R0"
     }
     if {[$box xMax] != [$core xMax] || [$box yMax] != $top} {
-      fail "[$way getName] at ([um [$box xMax]], [um [$box yMax]]) is not stacked flush in the north-east core corner"
+      fail "[$way getName] at ([um [$box xMax]], [um [$box yMax]]) is not stacked in the north-east core corner, $way_gap um apart"
     }
-    set top [$box yMin]
+    set top [expr {[$box yMin] - round($way_gap * $dbu)}]
   }
   foreach inst [list {*}$descriptors {*}$ways] {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {

@@ -6,6 +6,7 @@ set clock_pin_buffer BUFx4_ASAP7_75t_L
 set sram_clock_depth 1         ;# buffer stages from the clock port
 set clock_cluster_size 16
 set clock_cluster_diameter 30   ;# um
+set hold_buffer_percent 30       ;# of the instances, most hold repair may add
 set hold_margin 10              ;# ps, for flat timing and the ECO's hold uncertainty of 10 ps
 
 # GLOBAL ROUTING

@@ -117,6 +117,7 @@ foreach way $ways {
   set way_height [expr {double([$master getHeight]) / $dbu}]
   set top [expr {$top - $way_height}]
   place_macro -macro_name [$way getName] -location [list [expr {$core_margin + $width - $way_width}] $top] -orientation R0 -exact
+  set top [expr {$top - $way_gap}]
 }
 foreach inst [list $descriptor {*}$ways] {
   $inst setPlacementStatus FIRM

@@ -8,6 +8,9 @@ set core_margin 0.54            ;# keeps the boundary rails and straps off the d
 
 # MACROS
 set macro_halo 1.08             ;# rows kept clear around each SRAM, um
+# Abutted, the upper way's lowest pin wire broke M4 spacing to the lower way's
+# obstruction. The gap is a whole number of M4 tracks, so both stay on track.
+set way_gap 0.48                ;# um
 
 # PINS
 set pin_layer M5

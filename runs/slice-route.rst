@@ -1,0 +1,102 @@
+Slice clock tree and routing
+============================
+
+These runs took the slice from its placement to a routed, filled and streamed
+layout, and then through the first full sign-off run. Flow figures are the
+flow's own (slow corner for setup, fast for hold, 5% OCV, 28 ps and 5 ps of
+uncertainty, placement or global-route parasitics unless noted).
+
+SRAM clocking (S6)
+------------------
+
+The tree builder puts the three SRAMs on a macro tree of their own, so their
+clock pins are taken off the net before the tree is built and fed again
+afterwards. We tried three points to feed them from, in three runs of the
+clock tree stage on the same placement:
+
+================================ ============ ================================
+SRAM clock fed from              hold buffers SRAM clock against its drivers, FF
+================================ ============ ================================
+net above the nearest leaves     3,369        38 ps later (178 against 139 ps)
+tree net two stages from the pin 2,772        up to 17 ps later
+net after the root buffer        2,823        15 to 34 ps earlier
+================================ ============ ================================
+
+The first choice also put the descriptor SRAM on a gated branch, because the
+search did not stop at clock gates, and its 62 um wire broke the clock pin's
+slew (155 ps against 150). The search now walks the ungated tree only, a
+BUFx4 stands beside each SRAM clock pin, and the SRAMs hang on the net after
+the root buffer. Setup into the SRAMs keeps over 500 ps, so the earlier clock
+costs nothing there.
+
+Detailed routing stopped (S6)
+-----------------------------
+
+The first detailed route stopped in its first pass::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net desc_read_data\[35\] in worker of routeBox ( 15960 63840 ) ( 19950 67830 ).
+    Failed to find a path between pin mem_desc.u_ram/wd_in[97] and source aps: ...
+
+Pin access had found no planar access point on any SRAM pin
+(``#macroValidPlanarAp = 0``). The SRAM pins are 24 nm squares on M4, and with
+the SRAMs flush with a core top of 511 rows every pin centre lay 30 nm off
+the M4 track grid (48 nm pitch from 12 nm). The floorplan now grows the core a
+row at a time until the pins lie on tracks (518 rows, core 92.0 x 139.9 um),
+and pin access then found 406 planar access points and no failures.
+
+One spacing error left (S7)
+---------------------------
+
+The next route converged to one violation in 64 passes::
+
+    violation type: Metal Spacing
+        srcs: inst:mem_way1.u_ram net:mem_way0.read_data\[0\]
+        bbox = (75.8360, 98.4000) - (75.8600, 98.4480) on Layer M4
+
+The two ways were abutted, and the upper way's lowest pin wire touched the
+lower way's M4 obstruction. The ways now stand 0.48 um apart, ten M4 tracks,
+so both stay on the track grid.
+
+Routed slice (S8)
+-----------------
+
+The route of S8 ended with no violation. Its layout is
+``runs/srpe_slice_final.png``.
+
+=========================== ========= ========= ========= ==================
+figure                      S7 (flow) S8 (flow) S8 sign-off note
+=========================== ========= ========= ========= ==================
+setup WNS, SS               +106.4 ps +102.6 ps +17.2 ps  func
+hold WNS, FF                +2.7 ps   +3.6 ps   +6.2 ps   func
+hold WNS, shift             not read  not read  -5.3 ps   SS, 5 endpoints
+routing violations          1         0         0
+placed cells                          27,986
+cell area                             4,176 um2           54.7% utilization
+clock latency, SS                               235 ps    mean at registers
+clock skew, SS                                  39.7 ps
+clock pin slew, TT                              44.5 ps   limit 60
+static IR drop                                  0.53%     limit 1.5%
+power, workload at TT                           37.6 mW   32.0 mW in SRAMs
+=========================== ========= ========= ========= ==================
+
+The sign-off run (``signoff run signoff/srpe_slice.toml``, build of this
+commit's flow) failed on five checks:
+
+- structure: 26 tied outputs and 130 unread inputs were not listed. They are
+  by design (reserved and tied result and walk request bits, the R_Key's slice
+  bits, page table entry bits other than valid and frame, and ``test_mode``)
+  and are now listed with their reasons. A rerun of the check alone passed.
+- slack: hold in shift mode misses by up to 5.3 ps on five paths from
+  ``scan_in[0]``. The flow's constraints give scan inputs a minimum input delay
+  of 20 ps, and shift mode gives 0, so the flow's hold repair never saw them.
+- electrical: 9 pins at SS and 13 at FF exceed 150 ps by up to 3.8 ps
+  (``_23894_/A2``), after extraction. Repair ran against the estimate without
+  a slew margin.
+- mutants: the slice-level draw catches 24 of 30 (bar 26) and 18 of 20
+  control mutants.
+- record: ``runs/signoff.csv`` has no row yet.
+
+The flow's final setup figure (+102.6 ps) is far above sign-off's (+17.2 ps)
+on the same extracted layout. Sign-off's worst path is the clock gate enable
+from ``req_valid`` at the 500 ps input budget. The difference has not been
+traced yet.
