@@ -707,6 +707,16 @@ in-flight check sits, and an 86 x 45 um band along the south edge for the
 pin registers and the pipeline. The cells fill about 41% of this free area
 (3,400 of 8,285 um2) before halos.
 
+As built, the cells took 3,334 um2 at synthesis and 3,736 um2 as scan flops,
+so the core was sized for 56% after 15% of growth at 92.0 um wide. Two rules
+of the kit then set its height. The SRAM pins are 24 nm squares on M4, which
+the router reaches only along an M4 track, so the core grows a row at a time
+until the SRAMs, flush with its top edge, have every pin on the track grid
+(518 rows, 139.9 um). The two ways stand 0.48 um apart, ten M4 tracks,
+because abutted ways put the upper way's lowest pin wire against the lower
+way's obstruction. The routed slice has 4,176 um2 of cells, 54.7% of its core
+with the SRAMs (run S8).
+
 Every pin is on the south edge, and the lower row is mirrored so every
 slice faces the spine.
 
@@ -840,6 +850,54 @@ logic about 2,020 are usable. The peak of 1,687 uses 84% of that (88% at
 70 um). This is the first thing global routing checks. We route the result
 buses on M6 (800 of 1,156 tracks) because that hop has the tighter budget
 (see Timing budgets).
+
+Clock trees
+-----------
+
+Each level's tree is built by OpenROAD from BUFx4, BUFx8 and BUFx12 LVT
+cells, with sink clusters of up to 16 registers within 30 um and the clock
+wires estimated on M5. Clock gates get their own subtrees.
+
+The tree builder would put the slice's three SRAMs on a macro tree of their
+own. Their clock pins are instead taken off the net before the tree is built,
+and afterwards fed from the net after the root buffer, each through a BUFx4
+beside its pin. An SRAM then samples its inputs ahead of the registers that
+drive them (15 to 34 ps at FF), which keeps hold buffers off most SRAM
+inputs. Setup into the SRAMs keeps over 500 ps, so the earlier clock costs
+nothing there.
+
+Measured by sign-off on the routed slice (run S8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - mean clock arrival at the registers
+     - 235 ps
+     - 172 ps
+     - 137 ps
+   * - skew at the registers
+     - 39.7 ps
+     -
+     -
+   * - port registers off the mean, at most
+     - 11.3 ps
+     - 11.2 ps
+     - 11.6 ps
+   * - worst clock pin slew
+     -
+     - 44.5 ps
+     -
+
+The slice's routed views give the top its clock insertion, 123 to 246 ps at
+SS and 75 to 146 ps at FF from the clock pin. The top's tree must clock the
+slice pins that much ahead of its own registers. The first tree built for
+the top (run T4) did not: it balanced the slices against its registers
+through the clock gates and reached the registers between 301 and 705 ps at
+SS, see the run record.
 
 Power grid and IR drop
 ----------------------

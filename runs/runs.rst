@@ -2,8 +2,9 @@ Runs
 ====
 
 Placement runs judge timing with ideal clocks at SS, with 5% OCV, 28 ps
-setup uncertainty and the locked port budgets. No run has reached clock tree
-synthesis or routing yet, so overflow and DRC columns are empty.
+setup uncertainty and the locked port budgets. From the clock tree on, the
+flow reads setup at SS and hold at FF with propagated clocks, and the rows
+marked sign-off come from ``signoff run`` on the routed layout.
 
 ======================= ========= ============ ======== ======== ========= ======== ====== ====================
 run                     level     stage        WNS ps   TNS ps   hold ps   overflow DRC    cell area um2 (util)
@@ -14,8 +15,21 @@ slice-place-3 (S4)      slice     placement    +114.3   0        not read  not r
 slice-place-4 (S5)      slice     placement    +102.0   0        +15.9     not run  n/a    3,816 (52.6%)
 top-place-1 (T2)        top       placement    +19.3    0        +34.8     not run  n/a    10,695 (74.9%)
 top-place-2 (T3)        top       placement    +23.5    0        +34.7     not run  n/a    12,392 (76.0%)
+slice-route-1 (S6)      slice     detailed     +2.8     0        +10.0     n/r      n/a    stopped, DRT-0255
+slice-route-2 (S7)      slice     routed       +106.4   0        +2.7      n/r      1      not recorded
+slice-route-3 (S8)      slice     routed       +102.6   0        +3.6      n/r      0      4,176 (54.7%)
+slice sign-off (S8)     slice     sign-off     +17.2    0        -5.3      n/r      0      4,176 (54.7%)
+top-place-3 (T3b)       top       placement    +25.0    0        +34.7     not run  n/a    12,229 (76.0%)
+top-cts-1 (T4)          top       clock tree   -69.2    -159.7   -48.4     not run  n/a    14,483 hold buffers
 ======================= ========= ============ ======== ======== ========= ======== ====== ====================
 
 Hold is read at placement with ideal clocks and is only indicative. The top's
 utilization counts the eight slices as macros. Records of the runs that
-decided something are in ``slice-place.rst`` and ``top-place.rst``.
+decided something are in ``slice-place.rst``, ``top-place.rst``,
+``slice-route.rst`` and ``top-cts.rst``. The slice's global-route figures
+(S6) are those of its last global route before the stop, and the sign-off
+hold figure is the shift mode's (functional hold is +6.2 ps at FF). Run T3b
+is the flow of T3 on the RTL without the unused request, result and walk
+bits. The global router wrote no congestion
+report and printed no overflow figure in these runs (marked n/r); detailed
+routing of the slice converged to no violation.
