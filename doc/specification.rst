@@ -1031,18 +1031,18 @@ Size
      - size in the locked limits
      - SRAMs
    * - slice
-     - 24,397
-     - slice placement (run S5), ``WALKS`` = 8, scan flops
+     - 23,870 synthesized, 27,986 placed and routed
+     - slice synthesis and routed slice (run S8), ``WALKS`` = 8, scan flops
      - 48,000
      - 1 x 256x128, 2 x 256x64
    * - top
-     - 55,296 synthesized, 67,011 placed
-     - top synthesis and placement (run T3)
+     - 54,553 synthesized, 66,408 placed
+     - top synthesis and placement (run T3b)
      - 34,000
      - none
    * - whole engine
-     - about 262,000 placed
-     - 8 x 24,397 and the top's 67,011
+     - about 290,000 placed
+     - 8 x 27,986 and the top's 66,408, before the top's tree and routing
      -
      - 24
 
@@ -1076,11 +1076,19 @@ That is about 43,000 cells, above the locked size of 34,000 but within the
 51,000 that synthesis may reach (1.5 times the locked size, buffers and ties
 aside). These counts were taken before the port result queues were added,
 which take ``tp_port`` from 1,527 to 3,288 cells, about 7,050 cells for the
-four ports. The whole top then synthesized to 55,296 cells, buffers included
-(top synthesis of run T3), and placed at 67,011 cells with 8 x 24,397 in the
-slices, about 262,000 placed cells for the engine against the requirements'
-estimate of 209,000. Whether the top stays under 51,000 once buffers and ties
-are set aside is for the sign-off size check, which has not been run yet.
+four ports. The whole top then synthesized to 55,296 cells, 51,402 of them
+counted by the sign-off size check, just over its 51,000. About 4,300 of the
+top's cells are inverters on the QN outputs of its flops, since the kit's
+only scan flops have QN alone. The top no longer stores bits that no slice
+reads or drives (the decoded slice number and reserved bits of a request,
+status bit 3 of a result, the aligned address bits and walk bit 3 of a walk
+request), and now synthesizes to 54,553 cells, which passes the size check.
+Nothing was cut from the function.
+
+The engine places at about 290,000 cells against the requirements' estimate
+of 209,000, before the top's clock tree and routing add theirs. The slice
+grows from 23,870 synthesized cells to 27,986 placed and routed, most of it
+in 2,778 hold buffers (4.9% of its cell area) and the clock tree.
 
 SLVT cells stay at or under 32% of each level's cells and hold cells under
 8% of each level's cell area.
@@ -1106,6 +1114,17 @@ cells) gave:
 With scan flops and the buffers of placement, 8 walks place at 24,397 cells,
 424 over the planned 24,000. By the synthesis differences, 4 walks would
 place about 2,400 under it and 12 walks about 1,700 over it, so 8 is nearest.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5f3b4de ("Stop storing request and result bits
+that no slice reads or drives"), the last change that the layout and
+sign-off runs called for. From then on an RTL change needs a reason from a
+report, a review or a failing test, written in its commit. Two known items
+may bring one: the one-pass dispatch sustains about 3.27 requests per cycle
+with keys spread at random (design review, review of later changes), and
+the mutant score stays under its bar with survivors that no port shows.
 
 Known limitations
 -----------------
