@@ -8,13 +8,14 @@ SIGNOFF_JOBS ?= 8
 all: test
 
 include flow/Makefile.inc
--include flow/Makefile.scan
--include flow/Makefile.checks
+include flow/Makefile.scan
+include flow/Makefile.checks
 
 # CI
-# The test that every landing runs: the reference model, lock, design, bench and
-# mutants at the top, design and bench for the slice, the slice placed with its
-# floorplan checks, and early constraint checks on both levels.
+# The test that every landing runs: the reference model, lock, design, bench,
+# coverage and mutants at the top, design, bench and coverage for the slice,
+# the slice placed with its floorplan checks, and early constraint checks on
+# both levels.
 test: pytest fourstate bench bench-slice place-checks early
 
 pytest:
@@ -24,10 +25,10 @@ fourstate:
 	tests/fourstate/run.sh
 
 bench:
-	signoff run signoff/srpe.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/srpe.bench
+	signoff run signoff/srpe.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/srpe.bench
 
 bench-slice:
-	signoff run signoff/srpe_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/srpe_slice.bench
+	signoff run signoff/srpe_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out build/signoff/srpe_slice.bench
 
 place-checks: check-floorplan
 

@@ -4,27 +4,30 @@ Buller-SRPE is the SRP initiator and memory-key translation engine of a dual-por
 
 ![Top level after placement: eight slices in two rows either side of the spine](runs/srpe_place.png)
 
-The design is **not signed off**. This revision has the full RTL, its testbench and models, constraints for both modes, and both levels placed. Clock trees, routing, GDS and the full sign-off run are the next work.
+The design is **not signed off**. The slice is routed, filled and streamed to GDS, and its first full sign-off run fails on four open items (shift-mode hold on five scan input paths, slew 3.8 ps over on a few pins, the slice-level mutant score, and the missing record row). The top is placed and has its first clock tree, which is not balanced (see `runs/top-cts.rst`). Top routing and GDS, the full top sign-off run and flat timing on extracted layouts are the next work. The RTL is frozen at commit 5f3b4de.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| hit results per cycle at the four ports, no two ports on one slice | at least 3.96 | 4.000 | `signoff run signoff/srpe.toml --only bench`, `+test=workload` |
+| hit results per cycle at the four ports, no two ports on one slice | at least 3.96 | 4.000 | `signoff run signoff/srpe.toml --only ...,bench`, `+test=workload` |
 | hits per cycle per slice | at least 0.99 | 1.000 | same run |
 | hit latency, port to port | at most 13 cycles | 10 | same run |
-| core setup at 941 ps, slice | met | +102 ps | slice placement (ideal clocks, SS, 5% OCV, 28 ps uncertainty), `runs/slice-place-1.rst` |
-| core setup at 941 ps, top | met | +23.5 ps | top placement, same conditions, `runs/top-place-1.rst` |
-| core setup, flat across the hierarchy | met | not run | |
-| slice utilization | 56% | 52.6% at placement | slice placement |
-| slice cells (estimate) | about 24,000 | 24,397 placed, `WALKS` = 8 | slice placement |
-| top cells (planned size in the limits) | 34,000, synthesis up to 1.5 times | 55,296 synthesized, 67,011 placed | top synthesis and placement |
-| SLVT share per level | at most 32% | not measured yet | |
-| hold buffers | under 8% of cell area | not measured yet | |
-| max transition | 150 ps (base), 100 ps (ECO) | not measured yet | |
-| static IR drop | 1.5% per level | not run | |
+| core setup at 941 ps, slice | met | +17.2 ps at SS, routed and extracted | slice sign-off run (S8), `runs/slice-route.rst` |
+| core hold, slice | met at SS and FF | +6.2 ps functional; -5.3 ps in shift (5 paths) | same run |
+| core setup at 941 ps, top | met | -69.2 ps after the first clock tree (`scan_out` ports); +25.0 ps at placement | top clock tree (T4), `runs/top-cts.rst` |
+| core setup, flat across the hierarchy | met | +42.6 ps at SS, top without parasitics, slices extracted; hold fails by 75 ps inside the top | `make flat-timing`, `runs/own_checks.rst` |
+| max transition | 150 ps (base), 100 ps (ECO) | 153.8 ps worst in the slice (13 pins over at FF) | slice sign-off run |
+| slice utilization | 56% | 54.7% routed | slice sign-off run, `make cell-checks` |
+| SLVT share per level | at most 32% | slice 3.3%, top 4.1% (clock tree database) | `make cell-checks` |
+| hold buffers | under 8% of cell area | slice 4.9%, top 7.5% (clock tree database, hold still failing) | `make cell-checks` |
+| static IR drop | 1.5% per level | slice 0.53% | slice sign-off run |
+| slice clock | | 235 ps mean insertion, 39.7 ps skew at SS | slice sign-off run |
+| slice cells (estimate) | about 24,000 | 23,870 synthesized, 27,986 placed and routed | slice sign-off run |
+| top cells (planned size in the limits) | 34,000, synthesis up to 1.5 times | 54,553 synthesized (size check passes), 84,887 after the first clock tree | `signoff run --only size`, `make cell-checks` |
+| engine cells | about 209,000 | 308,775 (top after its first clock tree, slices routed) | `make cell-checks` |
+| testbench coverage | 90% of lines and branches | top 99.6% and 98.4%, slice 99.4% and 98.3% | sign-off coverage check |
 | requests per cycle at the four ports, keys spread at random | four | about 3.27 (cycle model of the dispatch rule, not the RTL) | design review, review of later changes |
-| constraints at both levels | locked budgets | early checks pass at both levels (lock, sdc, constrained, exceptions; taps on the slice) | `signoff run --early` on the placed slice and the synthesized top |
 
 Every figure comes from the commit that carries this file. Open items and their figures are listed in `signoff/pending` and `runs/runs.rst`.
 
@@ -37,7 +40,8 @@ Every figure comes from the commit that carries this file. Open items and their 
 | `tb/` | self-checking top-level testbench, twelve runs |
 | `model/` | Python reference model and the two Murphi models |
 | `tests/` | reference-model tests, directed cases from model checking, the four-state reset check |
-| `flow/` | constraints by level and mode, ORFS synthesis settings, the Tcl stages (floorplan, macros, pins, power grid, scan, placement) |
+| `flow/` | constraints by level and mode, ORFS synthesis settings, the Tcl stages (floorplan, macros, pins, power grid, scan, placement, clock tree, routing, fill, views) |
+| `scripts/` | the stage runner, GDS streaming, floorplan check, scan shift simulation, cell, clock and flat timing checks, layout pictures |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface specification, model checking, design review |
 | `runs/` | table of runs, run records and layout pictures |
@@ -50,14 +54,17 @@ The test command, which CI runs:
 
     make test
 
-It runs the reference-model tests, the four-state reset simulation, the sign-off command's lock, design, bench and mutants checks at the top and design and bench for the slice, the slice flow through placement with its floorplan and scan checks, and the early constraint checks on the placed slice and the synthesized top.
+It runs the reference-model tests, the four-state reset simulation, the sign-off command's lock, design, bench, coverage and mutants checks at the top and design, bench and coverage for the slice, the slice flow through placement with its floorplan and scan checks, and the early constraint checks on the placed slice and the synthesized top.
 
-Other targets: `make model` (Murphi model checks, about five minutes, outside CI), `make slice-place`, `make top-place`, `make lint`. Each flow stage saves a database under `build/` and reruns only when the content of its inputs changes. The layout pictures are drawn by `scripts/layout_png.py` from a placed DEF.
+`make signoff` rebuilds both levels from the checkout to GDS and the slice's routed views, runs the sign-off command on the slice and then the top, and then the project's own checks: `make scan-shift` (a pattern flushed through every scan chain of the final netlists), `make cell-checks` (SLVT share, hold-buffer area, slice utilization, engine cell count), `make clock-report` (insertion delay and skew per level and corner) and `make flat-timing` (both levels' netlists and parasitics linked in sta, both modes, SS and FF). It takes hours and runs outside CI.
+
+Other targets: `make model` (Murphi model checks, about five minutes, outside CI), `make slice-final`, `make top-place`, `make lint`. Each flow stage saves a database under `build/` and reruns only when the content of its inputs changes. The layout pictures are drawn by `scripts/layout_png.py` from a DEF.
 
 ## Status
 
-- RTL, testbench, reference model and Murphi models are complete at full size. All twelve bench runs pass.
-- Mutants at the top: 24 of 30 drawn mutants caught (bar 26) and 17 of 20 in control logic (bar 14), in the sign-off mutants run on this commit's RTL and bench. Four of the six survivors change nothing seen at the ports, and one needs 262,144 counted events. It is listed in `signoff/pending`.
-- A review of the two changes made after the plan's review (one-pass dispatch, and the cap of 12 translations in flight per port) found that the ports sustain about 3.27 requests per cycle, not four, when keys spread at random over the slices (a cycle model of the dispatch rule). The locked workload, with no two ports on one slice in a cycle, measures 4.000. A two-cycle greedy dispatch is the planned fix. The review's four open faults are in the design review document.
-- Both levels are placed on the designed floorplan with positive setup slack before clock tree synthesis.
-- Not yet done: clock trees, routing, GDS, the full sign-off run, flat timing, scan shift simulation, the SLVT, hold-buffer and IR checks, and RTL freeze.
+- RTL, testbench, reference model and Murphi models are complete at full size. All twelve bench runs pass, and ten of the twelve model-checking counterexamples are replayed by name. RTL freeze is declared at commit 5f3b4de; later RTL changes need a reason from a report, review or failing test.
+- Mutants: 24 of 30 caught at the top and 24 of 30 in the slice's own draw (bar 26), control mutants 18 of 20. The survivors change nothing seen at the ports within a run. Both stand in `signoff/pending`.
+- The slice is routed with no routing or DRC violation and passes its sign-off checks except those in `signoff/pending`.
+- The top's first clock tree balanced the slices against its registers through the clock gates and left 404 ps of register skew, so hold repair stopped with 48 ps still missing. Its global routing was started on that tree; the run record gives the planned fix, which hangs the slice clock pins on the register tree as the slice does for its SRAMs.
+- The one-pass dispatch sustains about 3.27 requests per cycle with random keys (cycle model), against four. It is listed in `signoff/pending`.
+- Not done yet: the top's routing, GDS and full sign-off run, flat timing on extracted top wires, the scan shift simulation of the top's final netlist, and the ECO revision.
