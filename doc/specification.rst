@@ -851,6 +851,11 @@ logic about 2,020 are usable. The peak of 1,687 uses 84% of that (88% at
 buses on M6 (800 of 1,156 tracks) because that hop has the tighter budget
 (see Timing budgets).
 
+The first global route of the top (run T4) confirmed the estimate: 628
+overflowing edges, every one horizontal in the west half of the spine and
+none by more than 3 tracks, with M7 3% used. The spine is a few percent short
+there, and closing it is part of the top's next runs.
+
 Clock trees
 -----------
 

@@ -21,6 +21,7 @@ slice-route-3 (S8)      slice     routed       +102.6   0        +3.6      n/r  
 slice sign-off (S8)     slice     sign-off     +17.2    0        -5.3      n/r      0      4,176 (54.7%)
 top-place-3 (T3b)       top       placement    +25.0    0        +34.7     not run  n/a    12,229 (76.0%)
 top-cts-1 (T4)          top       clock tree   -69.2    -159.7   -48.4     not run  n/a    14,483 hold buffers
+top-grt-1 (T4)          top       global route not read not read not read  628      n/a    2 congestion passes
 ======================= ========= ============ ======== ======== ========= ======== ====== ====================
 
 Hold is read at placement with ideal clocks and is only indicative. The top's

@@ -58,3 +58,31 @@ The ``scan_out`` misses come from the chain order. Each top chain ends in a
 slice chain, so ``scan_out`` is driven from a slice pin up to 380 um from the
 east edge. Ending each chain on a top flop instead puts a register next to
 the long wire.
+
+Spine check by global routing (T4)
+----------------------------------
+
+The flow's own global route of T4 ran for over half an hour with 100
+congestion passes and was stopped. A global route of the same tree with two
+congestion passes and congestion allowed (OpenROAD, 8 threads, 6 minutes)
+ended with::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              857484        297453           34.69%             3 /  0 / 279
+    M3             1618752        460211           28.43%             1 /  3 / 24
+    M4             1363600        567884           41.65%             3 /  0 / 260
+    M5             1450988        286825           19.77%             0 /  1 /  1
+    M6              965328        324687           33.63%             2 /  0 / 64
+    M7              945289         30708            3.25%             0 /  0 /  0
+    Total          7201441       1967768           27.32%             9 /  4 / 628
+
+Of the 503 overflowing edges of the congestion report, 487 are horizontal,
+every one lies in the spine (y from 143 to 217 um), and they cluster between
+x = 60 and 240 um, the west half where the result buses, the request buses
+and the walk return run side by side. No edge overflows by more than 3
+tracks. The spine is therefore short by a few percent of its horizontal
+capacity in its west half, close to the plan's estimate of 84 to 88% of the
+usable tracks. The remedies, to be judged at global route in the next runs,
+are less derating of M4 and M6 in the spine (set for the slice's dense
+cells), the 4 um the plan left unused in the spine's height, and moving the
+west-end registers of the walk return off the west half.

@@ -26,6 +26,7 @@ The design is **not signed off**. The slice is routed, filled and streamed to GD
 | slice cells (estimate) | about 24,000 | 23,870 synthesized, 27,986 placed and routed | slice sign-off run |
 | top cells (planned size in the limits) | 34,000, synthesis up to 1.5 times | 54,553 synthesized (size check passes), 84,887 after the first clock tree | `signoff run --only size`, `make cell-checks` |
 | engine cells | about 209,000 | 308,775 (top after its first clock tree, slices routed) | `make cell-checks` |
+| spine routing | no overflow at global route | 628 overflowing edges, at most 3 tracks, west half of the spine | top global route on the first tree (T4), `runs/top-cts.rst` |
 | testbench coverage | 90% of lines and branches | top 99.6% and 98.4%, slice 99.4% and 98.3% | sign-off coverage check |
 | requests per cycle at the four ports, keys spread at random | four | about 3.27 (cycle model of the dispatch rule, not the RTL) | design review, review of later changes |
 
@@ -65,6 +66,7 @@ Other targets: `make model` (Murphi model checks, about five minutes, outside CI
 - RTL, testbench, reference model and Murphi models are complete at full size. All twelve bench runs pass, and ten of the twelve model-checking counterexamples are replayed by name. RTL freeze is declared at commit 5f3b4de; later RTL changes need a reason from a report, review or failing test.
 - Mutants: 24 of 30 caught at the top and 24 of 30 in the slice's own draw (bar 26), control mutants 18 of 20. The survivors change nothing seen at the ports within a run. Both stand in `signoff/pending`.
 - The slice is routed with no routing or DRC violation and passes its sign-off checks except those in `signoff/pending`.
-- The top's first clock tree balanced the slices against its registers through the clock gates and left 404 ps of register skew, so hold repair stopped with 48 ps still missing. Its global routing was started on that tree; the run record gives the planned fix, which hangs the slice clock pins on the register tree as the slice does for its SRAMs.
+- The top's first clock tree balanced the slices against its registers through the clock gates and left 404 ps of register skew, so hold repair stopped with 48 ps still missing. The run record gives the planned fix, which hangs the slice clock pins on the register tree as the slice does for its SRAMs.
+- The spine was checked by a global route of that tree: 628 overflowing edges in all, at most 3 tracks each, every one horizontal in the west half of the spine (`runs/top-cts.rst`).
 - The one-pass dispatch sustains about 3.27 requests per cycle with random keys (cycle model), against four. It is listed in `signoff/pending`.
 - Not done yet: the top's routing, GDS and full sign-off run, flat timing on extracted top wires, the scan shift simulation of the top's final netlist, and the ECO revision.
