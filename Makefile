@@ -42,7 +42,7 @@ early: slice-place top-synth
 # checks. Every part runs even when an earlier one fails; the exit status is
 # that of the worst.
 .PHONY: signoff
-signoff: slice-gds slice-views top-gds
+signoff: slice-gds slice-handoff top-gds
 	status=0; \
 	signoff run signoff/srpe_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/srpe.toml -j $(SIGNOFF_JOBS) || status=1; \

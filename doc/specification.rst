@@ -926,6 +926,49 @@ The first tree built for the top (run T4) had left the slice pins on the
 net, and the tree builder balanced them against its registers through the
 clock gates, with 144 delay buffers. See the run records for both trees.
 
+Closing step
+------------
+
+Each level's routed and extracted layout goes through one closing step
+before its GDS and views are written. It starts from the extracted
+parasitics, and a fresh global route gives the estimates for the nets that
+it changes. In order:
+
+* Clock nets, which repair leaves alone. A buffer input of the tree over
+  135 ps at SS moves, with the other slow inputs of its net, to a new BUFx8
+  at their centre. A net whose register or clock gate pins are over 60 ps at
+  SS has its driver sized up one step. Clock wires are mostly resistance, so
+  their slews change little between corners, and 60 ps at SS keeps the
+  sign-off limit of 60 ps at TT.
+* At the top only, gated branches. The tree builder balances a gated branch
+  coarsely, and on the first routed top the port registers behind some gates
+  saw the edge up to 61 ps before the registers' mean, against a port skew
+  limit of 47 ps. A gate whose registers are more than 40 ps early gets one
+  BUFx4 (about 20 ps at SS) ahead of its clock pin for every 20 ps.
+* At the top only, the core reset pin. In shift mode it is timed against the
+  clock at its synchronizer's asynchronous pins, where the functional
+  constraints leave it untimed, so hold repair cannot see it. Two BUFx2 go
+  ahead of each such pin, for a removal miss of 8.1 ps at FF and about 9 ps
+  each.
+* Slew, capacitance and fanout repair on the extracted wires with a 10%
+  margin, setup repair, and hold repair with a 10 ps margin and every input
+  that shift mode gives no minimum delay taken at 0 ps.
+* Legalization with every cell that the repairs left unchanged locked, so
+  only new and resized cells move.
+* Detailed routing of every signal net again from the global route, then
+  antenna repair, fill and extraction.
+
+Rerouting only the nets of changed cells was tried first on the slice. Its
+router stopped on an old flop's pin without an access point (DRT-1231), and
+once past that it left 436 spacing violations between old clock wires and
+the rails after 64 passes. A full detailed route takes about 30 minutes on
+the slice and three hours on the top.
+
+The top is closed on the slice's routed views, as its tree and routing were
+built, and its layout and sign-off take the views of the closed slice. The
+slice's closing step adds hold buffers at its inputs and a few slew buffers,
+and leaves its clock tree as it was.
+
 Power grid and IR drop
 ----------------------
 

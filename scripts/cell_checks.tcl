@@ -1,6 +1,6 @@
 # Usage: CHECK_LEVEL=srpe_slice|srpe openroad -no_init -exit scripts/cell_checks.tcl,
-# with CHECK_DB (default build/LEVEL/final.odb) and, for the top, CHECK_SLICE_DB
-# (default build/srpe_slice/final.odb).
+# with CHECK_DB (default build/LEVEL/close.odb) and, for the top, CHECK_SLICE_DB
+# (default build/srpe_slice/close.odb).
 set failures 0
 
 proc fail {message} {
@@ -85,7 +85,7 @@ if {[catch {
   if {$level ni {srpe_slice srpe}} {
     error "CHECK_LEVEL is $level, not srpe_slice or srpe"
   }
-  set database build/$level/final.odb
+  set database build/$level/close.odb
   if {[info exists ::env(CHECK_DB)]} { set database $::env(CHECK_DB) }
   set block [open_block $database]
   if {[$block getName] ne $level} {
@@ -143,7 +143,7 @@ if {[catch {
   # The top's own cells and those of every slice copy, without taps and
   # fillers.
   if {$level eq "srpe"} {
-    set slice_database build/srpe_slice/final.odb
+    set slice_database build/srpe_slice/close.odb
     if {[info exists ::env(CHECK_SLICE_DB)]} { set slice_database $::env(CHECK_SLICE_DB) }
     set slice_block [open_block $slice_database]
     if {[$slice_block getName] ne "srpe_slice"} {

@@ -1,6 +1,6 @@
 # Usage: CHECK_LEVEL=srpe_slice|srpe CHECK_CORNER=slow|fast openroad -no_init -exit
-# scripts/clock_report.tcl, with CHECK_DB (default build/LEVEL/final.odb) and
-# CHECK_SPEF (default build/LEVEL/final.spef, or none for unextracted wires).
+# scripts/clock_report.tcl, with CHECK_DB (default build/LEVEL/close.odb) and
+# CHECK_SPEF (default build/LEVEL/close.spef, or none for unextracted wires).
 set failures 0
 
 proc fail {message} {
@@ -67,9 +67,9 @@ if {[catch {
   if {$corner ni {slow fast}} {
     error "CHECK_CORNER is $corner, not slow or fast"
   }
-  set database build/$level/final.odb
+  set database build/$level/close.odb
   if {[info exists ::env(CHECK_DB)]} { set database $::env(CHECK_DB) }
-  set spef build/$level/final.spef
+  set spef build/$level/close.spef
   if {[info exists ::env(CHECK_SPEF)]} { set spef $::env(CHECK_SPEF) }
   foreach file [list $database {*}[expr {$spef eq "none" ? {} : $spef}]] {
     if {![file exists $file]} { error "$file does not exist" }
@@ -78,7 +78,7 @@ if {[catch {
   # LIBRARIES
   # One corner a session, so every library keeps its own name. The SRAMs have
   # a typical view only, which serves both corners. The top reads the slice
-  # from the views of its routed layout where they exist.
+  # from the views of its closed layout where they exist.
   source build/$level/synth/objects/asap7/$level/base/vars.tcl
   source $::env(PLATFORM_TCL)
   set prefix [expr {$corner eq "slow" ? "WC" : "BC"}]
@@ -90,11 +90,11 @@ if {[catch {
       read_liberty $lib
       continue
     }
-    set routed [file join [file dirname $lib] views [file tail $lib]]
+    set routed [file join [file dirname $lib] handoff [file tail $lib]]
     if {[file exists $routed]} {
       set lib $routed
     } else {
-      puts "note: no routed view beside $lib, the abstract is read"
+      puts "note: no closed view beside $lib, the abstract is read"
     }
     if {$corner eq "fast"} { set lib [file rootname $lib]_fast.lib }
     read_liberty $lib

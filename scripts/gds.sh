@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Usage: scripts/gds.sh LEVEL. Streams build/LEVEL/final.def into final.gds
-# with the kit's cell layouts and, at the top, the routed slice.
+# Usage: scripts/gds.sh LEVEL. Streams build/LEVEL/close.def into close.gds
+# with the kit's cell layouts and, at the top, the closed slice.
 set -euo pipefail
 
 level=$1
@@ -10,18 +10,18 @@ platform=$FLOW_HOME/platforms/asap7
 
 # TECHNOLOGY FILE
 # KLayout finds the LEF files relative to the DEF's folder, so the technology
-# file is generated beside final.def.
+# file is generated beside close.def.
 lefs="$platform/lef/asap7_tech_1x_201209.lef"
 for vt in R L SL; do
   lefs="$lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef"
 done
 lefs="$lefs $platform/lef/fakeram_256x128.lef $platform/lef/fakeram_256x64.lef"
 if [ "$level" = srpe ]; then
-  lefs="$lefs $root/build/srpe_slice/views/srpe_slice.lef"
+  lefs="$lefs $root/build/srpe_slice/handoff/srpe_slice.lef"
 fi
 "$PYTHON_EXE" "$FLOW_HOME/util/generate_klayout_tech.py" \
   --template "$platform/KLayout/asap7.lyt" \
-  --output "$build/final.lyt" \
+  --output "$build/close.lyt" \
   --lef-files $lefs \
   --reference-dir "$build"
 
@@ -31,15 +31,15 @@ for vt in R L SL; do
   gds_files="$gds_files $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds"
 done
 if [ "$level" = srpe ]; then
-  gds_files="$gds_files $root/build/srpe_slice/final.gds"
+  gds_files="$gds_files $root/build/srpe_slice/close.gds"
 fi
 # The SRAM abstracts have no layout in the kit, so their cells stay empty.
 export GDS_ALLOW_EMPTY='fakeram.*'
 klayout -zz -rd design_name="$level" \
-  -rd in_def="$build/final.def" \
+  -rd in_def="$build/close.def" \
   -rd in_files="$gds_files" \
   -rd seal_file="" \
-  -rd out_file="$build/final.gds" \
-  -rd tech_file="$build/final.lyt" \
+  -rd out_file="$build/close.gds" \
+  -rd tech_file="$build/close.lyt" \
   -rd layer_map="" \
   -r "$FLOW_HOME/util/def2stream.py"

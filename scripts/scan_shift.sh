@@ -1,6 +1,6 @@
 #!/bin/bash
 # Usage: scripts/scan_shift.sh LEVEL [NETLIST ...], with LEVEL srpe_slice or srpe.
-# The netlists default to the level's final netlist and those of its blocks.
+# The netlists default to the level's closed netlist and those of its blocks.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -8,11 +8,11 @@ level=$1
 shift
 case $level in
   srpe_slice)
-    netlists=(build/srpe_slice/final.v)
+    netlists=(build/srpe_slice/close.v)
     define=""
     ;;
   srpe)
-    netlists=(build/srpe_slice/final.v build/srpe/final.v)
+    netlists=(build/srpe_slice/close.v build/srpe/close.v)
     define=-DSCAN_TOP
     ;;
   *)

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Usage: scripts/stage.sh LEVEL STAGE, with LEVEL srpe_slice or srpe and STAGE
-# synth, floorplan, place, abstract, cts, route, final, gds or views. A stage
+# synth, floorplan, place, abstract, cts, route, final, close, gds, views or
+# handoff. A stage
 # reruns only when the hash of its inputs differs from the one stamped by its
 # last good run.
 set -euo pipefail
@@ -32,12 +33,16 @@ orfs_value() {
 
 sdc=$(orfs_value SDC_FILE)
 macros="$(orfs_value ADDITIONAL_LIBS) $(orfs_value ADDITIONAL_LEFS)"
-# A hardened block's routed views and layout, where the level has one
+# A hardened block's views and layout, where the level has one. The top is
+# built and closed on the routed block's views, and its layout and sign-off
+# take those of the closed block.
 views=""
+handoff=""
 gds_inputs=""
 if [ "$level" = srpe ]; then
   views="build/srpe_slice/views/srpe_slice.lef build/srpe_slice/views/srpe_slice.lib build/srpe_slice/views/srpe_slice_fast.lib"
-  gds_inputs="build/srpe_slice/final.gds"
+  handoff="build/srpe_slice/handoff/srpe_slice.lef build/srpe_slice/handoff/srpe_slice.lib build/srpe_slice/handoff/srpe_slice_fast.lib"
+  gds_inputs="build/srpe_slice/close.gds"
 fi
 case $stage in
   synth)
@@ -64,13 +69,21 @@ case $stage in
     inputs="$build/route.odb $objects/vars.tcl $macros $views $sdc flow/corners.tcl flow/final.tcl flow/$level/settings.tcl flow/$level/settings_route.tcl"
     outputs="$build/final.odb $build/final.def $build/final.v $build/final.spef"
     ;;
+  close)
+    inputs="$build/final.odb $build/final.spef $objects/vars.tcl $macros $views $sdc flow/corners.tcl flow/close.tcl flow/$level/settings.tcl flow/$level/settings_route.tcl flow/$level/settings_close.tcl"
+    outputs="$build/close.odb $build/close.def $build/close.v $build/close.spef"
+    ;;
   gds)
-    inputs="$build/final.def $objects/vars.tcl $macros $views scripts/gds.sh $gds_inputs"
-    outputs="$build/final.gds"
+    inputs="$build/close.def $objects/vars.tcl $macros $handoff scripts/gds.sh $gds_inputs"
+    outputs="$build/close.gds"
     ;;
   views)
     inputs="$build/final.odb $build/final.spef $objects/vars.tcl $macros $sdc flow/load.tcl flow/views.tcl flow/$level/settings.tcl"
     outputs="$build/views/$level.lef $build/views/$level.lib $build/views/${level}_typical.lib $build/views/${level}_fast.lib"
+    ;;
+  handoff)
+    inputs="$build/close.odb $build/close.spef $objects/vars.tcl $macros $sdc flow/load.tcl flow/views.tcl flow/$level/settings.tcl"
+    outputs="$build/handoff/$level.lef $build/handoff/$level.lib $build/handoff/${level}_typical.lib $build/handoff/${level}_fast.lib"
     ;;
   abstract)
     inputs="$build/place.odb $objects/vars.tcl $macros $sdc flow/load.tcl flow/abstract.tcl flow/$level/settings.tcl"
@@ -86,7 +99,10 @@ mkdir -p "$build/logs"
 stamp=$build/$stage.stamp
 hash=$({
   echo "$level $stage $threads $dont_use"
-  [ "$stage" != final ] || echo "detailed routing on $route_threads threads"
+  case $stage in
+    final) echo "detailed routing on $route_threads threads" ;;
+    close) echo "detailed routing on $route_threads threads" ;;
+  esac
   openroad -version
   yosys -V
   # The stage's own entries in this file count, the rest of it does not.
@@ -135,6 +151,9 @@ case $stage in
   final)
     openroad -no_init -threads $route_threads -exit flow/final.tcl > "$log" 2>&1
     ;;
+  close)
+    openroad -no_init -threads $route_threads -exit flow/close.tcl > "$log" 2>&1
+    ;;
   gds)
     scripts/gds.sh "$level" > "$log" 2>&1
     ;;
@@ -142,6 +161,12 @@ case $stage in
     : > "$log"
     for corner in WC TC BC; do
       FLOW_CORNER=$corner openroad -no_init -threads $threads -exit flow/views.tcl >> "$log" 2>&1
+    done
+    ;;
+  handoff)
+    : > "$log"
+    for corner in WC TC BC; do
+      FLOW_CORNER=$corner FLOW_VIEWS_FROM=close FLOW_VIEWS_DIR=handoff openroad -no_init -threads $threads -exit flow/views.tcl >> "$log" 2>&1
     done
     ;;
   abstract)

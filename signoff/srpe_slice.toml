@@ -3,8 +3,8 @@ design = "designs/srpe_slice.json"
 
 [files]
 synth = "build/srpe_slice/synth/results/asap7/srpe_slice/base/1_2_yosys.v"
-odb = "build/srpe_slice/final.odb"
-gds = "build/srpe_slice/final.gds"
+odb = "build/srpe_slice/close.odb"
+gds = "build/srpe_slice/close.gds"
 
 [[macro]]
 name = "fakeram_256x128"

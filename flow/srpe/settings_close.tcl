@@ -1,0 +1,22 @@
+# REPAIR
+set close_hold_inputs {tp* host_* iu_* walk_*} ;# held at no minimum input delay in hold repair
+set close_removal_inputs {core_rst_n} ;# reset pins timed against the clock in shift mode
+# Shift-mode removal at the core reset synchronizer missed by 8.1 ps at FF,
+# and a BUFx2 adds about 9 ps there.
+set close_removal_buffers 2
+set close_removal_buffer BUFx2_ASAP7_75t_R
+# Repair could not build an RC tree from one net's global route (RSZ-0074),
+# so changed nets are estimated from placement.
+set close_estimates placement
+set close_slew_margin 10        ;# percent, on extracted wires
+set close_hold_buffer_percent 5 ;# of the instances
+
+# CLOCK NETS
+# Clock wires are mostly resistance, so their slews differ little between
+# corners, and the sink limit at SS keeps sign-off's 60 ps at TT.
+set clock_split_slew 135        ;# ps, buffer inputs
+set clock_sink_slew 60          ;# ps, register and clock gate pins
+set clock_split_buffer BUFx8_ASAP7_75t_L
+set balance_gated_branches 1    ;# port registers behind gates came out early
+set clock_gate_early 40         ;# ps, a gated branch this far ahead of the mean is delayed
+set clock_driver_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
