@@ -594,6 +594,12 @@ maximum delay that ignores clock latency instead of a clock group, so its
 delay stays checked. Clock gating uses ICG cells behind ``clock_gate`` on
 every register bank of 16 bits or more with an enable. The wrapper ORs the
 bank's reset into the enable, so a gated bank sees the edges that reset it.
+A gate's clock arrives well ahead of the registers' clock, to which the port
+budgets refer, so the host request and walk return pin registers are not
+gated by their valid pins. The host request pin register loads in every cycle
+that ``host_req_ready`` is high, and the walk return pin register in every
+cycle that a walk read is outstanding. Their ungated valid flops mark the
+beats that were taken.
 
 Resets
 ~~~~~~

@@ -69,10 +69,13 @@ module srp_cmd (
     end
   end
 
+  // The bank loads whenever ready is high, taken or not, and in_valid marks a real beat.
+  // An enable from host_req_valid would miss the port budget, because the gate's clock
+  // arrives well ahead of the registers' clock.
   clock_gate u_in_gate (
     .clk       (core_clk),
     .rst_n     (rst_n),
-    .enable    (request_handshake),
+    .enable    (host_req_ready),
     .scan_en   (scan_en),
     .gated_clk (in_clk)
   );

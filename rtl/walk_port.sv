@@ -30,6 +30,7 @@ module walk_port
   localparam int CREDIT_BITS = $clog2(DMA_WALK_CREDITS + 1);
   localparam int COLUMNS = SLICES / 2;
   localparam int RETURN_BITS = 264;      // error, tag, data
+  localparam int READ_BITS = 8;          // one read per tag, 128 tags
 
   // SLICE REQUEST BUFFERS
   logic [47:0]           entry [SLICES][ENTRIES];
@@ -180,11 +181,39 @@ module walk_port
 
   assign walk_req_data = {77'b0, request_out};
 
+  // OUTSTANDING READS
+  // Credits come back apart from returns, so the reads in flight are counted here. A
+  // read counts from its grant, a cycle before it is at the pin, until its return
+  // leaves the input register.
+  logic [READ_BITS-1:0] reads_outstanding;
+  logic [READ_BITS-1:0] reads_next;
+  logic                 return_expected;   // gate enable of the input register
+  logic                 input_valid;
+
+  always_comb begin
+    reads_next = reads_outstanding;
+    if (|grant) begin
+      reads_next = reads_next + READ_BITS'(1);
+    end
+    if (input_valid) begin
+      reads_next = reads_next - READ_BITS'(1);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      reads_outstanding <= '0;
+      return_expected <= 1'b0;
+    end else begin
+      reads_outstanding <= reads_next;
+      return_expected <= reads_next != '0;
+    end
+  end
+
   // RETURN INPUT REGISTER
   // The valid flop stays cleared while in reset, so a return in reset is dropped.
   logic [COLUMNS-1:0]           return_valid;
   logic [RETURN_BITS-1:0]       return_data [COLUMNS];
-  logic                         input_valid;
   logic [RETURN_BITS-1:0]       input_data;
   logic                         input_clk;
 
@@ -196,10 +225,12 @@ module walk_port
     end
   end
 
+  // An enable from walk_rsp_valid would miss the port budget, because the gate's clock
+  // arrives well ahead of the registers' clock.
   clock_gate u_input_gate (
     .clk       (core_clk),
     .rst_n     (rst_n),
-    .enable    (walk_rsp_valid),
+    .enable    (return_expected),
     .scan_en   (scan_en),
     .gated_clk (input_clk)
   );
