@@ -26,3 +26,4 @@ export ABC_CLOCK_PERIOD_IN_PS = 941
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/srpe/canonicalize.tcl
