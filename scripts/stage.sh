@@ -95,6 +95,11 @@ case $stage in
     ;;
 esac
 
+# A synthesis script that the level's configuration names counts as an input.
+if [ "$stage" = synth ]; then
+  inputs="$inputs $(orfs_value SYNTH_CANONICALIZE_TCL)"
+fi
+
 mkdir -p "$build/logs"
 stamp=$build/$stage.stamp
 hash=$({
