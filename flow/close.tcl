@@ -221,7 +221,11 @@ global_route -congestion_iterations 30
 estimate_parasitics -$close_estimates
 read_spef $::env(FLOW_BUILD)/final.spef
 timing_line "clock and reset edits"
-global_route -start_incremental
+# At the top, incremental global routing stopped on a slice pin during repair
+# (GRT-0703), so there the nets are routed globally again after legalization.
+if {$close_estimates eq "global_routing"} {
+  global_route -start_incremental
+}
 
 # REPAIR
 repair_design -slew_margin $close_slew_margin -cap_margin $close_slew_margin
@@ -247,7 +251,11 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/reports/close_congestion.rpt
+if {$close_estimates eq "global_routing"} {
+  global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/reports/close_congestion.rpt
+} else {
+  global_route -congestion_iterations 30 -congestion_report_file $::env(FLOW_BUILD)/reports/close_congestion.rpt
+}
 
 # DETAILED ROUTING
 # Routed again from the global route, every signal net. Rerouting only the

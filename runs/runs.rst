@@ -32,9 +32,18 @@ top-place-6 (T7)        top       placement    +0.7     0        +34.7     not r
 top-cts-4 (T7)          top       clock tree   -81.8    -236.6   +9.8      not run  n/a    13,569 (7,995 hold buffers)
 top-grt-2 (T7)          top       global route -8.8     -23.4    +9.5      0        n/a    4 extra passes
 top-route-1 (T7)        top       routed       -23.9    -342.8   -4.2      0        0      not recorded
+top sign-off (T7)       top       sign-off     -48.5    n/r      -8.1      n/r      0      13,778
+slice-close-1 (S9c)     slice     closed       +20.4    0        +9.1      n/r      0      4,216 (55.0%)
+slice sign-off (S9c)    slice     sign-off     +18.7    0        +8.4      n/r      0      4,216 (55.0%)
+top-place-7 (T8)        top       placement    -19.4    -19.4    +34.6     not run  n/a    12,260 (75.2%)
 ======================= ========= ============ ======== ======== ========= ======== ====== ====================
 
 Hold is read at placement with ideal clocks and is only indicative. The
+top's sign-off hold figure of T7 is the shift-mode removal check at FF, and
+its TNS was not read (52 setup endpoints miss by 438 ps in all). The slice
+sign-off run of S9c is the first to give SIGNOFF PASS. Run T8 is the top
+with the two RTL changes and the synthesis step that keeps register names,
+from synthesis on. The
 clock tree of T6 was built outside the stage runner, on the T6 placement and
 the slice views of S8, to judge the scan order before the stage ran. The top's
 utilization counts the eight slices as macros. Records of the runs that

@@ -2,15 +2,15 @@ name,figure,value
 srpe_slice,bench_hit_latency_cycles,10
 srpe_slice,bench_port_hits_per_cycle,4
 srpe_slice,bench_slice_hits_per_cycle,1
-srpe_slice,cell_area_um2,4176.18
+srpe_slice,cell_area_um2,4216.33
 srpe_slice,core_area_um2,12869.4
 srpe_slice,die_area_um2,13121
 srpe_slice,excepted_endpoints,0
 srpe_slice,exceptions,4
-srpe_slice,hold_slack_ns,-0.005314
+srpe_slice,hold_slack_ns,0.008367
 srpe_slice,period_ns,0.941
-srpe_slice,power_mw,37.6466
-srpe_slice,setup_slack_ns,0.017205
+srpe_slice,power_mw,37.6516
+srpe_slice,setup_slack_ns,0.01874
 srpe_slice,synth_cells,23870
 srpe_slice,timed_endpoints,22970
-srpe_slice,wire_length_um,159293
+srpe_slice,wire_length_um,160405

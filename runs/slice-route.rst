@@ -159,3 +159,60 @@ stands:
   point``, because pin access was not computed again after the cells moved.
 
 The script is not part of the flow. The two slice misses stay open.
+
+Closing stage (S9c)
+-------------------
+
+The closing stage now runs in the flow on the routed S9 database (see the
+specification, Closing step). It starts from the extracted parasitics, which
+read +20.9 ps setup at SS and -6.7 ps hold at FF with every input at 0 ps of
+minimum delay. Repair found three nets over the slew limit on the extracted
+wires and added 5 buffers, and hold repair took 993 endpoints. The database
+gained 517 cells in all, so 512 of them are hold buffers, although the
+resizer's summary line counts 18::
+
+    routed layout: setup WNS 20.9 ps, TNS 0.0 ps (slow), hold WNS -6.7 ps (fast)
+    [INFO RSZ-0034] Found 3 slew violations.
+    [INFO RSZ-0038] Inserted 5 buffers in 3 nets.
+    [INFO RSZ-0046] Found 993 endpoints with hold violations.
+    repaired: setup WNS 20.9 ps, TNS 0.0 ps (slow), hold WNS 10.0 ps (fast)
+
+No cell that the repairs left unchanged moved in legalization. Routing only
+the nets of the 517 new cells did not work, in two tries:
+
+- The router stopped in its third pass with ``[ERROR DRT-1231] Pin
+  u_miss_buffer.g_data\[4\].entry\[38\]$_DFF_P_/SE does not have access
+  point``, on the same pin as in the trial by hand. That flop had not moved
+  and no new cell stood next to it, and ``pin_access`` run on its own found an
+  access point for every pin, so the cause given for the trial was wrong.
+  Taking the wires off that flop's five nets got the router past it.
+- It then stopped improving at 436 violations and ran all 64 passes: 382
+  metal spacing violations between old clock wires and the rails on M1 and
+  M2, 41 shorts and a few end-of-line rules.
+
+The stage therefore routes every signal net again from the global route, as
+the first detailed route did. That took about 30 minutes and converged to no
+violation.
+
+============================== ============ ============
+figure                         S9           S9c
+============================== ============ ============
+setup WNS at SS (flow)         +20.9 ps     +20.4 ps
+hold WNS at FF (flow)          +6.2 ps      +9.1 ps
+sign-off setup, SS             +21.5 ps     +18.7 ps
+sign-off hold, shift, FF       -5.9 ps      +8.4 ps (worst of both modes)
+slew over 150 ps               26 pins      none
+cells                          28,014       28,531
+hold-buffer area               4.87%        5.71%
+SLVT share                     3.26%        3.20%
+utilization                    54.67%       54.97%
+register skew at SS            39.6 ps      40.0 ps
+routing violations             0            0
+============================== ============ ============
+
+Sign-off figures are from ``signoff run signoff/srpe_slice.toml`` on the
+closed layout, the rest from the stage's log and ``make cell-checks
+clock-report``. The scan shift simulation of the closed netlist passed on both
+chains (5,642 bits). The first sign-off run on S9c passed every check but
+slack and electrical, whose only failures were the two pending rows that
+nothing failed under any more. They were removed and the run repeated.
