@@ -222,7 +222,9 @@ estimate_parasitics -$close_estimates
 read_spef $::env(FLOW_BUILD)/final.spef
 timing_line "clock and reset edits"
 # At the top, incremental global routing stopped on a slice pin during repair
-# (GRT-0703), so there the nets are routed globally again after legalization.
+# (GRT-0703), so there the nets are routed globally again after legalization,
+# with as many congestion passes as the route stage. With 30, the closing
+# trial on T7 ended with overflow (GRT-0116).
 if {$close_estimates eq "global_routing"} {
   global_route -start_incremental
 }
@@ -254,7 +256,7 @@ foreach inst $locked {
 if {$close_estimates eq "global_routing"} {
   global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/reports/close_congestion.rpt
 } else {
-  global_route -congestion_iterations 30 -congestion_report_file $::env(FLOW_BUILD)/reports/close_congestion.rpt
+  global_route -congestion_iterations 100 -congestion_report_file $::env(FLOW_BUILD)/reports/close_congestion.rpt
 }
 
 # DETAILED ROUTING

@@ -75,3 +75,61 @@ mapped back to their elements (req_xbar 2,259, res_xbar 7,904, walk_port
 3,680). The gate-level bench passes on the same netlist. The fix maps those
 memories to plain registers before synthesis merges them, which takes a new
 synthesis and layout of the top.
+
+Closing stage on T7, up to global routing
+-----------------------------------------
+
+The closing stage was run on the T7 database outside the stage runner, as far
+as the global route before detailed routing, to try its top-only steps
+before the next layout. Its edits from the extracted timing::
+
+    routed layout: setup WNS -23.9 ps, TNS -342.8 ps (slow), hold WNS -7.1 ps (fast)
+    clock net clknet_3_6_0_core_clk_regs: 10 buffer inputs over 135 ps take clock_split_0 at (195.0, 192.0) um
+    clock gate u_walk_port.u_input_gate.u_icg: 266 registers 55.7 ps before the mean, 3 buffers ahead of its clock pin
+    reset pin u_core_reset_sync.stage\[0\]$_DFF_PN0_/RESETN: 2 buffers ahead of it
+    clock and reset edits: setup WNS -23.9 ps, TNS -185.1 ps (slow), hold WNS -37.1 ps (fast)
+
+In all it split one tree branch, sized up 8 leaf drivers, put 28 BUFx4 ahead
+of 12 clock gates and 4 BUFx2 ahead of the two reset synchronizer flops.
+Repair then found 235 slew violations on the extracted wires (221 buffers,
+22 cells resized), and hold repair took 2,705 endpoints with 485 buffers::
+
+    repaired: setup WNS -7.9 ps, TNS -7.9 ps (slow), hold WNS 10.0 ps (fast)
+
+Legalization moved only the 2,102 new and resized cells, by 12.9 um at most.
+Three faults of the stage showed on the way and are fixed in it:
+
+- ``[ERROR EST-0104] inconsistent parasitics state`` at the first repair, when
+  the global route was made before the clock and reset edits. The edits now
+  come first, on the extracted timing alone.
+- ``[ERROR GRT-0703] No segment was found in the routing that connects to the
+  pin position`` in setup repair, on a net to ``u_slice_4/rst_n``, from the
+  incremental global route. At the top, changed nets are now estimated from
+  placement and routed globally again after legalization.
+- ``[ERROR GRT-0116] Global routing finished with congestion`` in that global
+  route, with 30 congestion passes. The route stage needed more than 30 on
+  this placement, so the closing stage now allows 100, as the route stage
+  does. This was not run again.
+
+Detailed routing was not run on T7, because the top is being laid out again
+(T8) with the RTL changes. The slew and hold figures above are on estimates
+for the changed nets.
+
+Own checks on T7
+----------------
+
+- Scan shift (``scripts/scan_shift.sh srpe`` on the T7 netlist with the
+  closed slice's): all 17 chains shifted correctly, 65,855 bits.
+- Cell checks on the routed top: 81,171 cells, SLVT 4.32%, hold buffers
+  5.57% of the cell area, 309,419 cells in the engine with eight closed
+  slices (fails the size target of about 209,000).
+- Clock report at SS: the top's registers from 499.3 to 626.1 ps, mean
+  572.7 ps, 126.8 ps of skew against the 94.1 ps that the report holds the
+  top to (fails); the slice clock pins from 246.4 to 280.6 ps.
+- Flat timing (``make flat-timing FLAT_FROM=flow`` with the T7 netlist and
+  SPEF and the closed slice's): setup -67.9 ps at SS and hold -8.3 ps at FF in
+  the functional mode, hold -75.5 ps at SS and -59.4 ps at FF in shift. The
+  worst paths run from the top's reset stages, whose leaf is 53 ps after the
+  top's mean, into the slices' resets and the core reset synchronizer.
+  Note that flat timing counts port budgets from the mean of all registers,
+  the slices' included, which is about 50 ps earlier than the top's own.

@@ -2,9 +2,9 @@
 
 Buller-SRPE is the SRP initiator and memory-key translation engine of a dual-port NDR InfiniBand host channel adapter. It turns host requests into SRP_CMD information units, completes SRP_RSP units back to the host, and translates the R_Key and virtual address of every RDMA read and write from four transport lanes into a physical address. Translation runs in eight identical slices (`srpe_slice`, hardened once and placed eight times), each with a 256x128 descriptor SRAM and a two-way translation cache in two 256x64 SRAMs, under one top (`srpe`). The target is ASAP7 at 1.0625 GHz (941 ps) on `core_clk`, with registers on a 100 MHz `apb_pclk`.
 
-![Top level after placement: eight slices in two rows either side of the spine](runs/srpe_place.png)
+![Routed top of run T7: eight slices in two rows either side of the spine](runs/srpe_route.png)
 
-The design is **not signed off**. The slice is signed off: after a closing stage on its routed layout (run S9c), `signoff run signoff/srpe_slice.toml` gives SIGNOFF PASS with 27 checks passed, and its GDS and closed views feed the top. The top is routed with no routing violation (run T7), streamed to GDS and has had one full sign-off run, which failed on setup (-48.5 ps at SS, a port driving a clock gate enable), hold and removal (-8.1 ps at FF), port skew, clock and signal slews, the RTL comparison, and configuration items since fixed (`runs/top-signoff.rst`). The RTL changes that run called for (registered enables for two port-side clock gates, and register names kept through synthesis) are in, so the top must be synthesized and laid out again (run T8). The closing stage on T7 was still running when these figures were taken. RTL freeze was declared at commit 5f3b4de; the two later RTL changes carry their reasons in their commits.
+The design is **not signed off**. The slice is signed off: after a closing stage on its routed layout (run S9c), `signoff run signoff/srpe_slice.toml` gives SIGNOFF PASS with 27 checks passed, and its GDS and closed views feed the top. The top is routed with no routing violation (run T7), streamed to GDS and has had one full sign-off run, which failed on setup (-48.5 ps at SS, a port driving a clock gate enable), hold and removal (-8.1 ps at FF), port skew, clock and signal slews, the RTL comparison, and configuration items since fixed (`runs/top-signoff.rst`). The RTL changes that run called for (registered enables for two port-side clock gates, and register names kept through synthesis) are in, so the top must be synthesized and laid out again (run T8). The closing stage was tried on T7 as far as the global route before detailed routing, and T8 was being routed when these figures were taken. RTL freeze was declared at commit 5f3b4de; the two later RTL changes carry their reasons in their commits.
 
 ## Targets and results
 
@@ -24,6 +24,8 @@ The design is **not signed off**. The slice is signed off: after a closing stage
 | hold buffers | under 8% of cell area | slice 5.7% (S9c), top 5.6% (routed, T7) | `make cell-checks` |
 | static IR drop | 1.5% per level | slice 0.53% (S9c); top not computed, supply pins unconnected in T7 | sign-off runs |
 | slice clock | | 240.5 ps mean insertion, 40.0 ps skew at SS | `make clock-report` on S9c |
+| top clock | | 572.7 ps mean insertion, 126.8 ps skew at SS (routed, T7) | `make clock-report` on T7 |
+| scan shift, every chain | passes | slice 2 chains (S9c), top 17 chains with the closed slices (T7) | `make scan-shift` |
 | slice cells (estimate) | about 24,000 | 23,870 synthesized, 28,531 closed | `make cell-checks` on S9c |
 | top cells (planned size in the limits) | 34,000, synthesis up to 1.5 times | 54,553 synthesized (T7), 81,171 routed (T7) | top sign-off run (T7), `make cell-checks` |
 | engine cells | about 209,000 | 309,419 (routed top of T7 and 8 closed slices) | `make cell-checks` |
@@ -70,5 +72,5 @@ Other targets: `make model` (Murphi model checks, about five minutes, outside CI
 - The top's tree is built without the slice clock pins, which are then hung on its ungated part with buffers beside each pin until the slice's latest registers meet the top's mean arrival at SS. The top's scan chains are put in clock-leaf order after the tree, which cut the hold buffers from 13,976 to 7,995. See `runs/top-cts.rst`.
 - The top's global route (run T7) has no overflow, and detailed routing converged to no violation in 3 h 09 min on 8 threads (`runs/top-route.rst`).
 - The one-pass dispatch sustains about 3.27 requests per cycle with random keys (cycle model), against four. It is listed in `signoff/pending`.
-- The top's first full sign-off run (T7) and its causes are in `runs/top-signoff.rst`. The configuration items it found (crossings, tied pins, slice scan inputs) are fixed and pass on T7. Flat timing of T7 with the closed slice: setup -67.9 ps at SS, hold -8.3 ps at FF in the functional mode, and up to -75.5 ps in shift at the core reset synchronizer, whose leaf is 128 ps late.
+- The top's first full sign-off run (T7) and its causes are in `runs/top-signoff.rst`. The configuration items it found (crossings, tied pins, slice scan inputs) are fixed and pass on T7. Flat timing of T7 with the closed slice: setup -67.9 ps at SS, hold -8.3 ps at FF in the functional mode, and up to -75.5 ps in shift at the core reset synchronizer, whose leaf is 53 ps after the top's mean register arrival (572.7 ps at SS).
 - Not done yet: the top's synthesis and layout with the two RTL changes and the new synthesis step (T8), its closing stage and sign-off, the top scan shift simulation on a closed netlist, and the ECO revision.
