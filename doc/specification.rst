@@ -882,7 +882,7 @@ drive them (15 to 34 ps at FF), which keeps hold buffers off most SRAM
 inputs. Setup into the SRAMs keeps over 500 ps, so the earlier clock costs
 nothing there.
 
-Measured on the routed slice of run S9, by the sign-off run (port
+Measured on the closed slice of run S9c, by the sign-off run (port
 registers and clock pin slew) and by the project's clock report (the rest):
 
 .. list-table::
@@ -893,25 +893,25 @@ registers and clock pin slew) and by the project's clock report (the rest):
      - TT
      - FF
    * - mean clock arrival at the registers
-     - 240 ps
+     - 240.5 ps
      - 171 ps (port registers)
-     - 139 ps
+     - 139.3 ps
    * - skew at the registers
-     - 39.6 ps
+     - 40.0 ps
      -
-     - 28.8 ps
+     - 27.5 ps
    * - port registers off their mean, at most
-     - 11.2 ps
+     -
      - 11.3 ps
-     - 11.5 ps
+     -
    * - worst clock pin slew
      -
-     - 49.0 ps
+     - 45.8 ps
      -
    * - SRAM clock pins, mean
-     - 155 ps
+     - 155.3 ps
      -
-     - 93 ps
+     - 92.8 ps
 
 The slice's routed views give the top its clock insertion, the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its Liberty view
@@ -1224,3 +1224,14 @@ Known limitations
   (``iu_cmd_ready`` about 6), to keep full-rate valid and ready with
   registered outputs.
 * ``host_cpl_data[127:96]`` is driven by tie cells, not by registers.
+* Other inputs still reach clock gate enables through logic:
+  ``iu_cmd_ready`` (``u_srp_cmd.u_out_gate``), ``iu_rsp_valid``
+  (``u_srp_rsp.u_response_gate``), ``tpN_req_valid`` (five slot gates a
+  port) and ``tpN_res_ready`` (twelve held-entry gates a port). With ideal
+  clocks they keep 237 to 326 ps, against a gate clock about 240 ps ahead of
+  the registers' mean, so ``iu_cmd_ready`` may miss on the next layout. On
+  the first routed top they met timing.
+* The testbench's DMA model returns a walk read no sooner than 5 cycles after
+  it is sent, so a walk return gate that opened one cycle late would go
+  unseen. A return with no read outstanding, which the interface forbids,
+  would deliver the previous return's data.
