@@ -36,6 +36,8 @@ top sign-off (T7)       top       sign-off     -48.5    n/r      -8.1      n/r  
 slice-close-1 (S9c)     slice     closed       +20.4    0        +9.1      n/r      0      4,216 (55.0%)
 slice sign-off (S9c)    slice     sign-off     +18.7    0        +8.4      n/r      0      4,216 (55.0%)
 top-place-7 (T8)        top       placement    -19.4    -19.4    +34.6     not run  n/a    12,260 (75.2%)
+top-cts-5 (T8)          top       clock tree   -19.4    -26.2    +9.8      not run  n/a    2,012 hold buffers
+top-grt-3 (T8)          top       global route -1.6     -4.3     +8.2      0        n/a    81,204 cells
 ======================= ========= ============ ======== ======== ========= ======== ====== ====================
 
 Hold is read at placement with ideal clocks and is only indicative. The
@@ -43,7 +45,8 @@ top's sign-off hold figure of T7 is the shift-mode removal check at FF, and
 its TNS was not read (52 setup endpoints miss by 438 ps in all). The slice
 sign-off run of S9c is the first to give SIGNOFF PASS. Run T8 is the top
 with the two RTL changes and the synthesis step that keeps register names,
-from synthesis on. The
+from synthesis on; its detailed route was running when this table was last
+written. The
 clock tree of T6 was built outside the stage runner, on the T6 placement and
 the slice views of S8, to judge the scan order before the stage ran. The top's
 utilization counts the eight slices as macros. Records of the runs that
