@@ -960,7 +960,10 @@ it changes. In order:
   margin, setup repair, and hold repair with a 10 ps margin and every input
   that shift mode gives no minimum delay taken at 0 ps.
 * Legalization with every cell that the repairs left unchanged locked, so
-  only new and resized cells move.
+  only new and resized cells move. The slice keeps its global route and
+  updates it for the changed nets. At the top, whose incremental global route
+  stopped on a slice pin during repair (GRT-0703), changed nets are estimated
+  from placement and the whole top is routed globally again.
 * Detailed routing of every signal net again from the global route, then
   antenna repair, fill and extraction.
 
@@ -1229,8 +1232,9 @@ Known limitations
   (``u_srp_rsp.u_response_gate``), ``tpN_req_valid`` (five slot gates a
   port) and ``tpN_res_ready`` (twelve held-entry gates a port). With ideal
   clocks they keep 237 to 326 ps, against a gate clock about 240 ps ahead of
-  the registers' mean, so ``iu_cmd_ready`` may miss on the next layout. On
-  the first routed top they met timing.
+  the registers' mean. On the first routed top (T7) they met timing. On the
+  next (T8), ``tp3_req_valid`` into a slot gate of its port missed by 1.6 ps
+  at its global route.
 * The testbench's DMA model returns a walk read no sooner than 5 cycles after
   it is sent, so a walk return gate that opened one cycle late would go
   unseen. A return with no read outstanding, which the interface forbids,
