@@ -1205,6 +1205,11 @@ may bring one: the one-pass dispatch sustains about 3.27 requests per cycle
 with keys spread at random (design review, review of later changes), and
 the mutant score stays under its bar with survivors that no port shows.
 
+One change has been made since. The top's first sign-off run (T7) found
+setup missed by 48.5 ps from ``host_req_valid`` into the enable of the host
+request pin register's clock gate, so that gate and the walk return's now
+take registered enables (see Clocks).
+
 Known limitations
 -----------------
 

@@ -4,7 +4,7 @@ Buller-SRPE is the SRP initiator and memory-key translation engine of a dual-por
 
 ![Routed top of run T7: eight slices in two rows either side of the spine](runs/srpe_route.png)
 
-The design is **not signed off**. The slice is signed off: after a closing stage on its routed layout (run S9c), `signoff run signoff/srpe_slice.toml` gives SIGNOFF PASS with 27 checks passed, and its GDS and closed views feed the top. The top is routed with no routing violation (run T7), streamed to GDS and has had one full sign-off run, which failed on setup (-48.5 ps at SS, a port driving a clock gate enable), hold and removal (-8.1 ps at FF), port skew, clock and signal slews, the RTL comparison, and configuration items since fixed (`runs/top-signoff.rst`). The RTL changes that run called for (registered enables for two port-side clock gates, and register names kept through synthesis) are in, so the top must be synthesized and laid out again (run T8). The closing stage was tried on T7 as far as the global route before detailed routing, and T8 was being routed when these figures were taken. RTL freeze was declared at commit 5f3b4de; the two later RTL changes carry their reasons in their commits.
+The design is **not signed off**. The slice is signed off: after a closing stage on its routed layout (run S9c), `signoff run signoff/srpe_slice.toml` gives SIGNOFF PASS with 27 checks passed, and its GDS and closed views feed the top. The top is routed with no routing violation (run T7), streamed to GDS and has had one full sign-off run, which failed on setup (-48.5 ps at SS, a port driving a clock gate enable), hold and removal (-8.1 ps at FF), port skew, clock and signal slews, the RTL comparison, and configuration items since fixed (`runs/top-signoff.rst`). The RTL changes that run called for (registered enables for two port-side clock gates, and register names kept through synthesis) are in, so the top must be synthesized and laid out again (run T8). The closing stage was tried on T7 as far as the global route before detailed routing, and T8 was being routed when these figures were taken. RTL freeze was declared at commit 5f3b4de; the one RTL change since, the registered gate enables, carries its reason in its commit.
 
 ## Targets and results
 
@@ -66,7 +66,7 @@ Other targets: `make model` (Murphi model checks, about five minutes, outside CI
 
 ## Status
 
-- RTL, testbench, reference model and Murphi models are complete at full size. All twelve bench runs pass, and ten of the twelve model-checking counterexamples are replayed by name. RTL freeze is declared at commit 5f3b4de; later RTL changes need a reason from a report, review or failing test.
+- RTL, testbench, reference model and Murphi models are complete at full size. All twelve bench runs pass, and ten of the twelve model-checking counterexamples are replayed by name. RTL freeze is declared at commit 5f3b4de; later RTL changes need a reason from a report, review or failing test, and the one so far (registered enables for the host request and walk return pin register gates) names the top's sign-off timing report of T7.
 - Mutants: 24 of 30 caught at the top (bar 26), whose survivors change nothing seen at the ports within a run; it stands in `signoff/pending`. The slice catches 29 of 30, control mutants 18 of 20, in its sign-off run on S9c.
 - The slice is closed and signed off (run S9c): the closing stage met shift-mode hold at every input and the slew limit, and the full sign-off run passed. Scan shift of both chains passes on its closed netlist.
 - The top's tree is built without the slice clock pins, which are then hung on its ungated part with buffers beside each pin until the slice's latest registers meet the top's mean arrival at SS. The top's scan chains are put in clock-leaf order after the tree, which cut the hold buffers from 13,976 to 7,995. See `runs/top-cts.rst`.
