@@ -935,10 +935,14 @@ clock gates, with 144 delay buffers. See the run records for both trees.
 Closing step
 ------------
 
-Each level's routed and extracted layout goes through one closing step
-before its GDS and views are written. It starts from the extracted
-parasitics, and a fresh global route gives the estimates for the nets that
-it changes. In order:
+Each level goes through one closing step before its GDS and views are
+written. The slice's starts from its routed and extracted layout, and a fresh
+global route gives the estimates for the nets that it changes. The top's
+starts from its global route, because the step routes every net again and a
+first detailed route of the top would cost another three hours. There the
+clock and reset edits are saved and repair runs in a session of its own on a
+new global route of the whole top, as in the route stage, since repair after
+the edits in one session stopped with EST-0104. In order:
 
 * Clock nets, which repair leaves alone. A buffer input of the tree over
   135 ps at SS moves, with the other slow inputs of its net, to a new BUFx8
@@ -956,14 +960,17 @@ it changes. In order:
   constraints leave it untimed, so hold repair cannot see it. Two BUFx2 go
   ahead of each such pin, for a removal miss of 8.1 ps at FF and about 9 ps
   each.
-* Slew, capacitance and fanout repair on the extracted wires with a 10%
-  margin, setup repair, and hold repair with a 10 ps margin and every input
-  that shift mode gives no minimum delay taken at 0 ps.
+* Slew, capacitance and fanout repair on the extracted wires (the global
+  route at the top) with a 10% margin, setup repair, and hold repair with a
+  10 ps margin and every input that shift mode gives no minimum delay taken
+  at 0 ps. On the first routed top, extraction read setup 15 ps and hold
+  14 ps worse than its global route, so the top's repair keeps a setup
+  margin of 15 ps and a hold margin of 25 ps.
 * Legalization with every cell that the repairs left unchanged locked, so
   only new and resized cells move. The slice keeps its global route and
   updates it for the changed nets. At the top, whose incremental global route
-  stopped on a slice pin during repair (GRT-0703), changed nets are estimated
-  from placement and the whole top is routed globally again.
+  stopped on a slice pin during repair (GRT-0703), the whole top is routed
+  globally again.
 * Detailed routing of every signal net again from the global route, then
   antenna repair, fill and extraction.
 

@@ -2,7 +2,13 @@ source flow/corners.tcl
 source flow/$::env(FLOW_LEVEL)/settings.tcl
 source flow/$::env(FLOW_LEVEL)/settings_route.tcl
 source flow/$::env(FLOW_LEVEL)/settings_close.tcl
-read_db $::env(FLOW_BUILD)/final.odb
+set close_from [expr {[info exists ::env(FLOW_CLOSE_FROM)] ? $::env(FLOW_CLOSE_FROM) : "final"}]
+set close_step [expr {[info exists ::env(FLOW_CLOSE_STEP)] ? $::env(FLOW_CLOSE_STEP) : "all"}]
+if {$close_step eq "repair"} {
+  read_db $::env(FLOW_BUILD)/close_edits.odb
+} else {
+  read_db $::env(FLOW_BUILD)/$close_from.odb
+}
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -22,190 +28,21 @@ proc timing_line {label} {
     [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 }
 
-# STARTING POINT
-read_spef $::env(FLOW_BUILD)/final.spef
-timing_line "routed layout"
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_BUILD)/reports/close_electrical_before.rpt
-
-set placed {}
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+# CLOCK AND RESET EDITS
+# At the top, repair after these edits in the same session stopped with
+# EST-0104, so there they are saved and repair starts in a session of its own,
+# as in the route stage.
+if {$close_step eq "repair"} {
+  source $::env(FLOW_BUILD)/close_placed.tcl
+} else {
+  source flow/close_edits.tcl
 }
-
-# CLOCK NETS
-# A few long branches of the tree came out slower than their estimate, and
-# repair_design leaves clock nets alone. Buffer inputs over the split limit
-# are moved to a new buffer at their centre, and the driver of register clock
-# pins over the sink limit is sized up one step.
-set units [$block getDbUnitsPerMicron]
-set splits {}
-set slow_drivers {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set far {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getInst] isBlock]} {
-      continue
-    }
-    set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
-    set master [[$iterm getInst] getMaster]
-    if {[string match {BUF*} [$master getName]] || [string match {INV*} [$master getName]]} {
-      if {$slew > $clock_split_slew} {
-        lappend far $iterm
-      }
-    } elseif {$slew > $clock_sink_slew} {
-      foreach driver [$net getITerms] {
-        if {[$driver isOutputSignal]} {
-          dict set slow_drivers [[$driver getInst] getName] [$driver getInst]
-        }
-      }
-    }
-  }
-  if {[llength $far]} {
-    dict set splits [$net getName] $far
-  }
-}
-
-set split 0
-dict for {name iterms} $splits {
-  set net [$block findNet $name]
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found px py
-    set x [expr {$x + $px / [llength $iterms]}]
-    set y [expr {$y + $py / [llength $iterms]}]
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_split_buffer] clock_split_$split]
-  set branch [odb::dbNet_create $block clock_split_net_$split]
-  $branch setSigType CLOCK
-  $branch setNonDefaultRule [$net getNonDefaultRule]
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $branch
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $branch
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
-  puts [format "clock net %s: %d buffer inputs over %.0f ps take %s at (%.1f, %.1f) um" $name [llength $iterms] \
-    $clock_split_slew [$buffer getName] [expr {$x / $units}] [expr {$y / $units}]]
-  incr split
-}
-
-set resized_drivers 0
-dict for {name inst} $slow_drivers {
-  set step [lsearch $clock_driver_sizes [[$inst getMaster] getName]]
-  if {$step >= 0 && $step < [llength $clock_driver_sizes] - 1} {
-    set larger [lindex $clock_driver_sizes [expr {$step + 1}]]
-    puts "clock driver $name: [[$inst getMaster] getName] to $larger for register clock pins over $clock_sink_slew ps"
-    $inst swapMaster [[ord::get_db] findMaster $larger]
-    incr resized_drivers
-  }
-}
-
-# GATED BRANCHES
-# The tree builder balances a gated branch coarsely, and port registers behind
-# a gate came out up to 58 ps early. A gate whose registers see the edge more
-# than clock_gate_early before the mean of all registers at SS gets buffers
-# ahead of its clock pin, one for each clock_pin_delay of the difference.
-proc clock_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
-proc gated_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[string match {BUF*} [[$inst getMaster] getName]]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend sinks {*}[gated_sinks [$output getNet]]
-        }
-      }
-    } elseif {![$inst isBlock]} {
-      lappend sinks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-    }
-  }
-  return $sinks
-}
-
-set register_mean [clock_arrival [all_registers -clock core_clk -edge_triggered -clock_pins]]
-set delayed 0
-foreach inst [expr {$balance_gated_branches ? [$block getInsts] : {}}] {
-  if {![string match {ICG*} [[$inst getMaster] getName]]} {
-    continue
-  }
-  set gated [[$inst findITerm GCLK] getNet]
-  if {$gated eq "NULL" || [get_name [get_property [get_pins "[$inst getName]/CLK"] clocks]] ne "core_clk"} {
-    continue
-  }
-  set sinks [gated_sinks $gated]
-  if {![llength $sinks]} {
-    continue
-  }
-  set early [expr {$register_mean - [clock_arrival $sinks]}]
-  if {$early <= $clock_gate_early} {
-    continue
-  }
-  set count [expr {int(round($early / $clock_pin_delay))}]
-  set clock_pin [$inst findITerm CLK]
-  set source [$clock_pin getNet]
-  lassign [$clock_pin getAvgXY] found x y
-  for {set index 0} {$index < $count} {incr index} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_pin_buffer] gate_delay_${delayed}_$index]
-    set branch [odb::dbNet_create $block gate_delay_net_${delayed}_$index]
-    $branch setSigType CLOCK
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $branch
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    set source $branch
-  }
-  $clock_pin disconnect
-  $clock_pin connect $source
-  puts [format "clock gate %s: %d registers %.1f ps before the mean, %d buffers ahead of its clock pin" \
-    [$inst getName] [llength $sinks] $early $count]
-  incr delayed
-}
-
-# RESET PINS
-# In shift mode a reset pin is timed against the clock at its synchronizer's
-# asynchronous pins, where the functional constraints leave it untimed, so
-# hold repair cannot see it. Each such pin gets a few buffers ahead of it.
-set removal_pins {}
-foreach port $close_removal_inputs {
-  foreach path [find_timing_paths -from [get_ports $port] -to [all_registers -async_pins] -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin lib_pin_name] in {RESETN SETN}} {
-      lappend removal_pins [sta::sta_to_db_pin $pin]
-    }
-  }
-}
-foreach iterm $removal_pins {
-  set source [$iterm getNet]
-  lassign [$iterm getAvgXY] found x y
-  for {set index 0} {$index < $close_removal_buffers} {incr index} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $close_removal_buffer] removal_delay_[incr removal_count]]
-    set branch [odb::dbNet_create $block removal_delay_net_$removal_count]
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $branch
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    set source $branch
-  }
-  $iterm disconnect
-  $iterm connect $source
-  puts "reset pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]: $close_removal_buffers buffers ahead of it"
+if {$close_step eq "edits"} {
+  write_db $::env(FLOW_BUILD)/close_edits.odb
+  set placed_file [open $::env(FLOW_BUILD)/close_placed.tcl w]
+  puts $placed_file [list set placed $placed]
+  close $placed_file
+  exit
 }
 
 # GLOBAL ROUTING
@@ -217,25 +54,27 @@ remove_fillers
 dict for {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 30
+global_route -congestion_iterations 100
 estimate_parasitics -$close_estimates
-read_spef $::env(FLOW_BUILD)/final.spef
+if {$close_from eq "final"} {
+  read_spef $::env(FLOW_BUILD)/final.spef
+}
 timing_line "clock and reset edits"
 # At the top, incremental global routing stopped on a slice pin during repair
 # (GRT-0703), so there the nets are routed globally again after legalization,
 # with as many congestion passes as the route stage. With 30, the closing
 # trial on T7 ended with overflow (GRT-0116).
-if {$close_estimates eq "global_routing"} {
+if {$close_incremental_route} {
   global_route -start_incremental
 }
 
 # REPAIR
 repair_design -slew_margin $close_slew_margin -cap_margin $close_slew_margin
-repair_timing -setup -repair_tns 100
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $close_hold_buffer_percent} message]} {
+repair_timing -setup -repair_tns 100 -setup_margin $close_setup_margin
+if {[catch {repair_timing -hold -hold_margin $close_hold_margin -max_buffer_percent $close_hold_buffer_percent} message]} {
   puts "hold repair stopped: $message"
 }
-repair_timing -setup -repair_tns 100 -skip_buffering
+repair_timing -setup -repair_tns 100 -setup_margin $close_setup_margin -skip_buffering
 timing_line "repaired"
 
 # Cells that the repairs left as they were keep their places, so only new and
@@ -253,7 +92,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-if {$close_estimates eq "global_routing"} {
+if {$close_incremental_route} {
   global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/reports/close_congestion.rpt
 } else {
   global_route -congestion_iterations 100 -congestion_report_file $::env(FLOW_BUILD)/reports/close_congestion.rpt

@@ -13,6 +13,10 @@ cd "$root"
 
 threads=4
 route_threads=8
+# The top's detailed route is the longest step of the flow and runs alone.
+if [ "$level" = srpe ]; then
+  route_threads=12
+fi
 build=build/$level
 synth_work=$root/$build/synth
 results=$synth_work/results/asap7/$level/base
@@ -70,7 +74,16 @@ case $stage in
     outputs="$build/final.odb $build/final.def $build/final.v $build/final.spef"
     ;;
   close)
-    inputs="$build/final.odb $build/final.spef $objects/vars.tcl $macros $views $sdc flow/corners.tcl flow/close.tcl flow/$level/settings.tcl flow/$level/settings_route.tcl flow/$level/settings_close.tcl"
+    # The slice is closed on its extracted routed layout. The top's closing
+    # step starts from its global route, since it routes every net again and
+    # a first detailed route of the top takes three hours.
+    close_from="$build/final.odb $build/final.spef"
+    close_steps=all
+    if [ "$level" = srpe ]; then
+      close_from="$build/route.odb"
+      close_steps="edits repair"
+    fi
+    inputs="$close_from $objects/vars.tcl $macros $views $sdc flow/corners.tcl flow/close.tcl flow/close_edits.tcl flow/$level/settings.tcl flow/$level/settings_route.tcl flow/$level/settings_close.tcl"
     outputs="$build/close.odb $build/close.def $build/close.v $build/close.spef"
     ;;
   gds)
@@ -157,7 +170,11 @@ case $stage in
     openroad -no_init -threads $route_threads -exit flow/final.tcl > "$log" 2>&1
     ;;
   close)
-    openroad -no_init -threads $route_threads -exit flow/close.tcl > "$log" 2>&1
+    : > "$log"
+    for step in $close_steps; do
+      FLOW_CLOSE_FROM=$(basename "${close_from%% *}" .odb) FLOW_CLOSE_STEP=$step \
+        openroad -no_init -threads $route_threads -exit flow/close.tcl >> "$log" 2>&1
+    done
     ;;
   gds)
     scripts/gds.sh "$level" > "$log" 2>&1

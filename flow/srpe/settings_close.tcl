@@ -5,11 +5,17 @@ set close_removal_inputs {core_rst_n} ;# reset pins timed against the clock in s
 # and a BUFx2 adds about 9 ps there.
 set close_removal_buffers 2
 set close_removal_buffer BUFx2_ASAP7_75t_R
-# Repair could not build an RC tree from one net's global route (RSZ-0074),
-# so changed nets are estimated from placement.
-set close_estimates placement
-set close_slew_margin 10        ;# percent, on extracted wires
+# Incremental global routing stopped on a slice pin during repair
+# (GRT-0703), so repair works on one global route of the whole top, as in the
+# route stage, and the top is routed globally again after legalization.
+set close_estimates global_routing
+set close_incremental_route 0
+set close_slew_margin 10        ;# percent
 set close_hold_buffer_percent 5 ;# of the instances
+# On the first routed top, extraction read setup 15 ps and hold 14 ps worse
+# than the global route, so repair on the global route keeps that much more.
+set close_setup_margin 15       ;# ps
+set close_hold_margin 25        ;# ps
 
 # CLOCK NETS
 # Clock wires are mostly resistance, so their slews differ little between

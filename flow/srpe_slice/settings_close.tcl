@@ -6,8 +6,11 @@ set close_removal_inputs {}
 set close_removal_buffers 0
 set close_removal_buffer BUFx2_ASAP7_75t_R
 set close_estimates global_routing ;# for the nets that the repairs change
+set close_incremental_route 1
 set close_slew_margin 10        ;# percent, on extracted wires
 set close_hold_buffer_percent 5 ;# of the instances
+set close_setup_margin 0        ;# ps
+set close_hold_margin 10        ;# ps, as in the route stage
 
 # CLOCK NETS
 # Clock wires are mostly resistance, so their slews differ little between
