@@ -928,6 +928,38 @@ registers are within 10 ps of that mean at SS. Tapping the tree, rather than
 the clock port, keeps the path down to the tap common to the top and slice
 registers, so OCV is only charged below it.
 
+Measured on the closed top of run T8, by the sign-off run (port registers
+and clock pin slew) and by the project's clock report (the rest). The skew
+and port skew miss their limits and stand in the pending list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - mean clock arrival at the top's registers
+     - 552.1 ps
+     -
+     - 338.3 ps
+   * - skew at the top's registers
+     - 121.1 ps
+     -
+     - 81.0 ps
+   * - port registers off their mean (543.4 ps), at most
+     - 57.0 ps
+     -
+     -
+   * - worst clock pin slew
+     -
+     - 121.3 ps
+     -
+   * - slice clock pins
+     - 235.5 to 248.3 ps
+     -
+     - 151.3 ps (mean)
+
 The first tree built for the top (run T4) had left the slice pins on the
 net, and the tree builder balanced them against its registers through the
 clock gates, with 144 delay buffers. See the run records for both trees.

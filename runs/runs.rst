@@ -38,6 +38,8 @@ slice sign-off (S9c)    slice     sign-off     +18.7    0        +8.4      n/r  
 top-place-7 (T8)        top       placement    -19.4    -19.4    +34.6     not run  n/a    12,260 (75.2%)
 top-cts-5 (T8)          top       clock tree   -19.4    -26.2    +9.8      not run  n/a    2,012 hold buffers
 top-grt-3 (T8)          top       global route -1.6     -4.3     +8.2      0        n/a    81,204 cells
+top-close-1 (T8)        top       closed       -22.7    -66.8    -15.8     0        0      14,326 (88,917 cells)
+top sign-off (T8)       top       sign-off     -9.0     -22.2    -20.2     n/r      0      14,326
 ======================= ========= ============ ======== ======== ========= ======== ====== ====================
 
 Hold is read at placement with ideal clocks and is only indicative. The
@@ -45,8 +47,9 @@ top's sign-off hold figure of T7 is the shift-mode removal check at FF, and
 its TNS was not read (52 setup endpoints miss by 438 ps in all). The slice
 sign-off run of S9c is the first to give SIGNOFF PASS. Run T8 is the top
 with the two RTL changes and the synthesis step that keeps register names,
-from synthesis on; its detailed route was running when this table was last
-written. The
+from synthesis on. Its closing step started from the global route (top-grt-3)
+and routed the whole top in 2 h 50 min on 12 threads, and the closed figures
+are the flow's on its own extraction. The
 clock tree of T6 was built outside the stage runner, on the T6 placement and
 the slice views of S8, to judge the scan order before the stage ran. The top's
 utilization counts the eight slices as macros. Records of the runs that

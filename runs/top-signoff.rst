@@ -1,6 +1,90 @@
 Top sign-off
 ============
 
+Closed top (T8)
+---------------
+
+Run T8 is the top with the two registered gate enables and the synthesis
+step that keeps register names, laid out from synthesis by the stage runner.
+Its closing step started from the global route of ``top-grt-3``: the clock
+and reset edits in one session, then repair on a new global route in a second
+session (in one session, repair after the edits stopped with EST-0104), then
+legalization of the 7,836 new and resized cells and a full detailed route.
+The step's log::
+
+    route layout: setup WNS -1.6 ps, TNS -3.4 ps (slow), hold WNS 8.2 ps (fast)
+    clock gate u_walk_port.g_column\[0\].u_column_gate.u_icg: 266 registers 47.2 ps before the mean, 2 buffers ahead of its clock pin
+    clock and reset edits: setup WNS -41.5 ps, TNS -921.2 ps (slow), hold WNS -13.1 ps (fast)
+    [INFO RSZ-0032] Inserted 4745 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+    repaired: setup WNS 15.6 ps, TNS 0.0 ps (slow), hold WNS 6.1 ps (fast)
+    closing changed 7836 cells and reroutes 0 nets
+    closed layout: setup WNS -22.7 ps, TNS -66.8 ps (slow), hold WNS -15.8 ps (fast)
+    closed layout: 0 routing violations
+
+It also split two tree branches and sized up eight leaf drivers, and put two
+BUFx2 ahead of each pin of the core reset synchronizer. Detailed routing took
+2 h 50 min on 12 threads (passes: 47,223, 9,245, 8,023, 355, 33, 4, 4, 0
+violations), and no antenna was left. Repair kept a setup margin of 15 ps and
+a hold margin of 25 ps on global-route estimates, the differences measured on
+T7, and extraction overran both: setup came out 38 ps and hold 22 ps below
+the repaired figures. The hold margin also cost buffers: hold repair reached
+its cap of 5% of the instances, and the top's hold buffers are now 9.05% of
+its cell area.
+
+``signoff run signoff/srpe.toml -j 14 --record`` on the closed and streamed
+top took 1 h 1 min::
+
+    SIGNOFF FAIL srpe (not signed off): 22 passed; failed: rtl, grid, slack;
+    open: mutants, ir, clocks, electrical; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+The failures of ``rtl`` and ``grid``, and the removal item of ``slack``, are
+pending rows under which nothing fails any more (the RTL comparison, the
+supply connections and the reset synchronizer's removal are met), and those
+rows are removed. Equivalence, crossings, structure and levels, which failed
+or were open on T7, pass. What is left:
+
+============ ============================== ============================== ==========================================
+check        T7 (routed)                    T8 (closed)                    cause
+============ ============================== ============================== ==========================================
+setup, SS    -48.5 ps, 52 endpoints         -9.0 ps, 5 endpoints           result crossbar to port 2's output stage
+hold, FF     -6.4 ps, 28 endpoints          -20.2 ps, 33 (270 in shift)    slice scan outputs into port slot scan
+                                                                           inputs; hold repair hit its cap
+removal, FF  -8.1 ps                        met                            two BUFx2 at the synchronizer
+port skew    58.3 ps, 255 registers         57.0 ps, 257 registers         host request registers 57 ps early
+clock slew   69.5 ps at TT, 6 pins          121.3 ps at TT, 13 pins        judged on global-route estimates
+signal slew  308.6 ps at SS, 288 pins       195 ps at SS, 177 pins         same
+IR drop      not computed                   2.00% on VDD (share 1.5%)      near a slice's clock buffer
+mutants      24 of 30                       24 of 30                       unchanged RTL and bench
+============ ============================== ============================== ==========================================
+
+Placement, macros, routing, LVS, DRC (326 of 1,628 windows), power
+(312.9 mW), gate-level simulation, coverage, the SDC, corner, exception and
+constraint checks passed.
+
+Own checks on T8:
+
+- Scan shift (``scripts/scan_shift.sh srpe`` on the closed netlists): all 17
+  chains shifted correctly, 65,871 bits.
+- Cell checks: 88,917 cells, SLVT 4.11%, hold buffers 9.05% of the cell area
+  (fails under 8%), 317,165 cells in the engine (fails about 209,000).
+- Clock report: registers from 479.5 to 600.5 ps at SS, mean 552.1 ps, skew
+  121.1 ps (fails 94.1); 81.0 ps at FF (passes). Slice clock pins from 235.5
+  to 248.3 ps at SS.
+- Flat timing (``make flat-timing FLAT_FROM=flow``, closed netlists and
+  extraction of both levels): setup -24.6 ps at SS (a ``u_mgmt`` column stage
+  into a slice's clock gate) and hold -29.6 ps at FF in the functional mode;
+  hold -24.7 ps at SS and -42.2 ps at FF in shift. The hold misses are at
+  input ports, whose budgets flat timing counts from the mean of all
+  registers, the slices' included.
+
+What follows from T8: clock slews and the gated branches' balance must be
+judged on extracted wires, so the top's closing needs the extracted routed
+layout as the slice's does, or an ECO stage on the closed layout; and the
+gated banks' skew, which hold repair now pays for in buffers, needs a fix in
+the tree itself.
+
 First full run on the routed top (T7)
 -------------------------------------
 

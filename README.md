@@ -2,9 +2,9 @@
 
 Buller-SRPE is the SRP initiator and memory-key translation engine of a dual-port NDR InfiniBand host channel adapter. It turns host requests into SRP_CMD information units, completes SRP_RSP units back to the host, and translates the R_Key and virtual address of every RDMA read and write from four transport lanes into a physical address. Translation runs in eight identical slices (`srpe_slice`, hardened once and placed eight times), each with a 256x128 descriptor SRAM and a two-way translation cache in two 256x64 SRAMs, under one top (`srpe`). The target is ASAP7 at 1.0625 GHz (941 ps) on `core_clk`, with registers on a 100 MHz `apb_pclk`.
 
-![Routed top of run T7: eight slices in two rows either side of the spine](runs/srpe_route.png)
+![Closed top of run T8: eight slices in two rows either side of the spine](runs/srpe_close.png)
 
-The design is **not signed off**. The slice is signed off: after a closing stage on its routed layout (run S9c), `signoff run signoff/srpe_slice.toml` gives SIGNOFF PASS with 27 checks passed, and its GDS and closed views feed the top. The top is routed with no routing violation (run T7), streamed to GDS and has had one full sign-off run, which failed on setup (-48.5 ps at SS, a port driving a clock gate enable), hold and removal (-8.1 ps at FF), port skew, clock and signal slews, the RTL comparison, and configuration items since fixed (`runs/top-signoff.rst`). The RTL changes that run called for (registered enables for two port-side clock gates, and register names kept through synthesis) are in, so the top must be synthesized and laid out again (run T8). The closing stage was tried on T7 as far as the global route before detailed routing, and T8 was being routed when these figures were taken. RTL freeze was declared at commit 5f3b4de; the one RTL change since, the registered gate enables, carries its reason in its commit.
+The design is **not signed off**. The slice is signed off: after a closing stage on its routed layout (run S9c), `signoff run signoff/srpe_slice.toml` gives SIGNOFF PASS with 27 checks passed, and its GDS and closed views feed the top. The top with the RTL changes that its first sign-off run called for (run T8) is closed, routed with no violation and streamed to GDS. Its full sign-off run passes 22 checks, among them equivalence, crossings, LVS, DRC and levels, and misses setup by 9.0 ps at SS, hold by 20.2 ps at FF, port skew, clock and signal slews and the top's share of IR drop (`runs/top-signoff.rst`). RTL freeze was declared at commit 5f3b4de; the one RTL change since, the registered gate enables, carries its reason in its commit.
 
 ## Targets and results
 
@@ -15,20 +15,20 @@ The design is **not signed off**. The slice is signed off: after a closing stage
 | hit latency, port to port | at most 13 cycles | 10 | same run |
 | core setup at 941 ps, slice | met | +18.7 ps at SS, routed and extracted | slice sign-off run (S9c), `runs/slice-route.rst` |
 | core hold, slice | met at SS and FF | +8.4 ps, worst of both modes | same run |
-| core setup at 941 ps, top | met | -48.5 ps at SS, 52 endpoints | top sign-off run (T7), `runs/top-signoff.rst` |
-| core hold, top | met at SS and FF | -6.4 ps at FF; removal -8.1 ps at FF in shift | same run |
-| core setup, flat across the hierarchy | met | -67.9 ps at SS (top reset stage into slice resets, launched from a late leaf) | `make flat-timing FLAT_FROM=flow` on T7 with the closed slice |
-| max transition | 150 ps (base), 100 ps (ECO) | slice 150 ps met (S9c); top 308.6 ps, 288 pins over (T7) | sign-off runs |
+| core setup at 941 ps, top | met | -9.0 ps at SS, 5 endpoints | top sign-off run (T8), `runs/top-signoff.rst` |
+| core hold, top | met at SS and FF | -20.2 ps at FF (33 endpoints, 270 in shift); removal met | same run |
+| core setup, flat across the hierarchy | met | -24.6 ps at SS (a column stage into a slice clock gate); hold -29.6 ps at FF | `make flat-timing FLAT_FROM=flow` on T8 with the closed slice |
+| max transition | 150 ps (base), 100 ps (ECO) | slice 150 ps met (S9c); top 195 ps, 177 pins over (T8) | sign-off runs |
 | slice utilization | 56% | 55.0% closed | `make cell-checks` on S9c |
-| SLVT share per level | at most 32% | slice 3.2% (S9c), top 4.3% (routed, T7) | `make cell-checks` |
-| hold buffers | under 8% of cell area | slice 5.7% (S9c), top 5.6% (routed, T7) | `make cell-checks` |
-| static IR drop | 1.5% per level | slice 0.53% (S9c); top not computed, supply pins unconnected in T7 | sign-off runs |
+| SLVT share per level | at most 32% | slice 3.2% (S9c), top 4.1% (closed, T8) | `make cell-checks` |
+| hold buffers | under 8% of cell area | slice 5.7% (S9c), top 9.05% (closed, T8; fails) | `make cell-checks` |
+| static IR drop | 1.5% per level | slice 0.53% (S9c); top 2.00% on VDD (T8; fails) | sign-off runs |
 | slice clock | | 240.5 ps mean insertion, 40.0 ps skew at SS | `make clock-report` on S9c |
-| top clock | | 572.7 ps mean insertion, 126.8 ps skew at SS (routed, T7) | `make clock-report` on T7 |
-| scan shift, every chain | passes | slice 2 chains (S9c), top 17 chains with the closed slices (T7) | `make scan-shift` |
+| top clock | | 552.1 ps mean insertion, 121.1 ps skew at SS, 81.0 ps at FF (closed, T8) | `make clock-report` on T8 |
+| scan shift, every chain | passes | slice 2 chains (S9c), top 17 chains, 65,871 bits (closed, T8) | `make scan-shift` |
 | slice cells (estimate) | about 24,000 | 23,870 synthesized, 28,531 closed | `make cell-checks` on S9c |
-| top cells (planned size in the limits) | 34,000, synthesis up to 1.5 times | 54,553 synthesized (T7), 81,171 routed (T7) | top sign-off run (T7), `make cell-checks` |
-| engine cells | about 209,000 | 309,419 (routed top of T7 and 8 closed slices) | `make cell-checks` |
+| top cells (planned size in the limits) | 34,000, synthesis up to 1.5 times | 54,680 synthesized, 88,917 closed (T8) | top sign-off run (T8), `make cell-checks` |
+| engine cells | about 209,000 | 317,165 (closed top of T8 and 8 closed slices) | `make cell-checks` |
 | spine routing | no overflow at global route | no overflow (628 edges on T4) | top global route (T7), `runs/top-route.rst` |
 | testbench coverage | 90% of lines and branches | top 99.6% and 98.4%, slice 99.4% and 98.3% | sign-off coverage check |
 | requests per cycle at the four ports, keys spread at random | four | about 3.27 (cycle model of the dispatch rule, not the RTL) | design review, review of later changes |
@@ -72,5 +72,5 @@ Other targets: `make model` (Murphi model checks, about five minutes, outside CI
 - The top's tree is built without the slice clock pins, which are then hung on its ungated part with buffers beside each pin until the slice's latest registers meet the top's mean arrival at SS. The top's scan chains are put in clock-leaf order after the tree, which cut the hold buffers from 13,976 to 7,995. See `runs/top-cts.rst`.
 - The top's global route (run T7) has no overflow, and detailed routing converged to no violation in 3 h 09 min on 8 threads (`runs/top-route.rst`).
 - The one-pass dispatch sustains about 3.27 requests per cycle with random keys (cycle model), against four. It is listed in `signoff/pending`.
-- The top's first full sign-off run (T7) and its causes are in `runs/top-signoff.rst`. The configuration items it found (crossings, tied pins, slice scan inputs) are fixed and pass on T7. Flat timing of T7 with the closed slice: setup -67.9 ps at SS, hold -8.3 ps at FF in the functional mode, and up to -75.5 ps in shift at the core reset synchronizer, whose leaf is 53 ps after the top's mean register arrival (572.7 ps at SS).
-- Not done yet: the top's synthesis and layout with the two RTL changes and the new synthesis step (T8), its closing stage and sign-off, the top scan shift simulation on a closed netlist, and the ECO revision.
+- The top's first full sign-off run (T7) and its causes, and the closed T8 with its sign-off run, own checks and flat timing, are in `runs/top-signoff.rst`. The top's closing step starts from its global route and routes the whole top once (2 h 50 min on 12 threads for T8). It judged clock slews and repaired on global-route estimates, which extraction overran by 38 ps of setup and 22 ps of hold, and its hold margin pushed the hold buffers to 9.05% of the top's cell area.
+- Not done yet: closing the top's remaining timing, slew, skew and IR misses (judged on extraction, by an ECO stage on the closed layout or a closing step on the routed one), `make signoff` from a clean checkout in one run, and the ECO revision.
