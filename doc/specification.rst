@@ -997,7 +997,9 @@ the edits in one session stopped with EST-0104. In order:
   10 ps margin and every input that shift mode gives no minimum delay taken
   at 0 ps. On the first routed top, extraction read setup 15 ps and hold
   14 ps worse than its global route, so the top's repair keeps a setup
-  margin of 15 ps and a hold margin of 25 ps.
+  margin of 15 ps. A hold margin of 25 ps (run T8) took the top's hold
+  buffers over 8% of its cell area, so hold keeps 10 ps and the patch below
+  repairs what extraction adds.
 * Legalization with every cell that the repairs left unchanged locked, so
   only new and resized cells move. The slice keeps its global route and
   updates it for the changed nets. At the top, whose incremental global route
@@ -1011,6 +1013,34 @@ router stopped on an old flop's pin without an access point (DRT-1231), and
 once past that it left 436 spacing violations between old clock wires and
 the rails after 64 passes. A full detailed route takes about 30 minutes on
 the slice and three hours on the top.
+
+Patch on the extracted top
+--------------------------
+
+The top's closing step judges its edits and repairs on global-route
+estimates, and on the closed top of T8 extraction overran them by 38 ps of
+setup and 22 ps of hold, with 177 pins over the slew limit and 13 register
+clock pins over the clock slew limit. The top therefore gets one more step,
+the patch, on its closed and extracted layout:
+
+* Every register clock pin and clock gate input over 60 ps at SS has its
+  driver sized up one step, a tree buffer within BUFx4 to BUFx16f or a clock
+  gate within ICGx1 to ICGx5.
+* Slew, capacitance and fanout repair with a 5% margin, setup repair with a
+  5 ps margin and hold repair with an 8 ps margin, on the extracted wires,
+  with the nets that the repairs change estimated from their placement. On
+  T8, sign-off read hold 4.4 ps worse than the flow's extraction and setup
+  13.7 ps better.
+* Legalization with the unchanged cells locked, a new global route, and
+  detailed routing of every signal net again, then antenna repair, fill and
+  extraction as in the closing step.
+
+Rerouting only the nets of the changed cells was tried on the slice's routed
+layout with 514 hold buffers. It left 848 violations after the first pass,
+and the third pass stopped on an old flop's scan enable pin without an access
+point (DRT-1231), after as long as a full route of the slice takes.
+
+The slice's closed layout signs off, so it is not patched.
 
 The top is closed on the slice's routed views, as its tree and routing were
 built, and its layout and sign-off take the views of the closed slice. The

@@ -148,3 +148,18 @@ usable tracks. The remedies, to be judged at global route in the next runs,
 are less derating of M4 and M6 in the spine (set for the slice's dense
 cells), the 4 um the plan left unused in the spine's height, and moving the
 west-end registers of the walk return off the west half.
+
+Level balancing trial on the rebuilt T8 placement
+-------------------------------------------------
+
+The top's skew of 121 ps at SS (closed T8) comes from gated branches that
+the tree builder balances coarsely. The tree step was run once more on the
+T8 placement, rebuilt from an empty build folder, outside the stage runner
+with ``-balance_levels`` added to ``clock_tree_synthesis``. The tool answered::
+
+    [WARNING CTS-0132] -balance_levels is obsolete.
+
+and built the same tree: the same 2,012 hold buffers and the same figures
+after the step (setup WNS -19.4 ps, TNS -26.2 ps at SS, hold +9.8 ps at FF)
+as the stage run. The option was not kept. The stage run itself repeated
+T8's tree step exactly.

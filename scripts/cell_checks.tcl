@@ -1,5 +1,6 @@
 # Usage: CHECK_LEVEL=srpe_slice|srpe openroad -no_init -exit scripts/cell_checks.tcl,
-# with CHECK_DB (default build/LEVEL/close.odb) and, for the top, CHECK_SLICE_DB
+# with CHECK_DB (default the slice's build/srpe_slice/close.odb or the top's
+# build/srpe/patch.odb) and, for the top, CHECK_SLICE_DB
 # (default build/srpe_slice/close.odb).
 set failures 0
 
@@ -85,7 +86,7 @@ if {[catch {
   if {$level ni {srpe_slice srpe}} {
     error "CHECK_LEVEL is $level, not srpe_slice or srpe"
   }
-  set database build/$level/close.odb
+  set database build/$level/[dict get {srpe_slice close srpe patch} $level].odb
   if {[info exists ::env(CHECK_DB)]} { set database $::env(CHECK_DB) }
   set block [open_block $database]
   if {[$block getName] ne $level} {

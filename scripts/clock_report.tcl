@@ -1,6 +1,7 @@
 # Usage: CHECK_LEVEL=srpe_slice|srpe CHECK_CORNER=slow|fast openroad -no_init -exit
-# scripts/clock_report.tcl, with CHECK_DB (default build/LEVEL/close.odb) and
-# CHECK_SPEF (default build/LEVEL/close.spef, or none for unextracted wires).
+# scripts/clock_report.tcl, with CHECK_DB (default the level's last layout,
+# build/srpe_slice/close.odb or build/srpe/patch.odb) and CHECK_SPEF (default
+# its SPEF, or none for unextracted wires).
 set failures 0
 
 proc fail {message} {
@@ -67,9 +68,10 @@ if {[catch {
   if {$corner ni {slow fast}} {
     error "CHECK_CORNER is $corner, not slow or fast"
   }
-  set database build/$level/close.odb
+  set layout [dict get {srpe_slice close srpe patch} $level]
+  set database build/$level/$layout.odb
   if {[info exists ::env(CHECK_DB)]} { set database $::env(CHECK_DB) }
-  set spef build/$level/close.spef
+  set spef build/$level/$layout.spef
   if {[info exists ::env(CHECK_SPEF)]} { set spef $::env(CHECK_SPEF) }
   foreach file [list $database {*}[expr {$spef eq "none" ? {} : $spef}]] {
     if {![file exists $file]} { error "$file does not exist" }

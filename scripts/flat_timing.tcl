@@ -2,7 +2,7 @@
 # CHECK_FROM=signoff (default) reads the layouts and parasitics of the full
 # sign-off runs in CHECK_TOP_RUN and CHECK_SLICE_RUN (default
 # build/signoff/srpe and srpe_slice), CHECK_FROM=flow the flow's
-# closed files. CHECK_TOP_NETLIST,
+# closed slice and patched top. CHECK_TOP_NETLIST,
 # CHECK_SLICE_NETLIST, CHECK_TOP_SPEF and CHECK_SLICE_SPEF override single files,
 # and a SPEF of none leaves those wires unextracted.
 set failures 0
@@ -56,9 +56,9 @@ if {[catch {
       set slice_spef $slice_run/parasitics/$corner.spef
     }
     flow {
-      set top_netlist build/srpe/close.v
+      set top_netlist build/srpe/patch.v
       set slice_netlist build/srpe_slice/close.v
-      set top_spef build/srpe/close.spef
+      set top_spef build/srpe/patch.spef
       set slice_spef build/srpe_slice/close.spef
     }
     default { error "CHECK_FROM is $from, not signoff or flow" }

@@ -1,16 +1,18 @@
 #!/usr/bin/env bash
-# Usage: scripts/gds.sh LEVEL. Streams build/LEVEL/close.def into close.gds
-# with the kit's cell layouts and, at the top, the closed slice.
+# Usage: scripts/gds.sh LEVEL [LAYOUT]. Streams build/LEVEL/LAYOUT.def (close
+# by default) into LAYOUT.gds with the kit's cell layouts and, at the top, the
+# closed slice.
 set -euo pipefail
 
 level=$1
+layout=${2:-close}
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=$root/build/$level
 platform=$FLOW_HOME/platforms/asap7
 
 # TECHNOLOGY FILE
 # KLayout finds the LEF files relative to the DEF's folder, so the technology
-# file is generated beside close.def.
+# file is generated beside the DEF.
 lefs="$platform/lef/asap7_tech_1x_201209.lef"
 for vt in R L SL; do
   lefs="$lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef"
@@ -21,7 +23,7 @@ if [ "$level" = srpe ]; then
 fi
 "$PYTHON_EXE" "$FLOW_HOME/util/generate_klayout_tech.py" \
   --template "$platform/KLayout/asap7.lyt" \
-  --output "$build/close.lyt" \
+  --output "$build/$layout.lyt" \
   --lef-files $lefs \
   --reference-dir "$build"
 
@@ -36,10 +38,10 @@ fi
 # The SRAM abstracts have no layout in the kit, so their cells stay empty.
 export GDS_ALLOW_EMPTY='fakeram.*'
 klayout -zz -rd design_name="$level" \
-  -rd in_def="$build/close.def" \
+  -rd in_def="$build/$layout.def" \
   -rd in_files="$gds_files" \
   -rd seal_file="" \
-  -rd out_file="$build/close.gds" \
-  -rd tech_file="$build/close.lyt" \
+  -rd out_file="$build/$layout.gds" \
+  -rd tech_file="$build/$layout.lyt" \
   -rd layer_map="" \
   -r "$FLOW_HOME/util/def2stream.py"

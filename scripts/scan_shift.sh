@@ -1,6 +1,6 @@
 #!/bin/bash
 # Usage: scripts/scan_shift.sh LEVEL [NETLIST ...], with LEVEL srpe_slice or srpe.
-# The netlists default to the level's closed netlist and those of its blocks.
+# The netlists default to the level's last netlist and those of its blocks.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -12,7 +12,7 @@ case $level in
     define=""
     ;;
   srpe)
-    netlists=(build/srpe_slice/close.v build/srpe/close.v)
+    netlists=(build/srpe_slice/close.v build/srpe/patch.v)
     define=-DSCAN_TOP
     ;;
   *)

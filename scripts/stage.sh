@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Usage: scripts/stage.sh LEVEL STAGE, with LEVEL srpe_slice or srpe and STAGE
-# synth, floorplan, place, abstract, cts, route, final, close, gds, views or
-# handoff. A stage
+# synth, floorplan, place, abstract, cts, route, final, close, patch, gds,
+# views or handoff. A stage
 # reruns only when the hash of its inputs differs from the one stamped by its
 # last good run.
 set -euo pipefail
@@ -26,8 +26,10 @@ config=$root/flow/$level/config.mk
 # barred here on make's command line.
 dont_use="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
+# The flow's synthesis rule names two targets, and under a parallel make it
+# runs twice at once into the same files, so it always runs serially.
 orfs() {
-  make -s --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$config" WORK_HOME="$synth_work" \
+  make -j1 -s --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$config" WORK_HOME="$synth_work" \
     NUM_CORES=$threads DONT_USE_CELLS="$dont_use" "$@"
 }
 
@@ -43,7 +45,10 @@ macros="$(orfs_value ADDITIONAL_LIBS) $(orfs_value ADDITIONAL_LEFS)"
 views=""
 handoff=""
 gds_inputs=""
+# The top's closed layout is patched once more on its extracted wires.
+layout=close
 if [ "$level" = srpe ]; then
+  layout=patch
   views="build/srpe_slice/views/srpe_slice.lef build/srpe_slice/views/srpe_slice.lib build/srpe_slice/views/srpe_slice_fast.lib"
   handoff="build/srpe_slice/handoff/srpe_slice.lef build/srpe_slice/handoff/srpe_slice.lib build/srpe_slice/handoff/srpe_slice_fast.lib"
   gds_inputs="build/srpe_slice/close.gds"
@@ -86,9 +91,13 @@ case $stage in
     inputs="$close_from $objects/vars.tcl $macros $views $sdc flow/corners.tcl flow/close.tcl flow/close_edits.tcl flow/$level/settings.tcl flow/$level/settings_route.tcl flow/$level/settings_close.tcl"
     outputs="$build/close.odb $build/close.def $build/close.v $build/close.spef"
     ;;
+  patch)
+    inputs="$build/close.odb $build/close.spef $objects/vars.tcl $macros $views $sdc flow/corners.tcl flow/patch.tcl flow/$level/settings.tcl flow/$level/settings_route.tcl flow/$level/settings_close.tcl"
+    outputs="$build/patch.odb $build/patch.def $build/patch.v $build/patch.spef"
+    ;;
   gds)
-    inputs="$build/close.def $objects/vars.tcl $macros $handoff scripts/gds.sh $gds_inputs"
-    outputs="$build/close.gds"
+    inputs="$build/$layout.def $objects/vars.tcl $macros $handoff scripts/gds.sh $gds_inputs"
+    outputs="$build/$layout.gds"
     ;;
   views)
     inputs="$build/final.odb $build/final.spef $objects/vars.tcl $macros $sdc flow/load.tcl flow/views.tcl flow/$level/settings.tcl"
@@ -120,6 +129,7 @@ hash=$({
   case $stage in
     final) echo "detailed routing on $route_threads threads" ;;
     close) echo "detailed routing on $route_threads threads" ;;
+    patch) echo "detailed routing on $route_threads threads" ;;
   esac
   openroad -version
   yosys -V
@@ -176,8 +186,11 @@ case $stage in
         openroad -no_init -threads $route_threads -exit flow/close.tcl >> "$log" 2>&1
     done
     ;;
+  patch)
+    openroad -no_init -threads $route_threads -exit flow/patch.tcl > "$log" 2>&1
+    ;;
   gds)
-    scripts/gds.sh "$level" > "$log" 2>&1
+    scripts/gds.sh "$level" "$layout" > "$log" 2>&1
     ;;
   views)
     : > "$log"

@@ -9,8 +9,8 @@ slice_views = "build/srpe_slice/handoff"
 
 [files]
 synth = "build/srpe/synth/results/asap7/srpe/base/1_2_yosys.v"
-odb = "build/srpe/close.odb"
-gds = "build/srpe/close.gds"
+odb = "build/srpe/patch.odb"
+gds = "build/srpe/patch.gds"
 
 [[macro]]
 name = "fakeram_256x128"
