@@ -40,9 +40,25 @@ top-cts-5 (T8)          top       clock tree   -19.4    -26.2    +9.8      not r
 top-grt-3 (T8)          top       global route -1.6     -4.3     +8.2      0        n/a    81,204 cells
 top-close-1 (T8)        top       closed       -22.7    -66.8    -15.8     0        0      14,326 (88,917 cells)
 top sign-off (T8)       top       sign-off     -9.0     -22.2    -20.2     n/r      0      14,326
+slice rebuild (S9c)     slice     sign-off     +18.7    0        +8.4      n/r      0      4,216 (55.0%)
+top-place-8 (T9)        top       placement    -19.4    -19.4    +34.6     not run  n/a    12,260 (75.2%)
+top-cts-6 (T9)          top       clock tree   -19.4    -26.2    +9.8      not run  n/a    2,012 hold buffers
+top-grt-4 (T9)          top       global route -1.6     -4.3     +8.2      0        n/a    490 hold buffers
+top-close-2 (T9)        top       repaired     +15.6    0        +10.0     0        14     did not finish
 ======================= ========= ============ ======== ======== ========= ======== ====== ====================
 
-Hold is read at placement with ideal clocks and is only indicative. The
+Hold is read at placement with ideal clocks and is only indicative.
+Run S9c and the top up to its global route were rebuilt from an empty build
+folder on a new machine as run T9. The slice's stages, its own checks and its
+sign-off run gave S9c's figures again (``runs/signoff.csv`` unchanged), and
+the top's placement, tree and global route gave T8's. T9 differs from T8 from
+the closing step on, whose hold margin at the top fell from 25 to 10 ps:
+hold repair on the global route took 74 buffers (T8: 4,745) to reach
++10.0 ps, and 318 cells were new or resized (T8: 7,836). Its detailed route
+went 46,009, 8,896, 7,524, 356, 31, 15, 14 and 14 violations in about 2 h 55 min
+on 12 threads and was still running when this table was written, so the
+row's DRC figure is the router's count at that pass and T9 has no closed
+layout yet. The
 top's sign-off hold figure of T7 is the shift-mode removal check at FF, and
 its TNS was not read (52 setup endpoints miss by 438 ps in all). The slice
 sign-off run of S9c is the first to give SIGNOFF PASS. Run T8 is the top

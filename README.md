@@ -33,7 +33,7 @@ The design is **not signed off**. The slice is signed off: after a closing stage
 | testbench coverage | 90% of lines and branches | top 99.6% and 98.4%, slice 99.4% and 98.3% | sign-off coverage check |
 | requests per cycle at the four ports, keys spread at random | four | about 3.27 (cycle model of the dispatch rule, not the RTL) | design review, review of later changes |
 
-Every figure comes from the commit that carries this file. Open items and their figures are listed in `signoff/pending` and `runs/runs.rst`.
+Every figure names its run. The top's closed figures (T8) come from the flow as it stood at commit 9e8aac4, before the patch stage and the lower closing hold margin that this commit's flow carries; that flow has been run at the top up to its closing step (T9, `runs/runs.rst`), not yet to a closed layout. Open items and their figures are listed in `signoff/pending` and `runs/runs.rst`.
 
 ## Layout of the repository
 
@@ -73,4 +73,6 @@ Other targets: `make model` (Murphi model checks, about five minutes, outside CI
 - The top's global route (run T7) has no overflow, and detailed routing converged to no violation in 3 h 09 min on 8 threads (`runs/top-route.rst`).
 - The one-pass dispatch sustains about 3.27 requests per cycle with random keys (cycle model), against four. It is listed in `signoff/pending`.
 - The top's first full sign-off run (T7) and its causes, and the closed T8 with its sign-off run, own checks and flat timing, are in `runs/top-signoff.rst`. The top's closing step starts from its global route and routes the whole top once (2 h 50 min on 12 threads for T8). It judged clock slews and repaired on global-route estimates, which extraction overran by 38 ps of setup and 22 ps of hold, and its hold margin pushed the hold buffers to 9.05% of the top's cell area.
-- Not done yet: closing the top's remaining timing, slew, skew and IR misses (judged on extraction, by an ECO stage on the closed layout or a closing step on the routed one), `make signoff` from a clean checkout in one run, and the ECO revision.
+- The whole flow was rebuilt from an empty build folder on a new machine (run T9). The slice came out as S9c again, with SIGNOFF PASS and the same figures, and its scan shift, cell checks and clock reports pass. The top repeated T8's placement, tree and global route. Its closing step, now with a 10 ps hold margin, needed 74 hold buffers instead of 4,745, but its detailed route had not finished (14 violations after eight passes) when this was written.
+- The top now has a patch stage after its closing step (`flow/patch.tcl`, specification section "Patch on the extracted top"): clock sink drivers sized on extracted slews, slew, setup and hold repair on the extracted wires, and a full detailed route. It ran end to end on the slice's routed layout (`runs/slice-patch.rst`), not yet at the top.
+- Not done yet: the top's closed and patched layout (T9) with its sign-off run, closing the top's remaining timing, slew, skew and IR misses, `make signoff` from a clean checkout in one run, and the ECO revision.
