@@ -999,7 +999,7 @@ the edits in one session stopped with EST-0104. In order:
   14 ps worse than its global route, so the top's repair keeps a setup
   margin of 15 ps. A hold margin of 25 ps (run T8) took the top's hold
   buffers over 8% of its cell area, so hold keeps 10 ps and the patch below
-  repairs what extraction adds.
+  takes up what extraction adds where it can.
 * Legalization with every cell that the repairs left unchanged locked, so
   only new and resized cells move. The slice keeps its global route and
   updates it for the changed nets. At the top, whose incremental global route
@@ -1019,26 +1019,38 @@ Patch on the extracted top
 
 The top's closing step judges its edits and repairs on global-route
 estimates, and on the closed top of T8 extraction overran them by 38 ps of
-setup and 22 ps of hold, with 177 pins over the slew limit and 13 register
-clock pins over the clock slew limit. The top therefore gets one more step,
-the patch, on its closed and extracted layout:
+setup and 22 ps of hold, with 13 register clock pins over the clock slew
+limit. A second detailed route of the whole top costs as long as the first,
+and rerouting only the changed nets costs about as much (below). The patch on
+the closed and extracted layout therefore changes only the threshold voltage
+of cells. The SLVT, LVT and RVT flavours of an ASAP7 cell share one footprint
+and one pin layout and differ only in their implant layers, so every cell
+stays in place and every wire stays as routed:
 
-* Every register clock pin and clock gate input over 60 ps at SS has its
-  driver sized up one step, a tree buffer within BUFx4 to BUFx16f or a clock
-  gate within ICGx1 to ICGx5.
-* Slew, capacitance and fanout repair with a 5% margin, setup repair with a
-  5 ps margin and hold repair with an 8 ps margin, on the extracted wires,
-  with the nets that the repairs change estimated from their placement. On
-  T8, sign-off read hold 4.4 ps worse than the flow's extraction and setup
-  13.7 ps better.
-* Legalization with the unchanged cells locked, a new global route, and
-  detailed routing of every signal net again, then antenna repair, fill and
-  extraction as in the closing step.
+* Up to three rounds over the paths under margin on the extracted wires. On a
+  setup path at SS under 5 ps, each cell goes one flavour faster if hold
+  through it stays above 8 ps or no worse. On a hold path at FF under 8 ps,
+  each cell goes one flavour slower if setup through it stays above 5 ps or
+  no worse. The capturing register is left alone, and every input that shift
+  mode gives no minimum delay is taken at 0 ps.
+* A register clock pin or clock gate input over 60 ps at SS gets its driver
+  one flavour faster, kept only if the worst setup and hold stay above their
+  margins or no worse.
+* The layout is extracted again, and its GDS is streamed from the patched
+  DEF.
+
+The margins come from the closed top of T8, where sign-off read hold 4.4 ps
+worse than the flow's extraction and setup 13.7 ps better. A hold miss on a
+path whose cells are all RVT already, such as an input port through its hold
+and input buffers, is left for the closing step's hold buffers.
 
 Rerouting only the nets of the changed cells was tried on the slice's routed
-layout with 514 hold buffers. It left 848 violations after the first pass,
-and the third pass stopped on an old flop's scan enable pin without an access
-point (DRT-1231), after as long as a full route of the slice takes.
+layout with 514 hold buffers. Each pass of the router covers the whole block
+whether its wires changed or not: the first pass took as much processor time
+as the first pass of a full route and left 848 violations, the second left
+424, and the third stopped on an old flop's scan enable pin without an access
+point (DRT-1231). Started again with that flop's nets unrouted too, the first
+pass left 1,292 violations.
 
 The slice's closed layout signs off, so it is not patched.
 

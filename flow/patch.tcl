@@ -2,6 +2,7 @@ source flow/corners.tcl
 source flow/$::env(FLOW_LEVEL)/settings.tcl
 source flow/$::env(FLOW_LEVEL)/settings_route.tcl
 source flow/$::env(FLOW_LEVEL)/settings_close.tcl
+source flow/$::env(FLOW_LEVEL)/settings_patch.tcl
 set patch_from [expr {[info exists ::env(FLOW_PATCH_FROM)] ? $::env(FLOW_PATCH_FROM) : "close"}]
 set patch_to [expr {[info exists ::env(FLOW_PATCH_TO)] ? $::env(FLOW_PATCH_TO) : "patch"}]
 read_db $::env(FLOW_BUILD)/$patch_from.odb
@@ -10,160 +11,219 @@ read_sdc $sdc_file
 source $::env(PLATFORM_DIR)/setRC.tcl
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
-# Shift mode gives these inputs no minimum delay, and hold repair takes them
-# at that.
+# Shift mode gives these inputs no minimum delay, and the patch takes them at
+# that.
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports -filter "direction == input" $close_hold_inputs]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
-set_dont_use $::env(DONT_USE_CELLS)
-set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
 file mkdir $::env(FLOW_BUILD)/reports
 
+# A swapped register leaves the worst slack that the search keeps out of date,
+# so every figure below comes from a full search.
 proc timing_line {label} {
+  sta::arrivals_invalid
   puts [format "%s: setup WNS %.1f ps, TNS %.1f ps (slow), hold WNS %.1f ps (fast)" $label \
     [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 }
 
 # EXTRACTED STARTING POINT
-# Nets that the patch changes are estimated from their placement, every other
-# net keeps its extracted parasitics.
-estimate_parasitics -placement
+# Every wire stays as routed, so the extracted parasitics hold for the whole
+# patch.
 read_spef $::env(FLOW_BUILD)/$patch_from.spef
 timing_line "extracted layout"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_BUILD)/reports/patch_electrical_before.rpt
 
-set placed {}
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+# THRESHOLD VOLTAGE SWAPS
+# The SLVT, LVT and RVT flavours of a cell share its footprint and pin shapes,
+# so a swap moves no cell and touches no wire. A slower flavour on a hold path
+# adds delay, and a faster one on a setup path removes it. Each swap is kept
+# only if the other check through the cell stays above its margin, or no
+# worse than it was.
+set vt_flavours {SL L R}
+set swaps {}
 
-# SLEW REPAIR
-repair_design -slew_margin $patch_slew_margin -cap_margin $patch_slew_margin
-
-# CLOCK SINK DRIVERS
-# The closing step judged clock slews on global-route estimates, and a few
-# register clock pins came out over the limit once extracted. The driver of
-# each such pin, a tree buffer or a clock gate, is sized up one step.
-proc next_size {master sizes} {
-  set step [lsearch $sizes $master]
-  if {$step < 0 || $step >= [llength $sizes] - 1} {
+proc vt_variant {master step} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]} {
     return ""
   }
-  return [lindex $sizes [expr {$step + 1}]]
+  set index [expr {[lsearch $::vt_flavours $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $::vt_flavours]} {
+    return ""
+  }
+  set name $stem[lindex $::vt_flavours $index]
+  if {[llength [get_lib_cells -quiet */$name]] == 0} {
+    return ""
+  }
+  return $name
 }
 
+# Swapped by odb, so the resizer takes no part and every net keeps its
+# extracted parasitics.
+proc swap_master {cell master} {
+  set inst [sta::sta_to_db_inst [get_cells $cell]]
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
+
+proc worst_pin_slack {inst property} {
+  set worst 1e30
+  foreach pin [get_pins -quiet -of_objects [get_cells $inst]] {
+    set slack [get_property $pin $property]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# The cells of each failing path are listed before any slack is read, since
+# reading one ends the search that found the paths.
+proc failing_paths {delay corner margin count} {
+  set found {}
+  foreach path [find_timing_paths -path_delay $delay -corner $corner -slack_max $margin \
+      -group_path_count $count -endpoint_path_count 1] {
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      if {$cell ni $cells} {
+        lappend cells $cell
+      }
+    }
+    set endpoint [get_full_name [get_property $path endpoint]]
+    # The capturing register is the endpoint's own cell and is left alone.
+    set end_cell [expr {[string first / $endpoint] < 0 ? "" : [string range $endpoint 0 [expr {[string last / $endpoint] - 1}]]}]
+    lappend found [list $endpoint [lsearch -all -inline -not -exact $cells $end_cell]]
+  }
+  return $found
+}
+
+proc endpoint_slack {endpoint property} {
+  set pins [get_pins -quiet $endpoint]
+  if {[llength $pins] == 0} {
+    set pins [get_ports $endpoint]
+  }
+  return [get_property $pins $property]
+}
+
+# One pass over the failing paths of one kind. Hold swaps go one flavour
+# slower and keep setup, setup swaps go one faster and keep hold.
+proc swap_pass {kind} {
+  global patch_setup_margin patch_hold_margin patch_swap_paths swaps
+  if {$kind eq "hold"} {
+    set paths [failing_paths min fast $patch_hold_margin $patch_swap_paths]
+    set step 1
+    set own slack_min
+    set own_margin $patch_hold_margin
+    set other slack_max
+    set other_margin $patch_setup_margin
+  } else {
+    set paths [failing_paths max slow $patch_setup_margin $patch_swap_paths]
+    set step -1
+    set own slack_max
+    set own_margin $patch_setup_margin
+    set other slack_min
+    set other_margin $patch_hold_margin
+  }
+  set count 0
+  set tried {}
+  foreach path $paths {
+    lassign $path endpoint cells
+    foreach cell $cells {
+      if {[endpoint_slack $endpoint $own] >= $own_margin} {
+        break
+      }
+      if {[dict exists $tried $cell]} {
+        continue
+      }
+      dict set tried $cell 1
+      set master [get_property [get_cells $cell] ref_name]
+      set variant [vt_variant $master $step]
+      if {$variant eq ""} {
+        continue
+      }
+      set other_before [worst_pin_slack $cell $other]
+      set own_before [endpoint_slack $endpoint $own]
+      swap_master $cell $variant
+      set other_after [worst_pin_slack $cell $other]
+      set own_after [endpoint_slack $endpoint $own]
+      if {($other_after < $other_margin && $other_after < $other_before) || $own_after <= $own_before} {
+        swap_master $cell $master
+        continue
+      }
+      lappend swaps [list $kind $cell $master $variant]
+      incr count
+    }
+  }
+  return [list [llength $paths] $count]
+}
+
+for {set round 1} {$round <= $patch_swap_rounds} {incr round} {
+  set total 0
+  foreach kind {setup hold} {
+    lassign [swap_pass $kind] paths count
+    puts "round $round: $paths $kind paths under margin, $count cells swapped"
+    incr total $count
+  }
+  timing_line "round $round"
+  if {$total == 0} {
+    break
+  }
+}
+
+# CLOCK SINK DRIVERS
+# Register clock pins over the sink slew limit on extracted wires get their
+# driver one flavour faster, kept only if setup and hold stay as they were or
+# above their margins.
+set slow_drivers {}
 set sinks [all_registers -edge_triggered -clock_pins]
 foreach inst [$block getInsts] {
   if {[string match {ICG*} [[$inst getMaster] getName]]} {
     lappend sinks [get_pins "[$inst getName]/CLK"]
   }
 }
-# Sized through the resizer once repair_design has run. Sized ahead of it, by
-# odb or by replace_cell, the next repair stopped with EST-0104.
-set slow_drivers {}
 foreach pin $sinks {
   if {[get_property $pin slew_max] <= $clock_sink_slew} {
     continue
   }
   foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
-    set cell [get_cells -of_objects $driver]
-    dict set slow_drivers [get_full_name $cell] $cell
+    dict set slow_drivers [get_full_name [get_cells -of_objects $driver]] 1
   }
 }
-set resized_drivers 0
-dict for {name cell} $slow_drivers {
-  set master [get_property $cell ref_name]
-  set larger [next_size $master $clock_driver_sizes]
-  if {$larger eq ""} {
-    set larger [next_size $master $clock_gate_sizes]
-  }
-  if {$larger eq ""} {
-    puts "clock driver $name: $master has no larger size"
+foreach cell [dict keys $slow_drivers] {
+  set master [get_property [get_cells $cell] ref_name]
+  set variant [vt_variant $master -1]
+  if {$variant eq ""} {
+    puts "clock driver $cell: $master has no faster flavour"
     continue
   }
-  puts "clock driver $name: $master to $larger for clock pins over $clock_sink_slew ps"
-  replace_cell $cell $larger
-  incr resized_drivers
-}
-puts "clock drivers sized up: $resized_drivers"
-
-# TIMING REPAIR
-# Extraction read hold a few ps better than sign-off on the closed top, so
-# repair keeps a small margin on both sides.
-repair_timing -setup -repair_tns 100 -setup_margin $patch_setup_margin
-if {[catch {repair_timing -hold -hold_margin $patch_hold_margin -max_buffer_percent $patch_hold_buffer_percent} message]} {
-  puts "hold repair stopped: $message"
-}
-repair_timing -setup -repair_tns 100 -setup_margin $patch_setup_margin -skip_buffering
-timing_line "repaired"
-
-# LEGALIZATION
-# Unchanged cells are locked, so only new and resized cells move.
-remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# ROUTING
-# Every signal net is routed again from a fresh global route, as in the
-# closing step. Rerouting only the nets of changed cells was tried on the
-# slice: 514 hold buffers left 848 violations after the first pass, and the
-# third pass stopped on an old flop's scan enable pin without an access point
-# (DRT-1231), after as long as a full route takes.
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst isBlock] || [string match {*FILLER*} [[$inst getMaster] getName]]} {
+  sta::arrivals_invalid
+  set setup_before [sta::worst_slack -max -corner slow]
+  set hold_before [sta::worst_slack -min -corner fast]
+  swap_master $cell $variant
+  sta::arrivals_invalid
+  set setup_after [sta::worst_slack -max -corner slow]
+  set hold_after [sta::worst_slack -min -corner fast]
+  if {($setup_after < $patch_setup_margin && $setup_after < $setup_before)
+      || ($hold_after < $patch_hold_margin && $hold_after < $hold_before)} {
+    swap_master $cell $master
+    puts "clock driver $cell: $variant costs timing, kept $master"
     continue
   }
-  if {![dict exists $placed $name] || [dict get $placed $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    incr changed
-  }
+  lappend swaps [list clock $cell $master $variant]
+  puts "clock driver $cell: $master to $variant"
 }
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
-  }
-}
-puts "patch changed $changed cells and reroutes $rerouted nets"
 
-dict for {layer adjustment} $layer_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
+set swap_file [open $::env(FLOW_BUILD)/reports/patch_swaps.rpt w]
+foreach swap $swaps {
+  puts $swap_file [join $swap " "]
 }
-global_route -congestion_iterations 100 -congestion_report_file $::env(FLOW_BUILD)/reports/patch_congestion.rpt
-set route_args [list -output_drc $::env(FLOW_BUILD)/reports/patch_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(FLOW_BUILD)/reports/patch_antennas.rpt
+close $swap_file
+puts "patch swapped [llength $swaps] cells"
+timing_line "swapped"
 
-# FILL
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-if {[llength [$block getGlobalConnects]] == 0} {
-  add_global_connection -net VDD -pin_pattern {^VDD$} -power
-  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-}
-global_connect
+# WRITE
 write_db $::env(FLOW_BUILD)/$patch_to.odb
 write_def $::env(FLOW_BUILD)/$patch_to.def
 write_verilog $::env(FLOW_BUILD)/$patch_to.v
@@ -177,9 +237,4 @@ report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -di
   > $::env(FLOW_BUILD)/reports/patch_setup.rpt
 report_checks -path_delay min -group_path_count 20 -digits 1 -corner fast > $::env(FLOW_BUILD)/reports/patch_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_BUILD)/reports/patch_electrical.rpt
-set drc_count 0
-if {[file exists $::env(FLOW_BUILD)/reports/patch_drc.rpt]} {
-  set drc_count [llength [regexp -all -inline {violation type} [exec cat $::env(FLOW_BUILD)/reports/patch_drc.rpt]]]
-}
 timing_line "patched layout"
-puts "patched layout: $drc_count routing violations"

@@ -50,3 +50,47 @@ The hold figure is the flow's, with every shift-mode input at no minimum
 delay. Repair estimated +10.0 ps for the hold buffers' nets from their
 placement, and extraction read 5 ps less, against the 8 ps hold margin that
 the top's patch keeps. Sign-off was not run on this layout.
+
+Third try: threshold voltage swaps only
+---------------------------------------
+
+On the next rebuild (same ``final.odb``, same repairs and 514 hold buffers)
+the stage rerouted only the changed nets again, now destroying the wires of
+the flop's nets and starting over when the router stopped on a pin without
+access, as a workaround for DRT-1231. The passes ran on 3 threads::
+
+    pass 0: 848 violations, 14 min 50 s (43 min 48 s of processor time)
+    pass 1: 424 violations, 13 min 50 s (40 min 53 s)
+    pass 2: [ERROR DRT-1231] Pin u_miss_buffer.g_data\[4\].entry\[38\]$_DFF_P_/SE does not have access point
+    patch route attempt 1 stopped on ..., rerouting 5 more nets
+    pass 0 again: 1,292 violations, 13 min 43 s
+
+The first pass of the full route of the same slice took 47 min 47 s of
+processor time, so a pass costs about as much whether one net changed or all
+of them, and the incremental route converges no faster. It was stopped there.
+A second full route of the top would take as long as its closing step's.
+
+The patch stage now changes only threshold voltages, which keeps every cell
+and wire (specification, "Patch on the extracted top"). On the slice's
+routed layout, with every input at no minimum delay and a 10 ps hold margin,
+it ran in about a minute on 2 threads::
+
+    extracted layout: setup WNS 20.9 ps, TNS 0.0 ps (slow), hold WNS -6.7 ps (fast)
+    round 1: 993 hold paths under margin, 510 cells swapped
+    round 2: 550 hold paths under margin, 12 cells swapped
+    round 3: 539 hold paths under margin, 0 cells swapped
+    clock driver mem_desc.u_ram_clock_buffer4475: BUFx4_ASAP7_75t_L to BUFx4_ASAP7_75t_SL
+    patched layout: setup WNS 20.9 ps, TNS 0.0 ps (slow), hold WNS -4.6 ps (fast)
+
+Of the 525 swaps, 264 were LVT buffers and 256 LVT scan flops made RVT. The
+remaining misses are input ports through a hold buffer and an input buffer
+that are both RVT already, into the capturing flop, which the patch leaves
+alone; the slice's own closing step mends those with hold buffers.
+
+Two faults of the tool turned up on the way. ``replace_cell`` and a swap by
+odb gave the same result, but after a register had been swapped
+``sta::worst_slack`` read -847 ps while ``report_checks`` read +20.9 ps, so
+the stage forces a full search (``sta::arrivals_invalid``) before each
+figure. And reading pin slacks while iterating over the paths that
+``find_timing_paths`` returned crashed OpenROAD (signal 11), so the stage
+lists each path's cells first.

@@ -45,7 +45,8 @@ macros="$(orfs_value ADDITIONAL_LIBS) $(orfs_value ADDITIONAL_LEFS)"
 views=""
 handoff=""
 gds_inputs=""
-# The top's closed layout is patched once more on its extracted wires.
+# The top's closed layout is patched once more on its extracted wires, by
+# threshold voltage swaps that keep every cell and wire in place.
 layout=close
 if [ "$level" = srpe ]; then
   layout=patch
@@ -92,7 +93,7 @@ case $stage in
     outputs="$build/close.odb $build/close.def $build/close.v $build/close.spef"
     ;;
   patch)
-    inputs="$build/close.odb $build/close.spef $objects/vars.tcl $macros $views $sdc flow/corners.tcl flow/patch.tcl flow/$level/settings.tcl flow/$level/settings_route.tcl flow/$level/settings_close.tcl"
+    inputs="$build/close.odb $build/close.spef $objects/vars.tcl $macros $views $sdc flow/corners.tcl flow/patch.tcl flow/$level/settings.tcl flow/$level/settings_route.tcl flow/$level/settings_close.tcl flow/$level/settings_patch.tcl"
     outputs="$build/patch.odb $build/patch.def $build/patch.v $build/patch.spef"
     ;;
   gds)
@@ -129,7 +130,7 @@ hash=$({
   case $stage in
     final) echo "detailed routing on $route_threads threads" ;;
     close) echo "detailed routing on $route_threads threads" ;;
-    patch) echo "detailed routing on $route_threads threads" ;;
+    patch) echo "threshold voltage patch on $route_threads threads" ;;
   esac
   openroad -version
   yosys -V

@@ -6,11 +6,12 @@ patience = 4
 # views of its placed layout instead (-D slice_views=build/srpe_slice).
 [vars]
 slice_views = "build/srpe_slice/handoff"
+layout = "patch"                 # -D layout=close judges the closed layout before its patch
 
 [files]
 synth = "build/srpe/synth/results/asap7/srpe/base/1_2_yosys.v"
-odb = "build/srpe/patch.odb"
-gds = "build/srpe/patch.gds"
+odb = "build/srpe/$layout.odb"
+gds = "build/srpe/$layout.gds"
 
 [[macro]]
 name = "fakeram_256x128"

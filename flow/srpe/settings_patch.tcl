@@ -1,0 +1,7 @@
+# PATCH
+# On the closed top of T8, sign-off read hold 4.4 ps worse than the flow's
+# own extraction and setup 13.7 ps better.
+set patch_setup_margin 5        ;# ps
+set patch_hold_margin 8         ;# ps
+set patch_swap_paths 5000       ;# failing paths read in each pass
+set patch_swap_rounds 3

@@ -1,0 +1,7 @@
+# PATCH
+# The slice's closed layout signs off, so the flow does not patch it. These
+# serve a patch run by hand on its extracted layout.
+set patch_setup_margin 0        ;# ps
+set patch_hold_margin 10        ;# ps
+set patch_swap_paths 5000       ;# failing paths read in each pass
+set patch_swap_rounds 3
