@@ -1033,9 +1033,11 @@ stays in place and every wire stays as routed:
   each cell goes one flavour slower if setup through it stays above 5 ps or
   no worse. The capturing register is left alone, and every input that shift
   mode gives no minimum delay is taken at 0 ps.
-* A register clock pin or clock gate input over 60 ps at SS gets its driver
-  one flavour faster, kept only if the worst setup and hold stay above their
-  margins or no worse.
+* A register clock pin or clock gate input over 60 ps at SS, and any of the
+  200 worst pins over their slew limit, gets its driver one flavour faster.
+  A driver may sit in the clock tree, so each such swap is kept only if the
+  worst setup and hold of the whole design stay above their margins or no
+  worse.
 * The layout is extracted again, and its GDS is streamed from the patched
   DEF.
 

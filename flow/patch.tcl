@@ -172,10 +172,23 @@ for {set round 1} {$round <= $patch_swap_rounds} {incr round} {
   }
 }
 
-# CLOCK SINK DRIVERS
-# Register clock pins over the sink slew limit on extracted wires get their
-# driver one flavour faster, kept only if setup and hold stay as they were or
-# above their margins.
+# SLOW TRANSITIONS
+# Register clock pins over the sink slew limit, and any pin over its slew
+# limit, on the extracted wires get their driver one flavour faster. A driver
+# may sit in the clock tree, so each swap is judged on the worst setup and hold
+# of the whole design and kept only if they stay above their margins or no
+# worse.
+proc add_driver {drivers pin} {
+  if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+    dict set drivers [get_full_name [get_cells -of_objects $pin]] 1
+    return $drivers
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+  }
+  return $drivers
+}
+
 set slow_drivers {}
 set sinks [all_registers -edge_triggered -clock_pins]
 foreach inst [$block getInsts] {
@@ -184,18 +197,32 @@ foreach inst [$block getInsts] {
   }
 }
 foreach pin $sinks {
-  if {[get_property $pin slew_max] <= $clock_sink_slew} {
-    continue
-  }
-  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
-    dict set slow_drivers [get_full_name [get_cells -of_objects $driver]] 1
+  if {[get_property $pin slew_max] > $clock_sink_slew} {
+    set slow_drivers [add_driver $slow_drivers $pin]
   }
 }
+set ::slew_report ""
+tee -quiet -variable ::slew_report {report_check_types -max_slew -violators}
+set slew_pins 0
+foreach line [split $::slew_report "\n"] {
+  if {$slew_pins < $patch_slew_pins && [regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+      set pin [get_ports -quiet $name]
+    }
+    if {[llength $pin]} {
+      set slow_drivers [add_driver $slow_drivers $pin]
+      incr slew_pins
+    }
+  }
+}
+puts "slow transitions: [dict size $slow_drivers] drivers"
+
 foreach cell [dict keys $slow_drivers] {
   set master [get_property [get_cells $cell] ref_name]
   set variant [vt_variant $master -1]
   if {$variant eq ""} {
-    puts "clock driver $cell: $master has no faster flavour"
+    puts "driver $cell: $master has no faster flavour"
     continue
   }
   sta::arrivals_invalid
@@ -208,12 +235,13 @@ foreach cell [dict keys $slow_drivers] {
   if {($setup_after < $patch_setup_margin && $setup_after < $setup_before)
       || ($hold_after < $patch_hold_margin && $hold_after < $hold_before)} {
     swap_master $cell $master
-    puts "clock driver $cell: $variant costs timing, kept $master"
+    puts "driver $cell: $variant costs timing, kept $master"
     continue
   }
-  lappend swaps [list clock $cell $master $variant]
-  puts "clock driver $cell: $master to $variant"
+  lappend swaps [list slew $cell $master $variant]
+  puts "driver $cell: $master to $variant"
 }
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_BUILD)/reports/patch_electrical_swapped.rpt
 
 set swap_file [open $::env(FLOW_BUILD)/reports/patch_swaps.rpt w]
 foreach swap $swaps {

@@ -82,7 +82,9 @@ it ran in about a minute on 2 threads::
     clock driver mem_desc.u_ram_clock_buffer4475: BUFx4_ASAP7_75t_L to BUFx4_ASAP7_75t_SL
     patched layout: setup WNS 20.9 ps, TNS 0.0 ps (slow), hold WNS -4.6 ps (fast)
 
-Of the 525 swaps, 264 were LVT buffers and 256 LVT scan flops made RVT. The
+With the drivers of the pins over the slew limit swapped as well (two
+more cells), the slice's 26 slew misses at SS fell to 13 and the worst from
+158.6 to 153.1 ps, in 1 min 41 s on one thread. Of the first 525 swaps, 264 were LVT buffers and 256 LVT scan flops made RVT. The
 remaining misses are input ports through a hold buffer and an input buffer
 that are both RVT already, into the capturing flop, which the patch leaves
 alone; the slice's own closing step mends those with hold buffers.

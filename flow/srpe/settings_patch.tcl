@@ -5,3 +5,4 @@ set patch_setup_margin 5        ;# ps
 set patch_hold_margin 8         ;# ps
 set patch_swap_paths 5000       ;# failing paths read in each pass
 set patch_swap_rounds 3
+set patch_slew_pins 200        ;# worst pins over their slew limit whose drivers are swapped
