@@ -28,12 +28,3 @@ set clock_split_buffer BUFx8_ASAP7_75t_L
 set balance_gated_branches 1    ;# port registers behind gates came out early
 set clock_gate_early 40         ;# ps, a gated branch this far ahead of the mean is delayed
 set clock_driver_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-
-# PATCH
-# On the closed top of T8, sign-off read hold 4.4 ps worse than the flow's
-# own extraction and setup 13.7 ps better.
-set patch_setup_margin 5        ;# ps
-set patch_hold_margin 8         ;# ps
-set patch_slew_margin 5         ;# percent
-set patch_hold_buffer_percent 2 ;# of the instances
-set clock_gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}

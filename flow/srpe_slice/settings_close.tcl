@@ -20,12 +20,3 @@ set clock_sink_slew 60          ;# ps, register and clock gate pins
 set clock_split_buffer BUFx8_ASAP7_75t_L
 set balance_gated_branches 0    ;# the tree meets its skew and port skew
 set clock_driver_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-
-# PATCH
-# The slice's closed layout signs off, so the flow does not patch it. These
-# serve a patch run by hand on its extracted layout.
-set patch_setup_margin 0        ;# ps
-set patch_hold_margin 10        ;# ps
-set patch_slew_margin 5         ;# percent
-set patch_hold_buffer_percent 2 ;# of the instances
-set clock_gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
