@@ -179,7 +179,8 @@ for {set round 1} {$round <= $patch_swap_rounds} {incr round} {
 # of the whole design and kept only if they stay above their margins or no
 # worse.
 proc add_driver {drivers pin} {
-  if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+  # A port has no is_port property and is reached through its net.
+  if {![catch {get_property $pin is_port} port] && !$port && [get_property $pin direction] eq "output"} {
     dict set drivers [get_full_name [get_cells -of_objects $pin]] 1
     return $drivers
   }

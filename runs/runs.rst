@@ -77,3 +77,27 @@ is the flow of T3 on the RTL without the unused request, result and walk
 bits. The global router wrote no congestion
 report and printed no overflow figure in these runs (marked n/r); detailed
 routing of the slice converged to no violation.
+
+Run T10 rebuilt both levels from an empty build folder on a new machine.
+The slice repeated S9c (its routed layout at +20.9 ps and +6.2 ps, its
+closed layout at +20.4 ps and +9.1 ps, and ``signoff run
+signoff/srpe_slice.toml`` gave SIGNOFF PASS with 27 checks, setup +18.7 ps
+and hold +8.4 ps). The top repeated T9 up to its repair, and its closing
+step finished this time: detailed routing went 46,009, 8,896, 7,524, 356,
+31, 15, 14, 14 and 0 violations in about 2 h 55 min on 12 threads, and the
+flow's extraction of the closed layout read::
+
+    closed layout: setup WNS -30.4 ps, TNS -68.8 ps (slow), hold WNS -10.8 ps (fast)
+    closed layout: 0 routing violations
+
+with 131 pins over the slew limit at SS (worst 183.2 ps). The threshold
+voltage patch on that layout then read::
+
+    round 1: 20 setup paths under margin, 14 cells swapped
+    round 1: 194 hold paths under margin, 120 cells swapped
+    round 3: setup WNS 5.4 ps, TNS 0.0 ps (slow), hold WNS 0.7 ps (fast)
+
+and stopped in its slow-transition step on a port object ("port objects do
+not have a is_port property"), so no patched database, GDS or top sign-off
+run came from T10. The step now reaches a port through its net; that fix has
+not been run at the top.
