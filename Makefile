@@ -38,16 +38,35 @@ early: slice-place top-synth
 
 # SIGN-OFF
 # Rebuilds both levels from this checkout to GDS and the routed views, runs the
-# sign-off command on each level, slice first, and then the project's own
-# checks. Every part runs even when an earlier one fails; the exit status is
-# that of the worst.
-.PHONY: signoff
-signoff: slice-gds slice-handoff top-gds
-	status=0; \
-	signoff run signoff/srpe_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/srpe.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k scan-shift cell-checks clock-report flat-timing || status=1; \
-	exit $$status
+# sign-off command on each level and then the project's own checks. With -j3 the
+# slice's run goes beside the top's detailed route, and the own checks beside
+# the top's run. Flat timing reads both runs' parasitics, so it comes last.
+# Every part runs even when another fails, and the exit status is that of the
+# worst.
+SLICE_SIGNOFF_JOBS ?= 3
+TOP_SIGNOFF_JOBS ?= 10
+SIGNOFF_STATUS := build/signoff/status
+
+.PHONY: signoff signoff-slice signoff-top signoff-scripts signoff-flat
+signoff: signoff-slice signoff-top signoff-scripts signoff-flat
+	grep . $(SIGNOFF_STATUS)/*
+	! grep -qv '^0$$' $(SIGNOFF_STATUS)/*
+
+signoff-slice: slice-gds slice-handoff
+	mkdir -p $(SIGNOFF_STATUS)
+	signoff run signoff/srpe_slice.toml -j $(SLICE_SIGNOFF_JOBS); echo $$? > $(SIGNOFF_STATUS)/slice
+
+signoff-top: top-gds
+	mkdir -p $(SIGNOFF_STATUS)
+	signoff run signoff/srpe.toml -j $(TOP_SIGNOFF_JOBS); echo $$? > $(SIGNOFF_STATUS)/top
+
+signoff-scripts: top-gds slice-handoff
+	mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) -k scan-shift cell-checks clock-report; echo $$? > $(SIGNOFF_STATUS)/scripts
+
+signoff-flat: signoff-slice signoff-top
+	mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) -k flat-timing; echo $$? > $(SIGNOFF_STATUS)/flat
 
 # MODELS
 # Murphi model checks of the walk messages and the slice pipeline, outside CI.

@@ -60,7 +60,7 @@ The test command, which CI runs:
 
 It runs the reference-model tests, the four-state reset simulation, the sign-off command's lock, design, bench, coverage and mutants checks at the top and design, bench and coverage for the slice, the slice flow through placement with its floorplan and scan checks, and the early constraint checks on the placed slice and the synthesized top.
 
-`make signoff` rebuilds both levels from the checkout through routing and the closing stage (and at the top the patch stage on its extracted closed layout) to GDS and the closed slice's views, runs the sign-off command on the slice and then the top, and then the project's own checks: `make scan-shift` (a pattern flushed through every scan chain of the closed netlists), `make cell-checks` (SLVT share, hold-buffer area, slice utilization, engine cell count), `make clock-report` (insertion delay and skew per level and corner) and `make flat-timing` (both levels' netlists and parasitics linked in sta, both modes, SS and FF). It takes hours and runs outside CI.
+`make -j3 signoff` rebuilds both levels from the checkout through routing and the closing stage (and at the top the patch stage on its extracted closed layout) to GDS and the closed slice's views. It runs the sign-off command on the slice beside the top's closing step, on the top once its GDS is written, and then the project's own checks: `make scan-shift` (a pattern flushed through every scan chain of the closed netlists), `make cell-checks` (SLVT share, hold-buffer area, slice utilization, engine cell count), `make clock-report` (insertion delay and skew per level and corner) and `make flat-timing` (both levels' netlists and the sign-off runs' parasitics linked in sta, both modes, SS and FF). Each part runs even when another fails, its exit status is kept in `build/signoff/status/`, and the target fails if any part did. It takes hours and runs outside CI.
 
 Other targets: `make model` (Murphi model checks, about five minutes, outside CI), `make slice-close`, `make top-place`, `make top-close`, `make top-patch`, `make lint`. Each flow stage saves a database under `build/` and reruns only when the content of its inputs changes. The layout pictures are drawn by `scripts/layout_png.py` from a DEF.
 
