@@ -179,12 +179,16 @@ for {set round 1} {$round <= $patch_swap_rounds} {incr round} {
 # of the whole design and kept only if they stay above their margins or no
 # worse.
 proc add_driver {drivers pin} {
-  # A port has no is_port property and is reached through its net.
-  if {![catch {get_property $pin is_port} port] && !$port && [get_property $pin direction] eq "output"} {
+  # A port has no is_port property, and its net carries the port's name.
+  if {[catch {get_property $pin is_port}]} {
+    set net [get_nets -quiet [get_full_name $pin]]
+  } elseif {[get_property $pin direction] eq "output"} {
     dict set drivers [get_full_name [get_cells -of_objects $pin]] 1
     return $drivers
+  } else {
+    set net [get_nets -quiet -of_objects $pin]
   }
-  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
     dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
   }
   return $drivers
