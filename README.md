@@ -2,7 +2,7 @@
 
 Buller-SRPE is the SRP initiator and memory-key translation engine of a dual-port NDR InfiniBand host channel adapter. It turns host requests into SRP_CMD information units, completes SRP_RSP units back to the host, and translates the R_Key and virtual address of every RDMA read and write from four transport lanes into a physical address. Translation runs in eight identical slices (`srpe_slice`, hardened once and placed eight times), each with a 256x128 descriptor SRAM and a two-way translation cache in two 256x64 SRAMs, under one top (`srpe`). The target is ASAP7 at 1.0625 GHz (941 ps) on `core_clk`, with registers on a 100 MHz `apb_pclk`.
 
-![Closed top of run T8: eight slices in two rows either side of the spine](runs/srpe_close.png)
+![Patched top of run T10: eight slices in two rows either side of the spine](runs/srpe_patch.png)
 
 The design is **not signed off**. The slice is signed off: after a closing stage on its routed layout (run S9c), `signoff run signoff/srpe_slice.toml` gives SIGNOFF PASS with 27 checks passed, and its GDS and closed views feed the top. The top with the RTL changes that its first sign-off run called for (run T8) is closed, routed with no violation and streamed to GDS. Its full sign-off run passes 22 checks, among them equivalence, crossings, LVS, DRC and levels, and misses setup by 9.0 ps at SS, hold by 20.2 ps at FF, port skew, clock and signal slews and the top's share of IR drop (`runs/top-signoff.rst`). RTL freeze was declared at commit 5f3b4de; the one RTL change since, the registered gate enables, carries its reason in its commit.
 
