@@ -40,7 +40,8 @@ early: slice-place top-synth
 # Rebuilds both levels from this checkout to GDS and the routed views, runs the
 # sign-off command on each level and then the project's own checks. With -j3 the
 # slice's run goes beside the top's detailed route, and the own checks beside
-# the top's run. Flat timing reads both runs' parasitics, so it comes last.
+# the top's run. The top's run takes each slice copy's power and level from the
+# slice's run, and flat timing reads both runs' parasitics, so those wait.
 # Every part runs even when another fails, and the exit status is that of the
 # worst.
 SLICE_SIGNOFF_JOBS ?= 3
@@ -56,7 +57,7 @@ signoff-slice: slice-gds slice-handoff
 	mkdir -p $(SIGNOFF_STATUS)
 	signoff run signoff/srpe_slice.toml -j $(SLICE_SIGNOFF_JOBS); echo $$? > $(SIGNOFF_STATUS)/slice
 
-signoff-top: top-gds
+signoff-top: top-gds signoff-slice
 	mkdir -p $(SIGNOFF_STATUS)
 	signoff run signoff/srpe.toml -j $(TOP_SIGNOFF_JOBS); echo $$? > $(SIGNOFF_STATUS)/top
 

@@ -45,6 +45,10 @@ top-place-8 (T9)        top       placement    -19.4    -19.4    +34.6     not r
 top-cts-6 (T9)          top       clock tree   -19.4    -26.2    +9.8      not run  n/a    2,012 hold buffers
 top-grt-4 (T9)          top       global route -1.6     -4.3     +8.2      0        n/a    490 hold buffers
 top-close-2 (T9)        top       repaired     +15.6    0        +10.0     0        14     did not finish
+slice rebuild (T10)     slice     sign-off     +18.7    0        +8.4      n/r      0      4,216 (55.0%)
+top-close-3 (T10)       top       closed       -30.4    -68.8    -10.8     0        0      81,412 cells
+top-patch-1 (T10)       top       patched      +5.5     0        +0.7      n/r      0      189 cells swapped
+top sign-off (T10)      top       sign-off     +6.6     0        -3.2      n/r      0      13,779 (81,412 cells)
 ======================= ========= ============ ======== ======== ========= ======== ====== ====================
 
 Hold is read at placement with ideal clocks and is only indicative.
@@ -98,6 +102,10 @@ voltage patch on that layout then read::
     round 3: setup WNS 5.4 ps, TNS 0.0 ps (slow), hold WNS 0.7 ps (fast)
 
 and stopped in its slow-transition step on a port object ("port objects do
-not have a is_port property"), so no patched database, GDS or top sign-off
-run came from T10. The step now reaches a port through its net; that fix has
-not been run at the top.
+not have a is_port property", then STA-0100 from ``get_nets -of_objects`` on
+a port). With the port reached through its net's name, the stage ran to the
+end (row top-patch-1), and the GDS followed. ``make -j3 signoff`` on that
+build folder then gave the slice SIGNOFF PASS and the top its first met setup
+at sign-off (+6.6 ps), with hold -3.2 ps at FF on 15 endpoints; the record is
+in ``top-signoff.rst``. The top's patched cell area in the last row is the
+cell checks' figure.

@@ -1,6 +1,80 @@
 Top sign-off
 ============
 
+Patched top (T10)
+-----------------
+
+Run T10 is the flow of this commit from an empty build folder: the top's
+closing step with a hold margin of 10 ps, then the patch stage, which swaps
+threshold voltage flavours on the extracted closed layout and keeps every cell
+and wire. The patch read::
+
+    extracted layout: setup WNS -30.4 ps, TNS -68.8 ps (slow), hold WNS -10.8 ps (fast)
+    round 1: 20 setup paths under margin, 14 cells swapped
+    round 1: 194 hold paths under margin, 120 cells swapped
+    round 3: setup WNS 5.4 ps, TNS 0.0 ps (slow), hold WNS 0.7 ps (fast)
+    slow transitions: 47 drivers
+    patch swapped 189 cells
+    patched layout: setup WNS 5.5 ps, TNS 0.0 ps (slow), hold WNS 0.7 ps (fast)
+
+It took 30 minutes on 12 threads, about half of it in the slow-transition
+step, which times the whole design twice for each driver. Pins over the slew limit
+fell from 131 to 66 in the flow's own report.
+
+``make -j3 signoff`` then ran on that build folder in 73 minutes. The stage
+runner found every stage current, so it ran the two sign-off runs, the scan
+shift, cell and clock checks, and flat timing. The slice gave SIGNOFF PASS
+with 28 checks passed. The top's run started beside the slice's, before that
+run had written its report, so it found no slice run for ``levels`` and
+counted no slice power (11.6 mW against 312.9 mW on T8). The Makefile now
+starts the top's run after the slice's, and ``placement``, ``routing``,
+``power``, ``ir``, ``slack`` and ``levels`` were run again with ``--only``
+and ``--record`` once the slice's run was in place. The full top run read::
+
+    SIGNOFF FAIL srpe (not signed off): 23 passed; failed: slack, levels, record;
+    open: mutants, ir, clocks, electrical; not applicable: frozen, antenna,
+    rebuilt, faults
+
+Setup is met at sign-off for the first time (+6.6 ps at SS), so its pending
+row is removed. What is left:
+
+============ ============================== ============================== ==========================================
+check        T8 (closed)                    T10 (patched)                  cause
+============ ============================== ============================== ==========================================
+setup, SS    -9.0 ps, 5 endpoints           +6.6 ps                        met
+hold, FF     -20.2 ps, 33 (270 in shift)    -3.2 ps, 15 in each mode       slice result pins into the receive
+                                                                           buffers; no slower flavour left there
+port skew    57.0 ps, 257 registers         52.2 ps, 205 registers         host request registers of ``u_srp_cmd``
+                                                                           at 482.6 ps against a mean of 534.8 ps
+clock slew   121.3 ps at TT, 13 pins        92.6 ps at TT, 7 pins          ``u_res_xbar.slice_res_credit[4]``
+signal slew  195 ps at SS, 177 pins         173.2 ps at SS, 66 pins        wire-bound nets that a flavour swap cannot
+                                                                           mend, such as port 2's held entries
+IR drop      2.00% on VDD (share 1.5%)      2.04% on VDD                   near ``u_slice_6_clock_buffer``
+mutants      24 of 30                       24 of 30                       unchanged RTL and bench
+============ ============================== ============================== ==========================================
+
+DRC (326 of 1,628 windows) finished 58 minutes into the 65-minute run and
+passed with no marker outside the 18 rules that stock blocks break. LVS
+(metal traced to the cell pins), routing, equivalence, the RTL comparison,
+crossings, gate-level simulation and the constraint checks passed.
+
+Own checks on T10:
+
+- Scan shift: all 17 chains of the top shifted correctly (65,871 bits), and
+  both chains of the slice (5,642 bits).
+- Cell checks: 81,412 cells at the top, SLVT 4.53%, hold buffers 5.44% of the
+  cell area (10,286 buffers, now under 8%), and 309,660 cells in the engine
+  (fails about 209,000).
+- Clock report: registers at a mean of 543.6 ps at SS with 112.3 ps of skew
+  (fails 94.1 ps), 72.6 ps at FF; slice clock pins from 228.0 to 245.6 ps.
+- Flat timing on the sign-off runs' netlists and parasitics: setup -22.5 ps
+  at SS in the functional mode, from a ``u_mgmt`` column stage whose clock
+  arrives at 615.5 ps into the enable of a slice's descriptor word gate,
+  whose clock arrives at 322.0 ps; hold -7.6 ps at FF (the sign-off hold path,
+  4.4 ps worse flat); in shift, hold -18.7 ps at SS and -26.5 ps at FF at the
+  reset and transport inputs, whose budgets flat timing counts from the mean of
+  all registers, the slices' included.
+
 Closed top (T8)
 ---------------
 
