@@ -2,19 +2,19 @@ name,figure,value
 srpe,bench_hit_latency_cycles,10
 srpe,bench_port_hits_per_cycle,4
 srpe,bench_slice_hits_per_cycle,1
-srpe,cell_area_um2,14326
+srpe,cell_area_um2,13778.6
 srpe,core_area_um2,156393
 srpe,die_area_um2,157336
 srpe,excepted_endpoints,790
 srpe,exceptions,14
-srpe,hold_slack_ns,-0.020185
+srpe,hold_slack_ns,-0.003224
 srpe,max_delays_ns,0.941
 srpe,period_ns,0.941
-srpe,power_mw,312.919
-srpe,setup_slack_ns,-0.009021
+srpe,power_mw,312.82
+srpe,setup_slack_ns,0.006596
 srpe,synth_cells,54680
 srpe,timed_endpoints,91341
-srpe,wire_length_um,1.13204e+06
+srpe,wire_length_um,1.12078e+06
 srpe_slice,bench_hit_latency_cycles,10
 srpe_slice,bench_port_hits_per_cycle,4
 srpe_slice,bench_slice_hits_per_cycle,1

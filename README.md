@@ -4,7 +4,7 @@ Buller-SRPE is the SRP initiator and memory-key translation engine of a dual-por
 
 ![Patched top of run T10: eight slices in two rows either side of the spine](runs/srpe_patch.png)
 
-The design is **not signed off**. The slice is signed off: after a closing stage on its routed layout (run S9c), `signoff run signoff/srpe_slice.toml` gives SIGNOFF PASS with 27 checks passed, and its GDS and closed views feed the top. The top with the RTL changes that its first sign-off run called for (run T8) is closed, routed with no violation and streamed to GDS. Its full sign-off run passes 22 checks, among them equivalence, crossings, LVS, DRC and levels, and misses setup by 9.0 ps at SS, hold by 20.2 ps at FF, port skew, clock and signal slews and the top's share of IR drop (`runs/top-signoff.rst`). RTL freeze was declared at commit 5f3b4de; the one RTL change since, the registered gate enables, carries its reason in its commit.
+The design is **not signed off**. The slice is signed off: after a closing stage on its routed layout (run S9c, rebuilt as part of T10), `signoff run signoff/srpe_slice.toml` gives SIGNOFF PASS with 28 checks passed, and its GDS and closed views feed the top. The top (run T10) is closed, routed with no violation, patched by threshold voltage swaps on its extracted wires and streamed to GDS. Its sign-off run meets setup at SS (+6.6 ps) and passes 23 checks, among them equivalence, crossings, LVS, DRC and the constraint checks. It misses hold by 3.2 ps at FF on 15 endpoints, and misses port skew, clock and signal slews and the top's share of IR drop (`runs/top-signoff.rst`). RTL freeze was declared at commit 5f3b4de; the one RTL change since, the registered gate enables, carries its reason in its commit.
 
 ## Targets and results
 
@@ -15,25 +15,25 @@ The design is **not signed off**. The slice is signed off: after a closing stage
 | hit latency, port to port | at most 13 cycles | 10 | same run |
 | core setup at 941 ps, slice | met | +18.7 ps at SS, routed and extracted | slice sign-off run (S9c), `runs/slice-route.rst` |
 | core hold, slice | met at SS and FF | +8.4 ps, worst of both modes | same run |
-| core setup at 941 ps, top | met | -9.0 ps at SS, 5 endpoints | top sign-off run (T8), `runs/top-signoff.rst` |
-| core hold, top | met at SS and FF | -20.2 ps at FF (33 endpoints, 270 in shift); removal met | same run |
-| core setup, flat across the hierarchy | met | -24.6 ps at SS (a column stage into a slice clock gate); hold -29.6 ps at FF | `make flat-timing FLAT_FROM=flow` on T8 with the closed slice |
-| max transition | 150 ps (base), 100 ps (ECO) | slice 150 ps met (S9c); top 195 ps, 177 pins over (T8) | sign-off runs |
+| core setup at 941 ps, top | met | +6.6 ps at SS | top sign-off run (T10), `runs/top-signoff.rst` |
+| core hold, top | met at SS and FF | -3.2 ps at FF (15 endpoints in each mode); removal met | same run |
+| core setup, flat across the hierarchy | met | -22.5 ps at SS (a column stage into a slice clock gate); hold -7.6 ps at FF, -26.5 ps in shift | `make flat-timing` on the sign-off runs of T10 and the closed slice |
+| max transition | 150 ps (base), 100 ps (ECO) | slice 150 ps met (S9c); top 173.2 ps, 66 pins over (T10) | sign-off runs |
 | slice utilization | 56% | 55.0% closed | `make cell-checks` on S9c |
-| SLVT share per level | at most 32% | slice 3.2% (S9c), top 4.1% (closed, T8) | `make cell-checks` |
-| hold buffers | under 8% of cell area | slice 5.7% (S9c), top 9.05% (closed, T8; fails) | `make cell-checks` |
-| static IR drop | 1.5% per level | slice 0.53% (S9c); top 2.00% on VDD (T8; fails) | sign-off runs |
+| SLVT share per level | at most 32% | slice 3.2% (S9c), top 4.53% (patched, T10) | `make cell-checks` |
+| hold buffers | under 8% of cell area | slice 5.7% (S9c), top 5.44% (patched, T10) | `make cell-checks` |
+| static IR drop | 1.5% per level | slice 0.53% (S9c); top IRFIG on VDD (T10; fails) | sign-off runs |
 | slice clock | | 240.5 ps mean insertion, 40.0 ps skew at SS | `make clock-report` on S9c |
-| top clock | | 552.1 ps mean insertion, 121.1 ps skew at SS, 81.0 ps at FF (closed, T8) | `make clock-report` on T8 |
-| scan shift, every chain | passes | slice 2 chains (S9c), top 17 chains, 65,871 bits (closed, T8) | `make scan-shift` |
+| top clock | | 543.6 ps mean insertion, 112.3 ps skew at SS (fails 94.1 ps), 72.6 ps at FF (patched, T10) | `make clock-report` on T10 |
+| scan shift, every chain | passes | slice 2 chains (S9c), top 17 chains, 65,871 bits (patched, T10) | `make scan-shift` |
 | slice cells (estimate) | about 24,000 | 23,870 synthesized, 28,531 closed | `make cell-checks` on S9c |
-| top cells (planned size in the limits) | 34,000, synthesis up to 1.5 times | 54,680 synthesized, 88,917 closed (T8) | top sign-off run (T8), `make cell-checks` |
-| engine cells | about 209,000 | 317,165 (closed top of T8 and 8 closed slices) | `make cell-checks` |
+| top cells (planned size in the limits) | 34,000, synthesis up to 1.5 times | 54,680 synthesized, 81,412 patched (T10) | top sign-off run (T10), `make cell-checks` |
+| engine cells | about 209,000 | 309,660 (patched top of T10 and 8 closed slices) | `make cell-checks` |
 | spine routing | no overflow at global route | no overflow (628 edges on T4) | top global route (T7), `runs/top-route.rst` |
 | testbench coverage | 90% of lines and branches | top 99.6% and 98.4%, slice 99.4% and 98.3% | sign-off coverage check |
 | requests per cycle at the four ports, keys spread at random | four | about 3.27 (cycle model of the dispatch rule, not the RTL) | design review, review of later changes |
 
-Every figure names its run. The top's closed figures (T8) come from the flow as it stood at commit 9e8aac4, before the patch stage and the lower closing hold margin that this commit's flow carries; that flow has been run at the top up to its closing step (T9, `runs/runs.rst`), not yet to a closed layout. Open items and their figures are listed in `signoff/pending` and `runs/runs.rst`.
+Every figure names its run. The T10 figures come from this commit's flow, rebuilt from an empty build folder, and from `make -j3 signoff` on that folder; the top's power, IR drop, slack and levels checks were run again after the slice's run, because in that run the top's run had started before the slice's report was written (`runs/top-signoff.rst`). Open items and their figures are listed in `signoff/pending` and `runs/runs.rst`.
 
 ## Layout of the repository
 
@@ -72,7 +72,7 @@ Other targets: `make model` (Murphi model checks, about five minutes, outside CI
 - The top's tree is built without the slice clock pins, which are then hung on its ungated part with buffers beside each pin until the slice's latest registers meet the top's mean arrival at SS. The top's scan chains are put in clock-leaf order after the tree, which cut the hold buffers from 13,976 to 7,995. See `runs/top-cts.rst`.
 - The top's global route (run T7) has no overflow, and detailed routing converged to no violation in 3 h 09 min on 8 threads (`runs/top-route.rst`).
 - The one-pass dispatch sustains about 3.27 requests per cycle with random keys (cycle model), against four. It is listed in `signoff/pending`.
-- The top's first full sign-off run (T7) and its causes, and the closed T8 with its sign-off run, own checks and flat timing, are in `runs/top-signoff.rst`. The top's closing step starts from its global route and routes the whole top once (2 h 50 min on 12 threads for T8). It judged clock slews and repaired on global-route estimates, which extraction overran by 38 ps of setup and 22 ps of hold, and its hold margin pushed the hold buffers to 9.05% of the top's cell area.
-- The whole flow was rebuilt from an empty build folder on a new machine (run T9). The slice came out as S9c again, with SIGNOFF PASS and the same figures, and its scan shift, cell checks and clock reports pass. The top repeated T8's placement, tree and global route. Its closing step, now with a 10 ps hold margin, needed 74 hold buffers instead of 4,745, but its detailed route had not finished (14 violations after eight passes) when this was written.
-- The top now has a patch stage after its closing step (`flow/patch.tcl`, specification section "Patch on the extracted top"): clock sink drivers sized on extracted slews, slew, setup and hold repair on the extracted wires, and a full detailed route. It ran end to end on the slice's routed layout (`runs/slice-patch.rst`), not yet at the top.
-- Not done yet: the top's closed and patched layout (T9) with its sign-off run, closing the top's remaining timing, slew, skew and IR misses, `make signoff` from a clean checkout in one run, and the ECO revision.
+- The top's first full sign-off run (T7) and its causes, the closed T8, and the patched T10 with their sign-off runs, own checks and flat timing, are in `runs/top-signoff.rst`. The top's closing step starts from its global route and routes the whole top once, with a 10 ps hold margin (2 h 55 min on 12 threads for T10). The patch stage that follows (`flow/patch.tcl`, specification section "Patch on the extracted top") swaps threshold voltage flavours on the extracted closed layout, so no cell or wire moves: it took T10 from -30.4 ps of setup and -10.8 ps of hold on the flow's extraction to +5.5 ps and +0.7 ps, and sign-off read +6.6 ps and -3.2 ps.
+- The whole flow was rebuilt from an empty build folder on a new machine (run T10), and the slice came out as S9c again. Its stages took about 5 h from the empty folder to the top's GDS (the top's detailed route alone 2 h 55 min), and `make -j3 signoff` on that build folder took 73 minutes more for both sign-off runs and the own checks. `make signoff` has not yet run from a clean checkout in one go.
+- The top's detailed route spends most of its time in the west half of the spine, where cells ended at 55 to 78% of each 20 x 10 um bin while the middle of the spine stayed nearly empty.
+- Not done yet: the top's hold, slew, port skew, clock slew, register skew and IR misses, flat timing across the hierarchy, `make signoff` from a clean checkout in one run, and the ECO revision.
