@@ -22,7 +22,7 @@ The design is **not signed off**. The slice is signed off: after a closing stage
 | slice utilization | 56% | 55.0% closed | `make cell-checks` on S9c |
 | SLVT share per level | at most 32% | slice 3.2% (S9c), top 4.53% (patched, T10) | `make cell-checks` |
 | hold buffers | under 8% of cell area | slice 5.7% (S9c), top 5.44% (patched, T10) | `make cell-checks` |
-| static IR drop | 1.5% per level | slice 0.53% (S9c); top IRFIG on VDD (T10; fails) | sign-off runs |
+| static IR drop | 1.5% per level | slice 0.53% (S9c); top 2.04% on VDD (T10; fails) | sign-off runs |
 | slice clock | | 240.5 ps mean insertion, 40.0 ps skew at SS | `make clock-report` on S9c |
 | top clock | | 543.6 ps mean insertion, 112.3 ps skew at SS (fails 94.1 ps), 72.6 ps at FF (patched, T10) | `make clock-report` on T10 |
 | scan shift, every chain | passes | slice 2 chains (S9c), top 17 chains, 65,871 bits (patched, T10) | `make scan-shift` |
