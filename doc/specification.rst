@@ -928,9 +928,9 @@ registers are within 10 ps of that mean at SS. Tapping the tree, rather than
 the clock port, keeps the path down to the tap common to the top and slice
 registers, so OCV is only charged below it.
 
-Measured on the closed top of run T8, by the sign-off run (port registers
-and clock pin slew) and by the project's clock report (the rest). The skew
-and port skew miss their limits and stand in the pending list:
+Measured on the patched top of run T10, by the sign-off run (port registers
+and clock pin slew) and by the project's clock report (the rest). The skew,
+port skew and clock pin slew miss their limits and stand in the pending list:
 
 .. list-table::
    :header-rows: 1
@@ -940,25 +940,25 @@ and port skew miss their limits and stand in the pending list:
      - TT
      - FF
    * - mean clock arrival at the top's registers
-     - 552.1 ps
+     - 543.6 ps
      -
-     - 338.3 ps
+     - 330.3 ps
    * - skew at the top's registers
-     - 121.1 ps
+     - 112.3 ps
      -
-     - 81.0 ps
-   * - port registers off their mean (543.4 ps), at most
-     - 57.0 ps
+     - 72.6 ps
+   * - port registers off their mean (534.8 ps), at most
+     - 52.2 ps
      -
      -
    * - worst clock pin slew
      -
-     - 121.3 ps
+     - 92.6 ps
      -
    * - slice clock pins
-     - 235.5 to 248.3 ps
+     - 228.0 to 245.6 ps
      -
-     - 151.3 ps (mean)
+     - 147.4 ps (mean)
 
 The first tree built for the top (run T4) had left the slice pins on the
 net, and the tree builder balanced them against its registers through the
@@ -1045,6 +1045,12 @@ The margins come from the closed top of T8, where sign-off read hold 4.4 ps
 worse than the flow's extraction and setup 13.7 ps better. A hold miss on a
 path whose cells are all RVT already, such as an input port through its hold
 and input buffers, is left for the closing step's hold buffers.
+
+On the closed top of T10 the patch swapped 189 cells and took the flow's
+extracted figures from -30.4 to +5.5 ps of setup and from -10.8 to +0.7 ps
+of hold. Sign-off then read +6.6 ps of setup and -3.2 ps of hold at FF. The
+15 hold misses run from a slice result pin through two RVT hold buffers into
+a receive buffer entry, so no slower flavour is left on them.
 
 Rerouting only the nets of the changed cells was tried on the slice's routed
 layout with 514 hold buffers. Each pass of the router covers the whole block
