@@ -1033,6 +1033,13 @@ stays in place and every wire stays as routed:
   each cell goes one flavour slower if setup through it stays above 5 ps or
   no worse. The capturing register is left alone, and every input that shift
   mode gives no minimum delay is taken at 0 ps.
+* On each hold path at FF that is under 4 ps after the rounds, the drivers
+  above the capturing register's clock pin (its leaf buffer, and up to two
+  more buffers or the clock gate above it) go one flavour faster, so that the
+  register sees the edge earlier. Such a swap moves the clock of every
+  register below it, so it is kept only if the path gains, the worst hold of
+  the whole design is no worse, and its worst setup stays above 5 ps or no
+  worse.
 * A register clock pin or clock gate input over 60 ps at SS, and any of the
   200 worst pins over their slew limit, gets its driver one flavour faster.
   A driver may sit in the clock tree, so each such swap is kept only if the
@@ -1043,8 +1050,9 @@ stays in place and every wire stays as routed:
 
 The margins come from the closed top of T8, where sign-off read hold 4.4 ps
 worse than the flow's extraction and setup 13.7 ps better. A hold miss on a
-path whose cells are all RVT already, such as an input port through its hold
-and input buffers, is left for the closing step's hold buffers.
+path whose cells are all RVT already gains only from its capture clock, and
+one that starts at an input port is left for the closing step's hold
+buffers.
 
 On the closed top of T10 the patch swapped 189 cells and took the flow's
 extracted figures from -30.4 to +5.5 ps of setup and from -10.8 to +0.7 ps

@@ -172,6 +172,74 @@ for {set round 1} {$round <= $patch_swap_rounds} {incr round} {
   }
 }
 
+# CAPTURE CLOCKS
+# A hold path whose cells have no slower flavour left gains when its capturing
+# register sees the edge earlier. The drivers above that register's clock pin,
+# up to the gate or the few buffers over it, go one flavour faster. Such a swap
+# moves the clock of every register below it, so each is judged on the worst
+# setup and hold of the whole design, like the drivers of slow transitions.
+proc clock_drivers {pin levels} {
+  set cells {}
+  for {set level 0} {$level < $levels} {incr level} {
+    set net [get_nets -quiet -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    lappend cells [get_full_name $cell]
+    set pin [get_pins -quiet -of_objects $cell -filter "direction == input && (name == A || name == CLK)"]
+    if {[llength $pin] != 1} {
+      break
+    }
+  }
+  return $cells
+}
+
+set capture_tried {}
+set capture_count 0
+foreach path [failing_paths min fast $patch_capture_margin $patch_swap_paths] {
+  set endpoint [lindex $path 0]
+  if {[string first / $endpoint] < 0} {
+    continue
+  }
+  set register [string range $endpoint 0 [expr {[string last / $endpoint] - 1}]]
+  set clock_pin [get_pins -quiet $register/CLK]
+  if {[llength $clock_pin] != 1} {
+    continue
+  }
+  foreach cell [clock_drivers $clock_pin $patch_capture_levels] {
+    if {[dict exists $capture_tried $cell]} {
+      continue
+    }
+    dict set capture_tried $cell 1
+    set master [get_property [get_cells $cell] ref_name]
+    set variant [vt_variant $master -1]
+    if {$variant eq ""} {
+      continue
+    }
+    sta::arrivals_invalid
+    set setup_before [sta::worst_slack -max -corner slow]
+    set hold_before [sta::worst_slack -min -corner fast]
+    set end_before [endpoint_slack $endpoint slack_min]
+    swap_master $cell $variant
+    sta::arrivals_invalid
+    set setup_after [sta::worst_slack -max -corner slow]
+    set hold_after [sta::worst_slack -min -corner fast]
+    set end_after [endpoint_slack $endpoint slack_min]
+    if {($setup_after < $patch_setup_margin && $setup_after < $setup_before)
+        || $hold_after < $hold_before || $end_after <= $end_before} {
+      swap_master $cell $master
+      continue
+    }
+    lappend swaps [list capture $cell $master $variant]
+    incr capture_count
+    puts [format "capture clock %s: %s to %s, endpoint %s %.1f to %.1f ps" $cell $master $variant $endpoint $end_before $end_after]
+  }
+}
+puts "capture clocks: [dict size $capture_tried] drivers tried, $capture_count swapped"
+timing_line "capture clocks"
+
 # SLOW TRANSITIONS
 # Register clock pins over the sink slew limit, and any pin over its slew
 # limit, on the extracted wires get their driver one flavour faster. A driver

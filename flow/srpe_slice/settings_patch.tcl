@@ -6,3 +6,5 @@ set patch_hold_margin 10        ;# ps
 set patch_swap_paths 5000       ;# failing paths read in each pass
 set patch_swap_rounds 3
 set patch_slew_pins 200        ;# worst pins over their slew limit whose drivers are swapped
+set patch_capture_margin 4      ;# ps, hold paths whose capturing clock drivers are tried
+set patch_capture_levels 3      ;# drivers above the register's clock pin
