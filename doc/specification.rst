@@ -1059,6 +1059,10 @@ extracted figures from -30.4 to +5.5 ps of setup and from -10.8 to +0.7 ps
 of hold. Sign-off then read +6.6 ps of setup and -3.2 ps of hold at FF. The
 15 hold misses run from a slice result pin through two RVT hold buffers into
 a receive buffer entry, so no slower flavour is left on them.
+The capture clock step was added for them. On the same closed layout it
+swapped 26 clock drivers, and the flow's worst hold rose to +3.7 ps; sign-off
+then read -0.9 ps on one endpoint, a slice scan output into a port register's
+scan input, with setup unchanged.
 
 Rerouting only the nets of the changed cells was tried on the slice's routed
 layout with 514 hold buffers. Each pass of the router covers the whole block

@@ -1,6 +1,40 @@
 Top sign-off
 ============
 
+Capture clock swaps on T10 (T10p2)
+----------------------------------
+
+The 15 hold misses of T10 all ran from a slice's result pins through two RVT
+hold buffers into the registers of one receive buffer entry, so the patch had
+no slower flavour left for them. Their capturing registers can see the edge
+earlier instead: the entry's clock gate and the two buffer levels below it
+were LVT, and each can go one flavour faster. The patch now tries, for every
+hold path under 4 ps after its rounds, the leaf buffer above the capturing
+register and up to two drivers above that, and keeps a swap only if the path
+gains, the worst hold of the design is no worse and the worst setup stays
+above 5 ps or no worse. Run again on the closed layout of T10::
+
+    round 3: setup WNS 5.4 ps, TNS 0.0 ps (slow), hold WNS 0.7 ps (fast)
+    capture clock clkbuf_3_0__f_u_res_xbar.g_slice[4].g_entry[5].entry_clk: BUFx12_ASAP7_75t_L to BUFx12_ASAP7_75t_SL, endpoint u_res_xbar.g_slice[4].g_entry[5].stored[14]$_DFF_P_/D 2.4 to 4.5 ps
+    capture clock clkbuf_0_u_res_xbar.g_slice[4].g_entry[5].entry_clk: BUFx12_ASAP7_75t_L to BUFx12_ASAP7_75t_SL, endpoint u_res_xbar.g_slice[4].g_entry[5].stored[14]$_DFF_P_/D 4.5 to 6.2 ps
+    capture clock u_res_xbar.g_slice[4].g_entry[5].u_entry_gate.u_icg: ICGx1_ASAP7_75t_R to ICGx1_ASAP7_75t_L, endpoint u_res_xbar.g_slice[4].g_entry[5].stored[14]$_DFF_P_/D 6.2 to 9.9 ps
+    capture clocks: 28 drivers tried, 26 swapped
+    capture clocks: setup WNS 5.4 ps, TNS 0.0 ps (slow), hold WNS 3.7 ps (fast)
+    patch swapped 213 cells
+
+The 26 swaps were 22 buffers from LVT to SLVT and four clock gates from RVT
+to LVT. The step took about 8 minutes. It reads its list of paths once, so it
+also swapped drivers for paths that earlier swaps had already lifted above
+4 ps (such as 8.6 to 10.4 ps); a check of each path's slack before each swap
+would leave those alone.
+
+``signoff run signoff/srpe.toml -j 10`` on that layout (run T10p2, in a
+scratch checkout with the slice's run of T10 beside it) then read hold
+-0.9 ps at FF on one endpoint, ``u_slice_1/scan_out[1]`` into the scan input
+of a port 3 output stage register, against -3.2 ps on 15. Setup stayed at
++6.6 ps at SS, and slews, IR drop, LVS, equivalence, crossings and gate-level
+simulation gave the figures of T10.
+
 Patched top (T10)
 -----------------
 

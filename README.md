@@ -4,7 +4,7 @@ Buller-SRPE is the SRP initiator and memory-key translation engine of a dual-por
 
 ![Patched top of run T10: eight slices in two rows either side of the spine](runs/srpe_patch.png)
 
-The design is **not signed off**. The slice is signed off: after a closing stage on its routed layout (run S9c, rebuilt as part of T10), `signoff run signoff/srpe_slice.toml` gives SIGNOFF PASS with 28 checks passed, and its GDS and closed views feed the top. The top (run T10) is closed, routed with no violation, patched by threshold voltage swaps on its extracted wires and streamed to GDS. Its sign-off run meets setup at SS (+6.6 ps) and passes 23 checks, among them equivalence, crossings, LVS, DRC and the constraint checks. It misses hold by 3.2 ps at FF on 15 endpoints, and misses port skew, clock and signal slews and the top's share of IR drop (`runs/top-signoff.rst`). RTL freeze was declared at commit 5f3b4de; the one RTL change since, the registered gate enables, carries its reason in its commit.
+The design is **not signed off**. The slice is signed off: after a closing stage on its routed layout (run S9c, rebuilt as part of T10), `signoff run signoff/srpe_slice.toml` gives SIGNOFF PASS with 28 checks passed, and its GDS and closed views feed the top. The top (run T10) is closed, routed with no violation, patched by threshold voltage swaps on its extracted wires and streamed to GDS. Its sign-off run meets setup at SS (+6.6 ps) and passes 23 checks, among them equivalence, crossings, LVS, DRC and the constraint checks. With the patch's capture clock swaps (run T10p2) it misses hold by 0.9 ps at FF on one endpoint, and it misses port skew, clock and signal slews and the top's share of IR drop (`runs/top-signoff.rst`). RTL freeze was declared at commit 5f3b4de; the one RTL change since, the registered gate enables, carries its reason in its commit.
 
 ## Targets and results
 
@@ -16,7 +16,7 @@ The design is **not signed off**. The slice is signed off: after a closing stage
 | core setup at 941 ps, slice | met | +18.7 ps at SS, routed and extracted | slice sign-off run (S9c), `runs/slice-route.rst` |
 | core hold, slice | met at SS and FF | +8.4 ps, worst of both modes | same run |
 | core setup at 941 ps, top | met | +6.6 ps at SS | top sign-off run (T10), `runs/top-signoff.rst` |
-| core hold, top | met at SS and FF | -3.2 ps at FF (15 endpoints in each mode); removal met | same run |
+| core hold, top | met at SS and FF | -0.9 ps at FF (1 endpoint in each mode; -3.2 ps on 15 before the capture clock swaps); removal met | top sign-off run (T10p2) |
 | core setup, flat across the hierarchy | met | -22.5 ps at SS (a column stage into a slice clock gate); hold -7.6 ps at FF, -26.5 ps in shift | `make flat-timing` on the sign-off runs of T10 and the closed slice |
 | max transition | 150 ps (base), 100 ps (ECO) | slice 150 ps met (S9c); top 173.2 ps, 66 pins over (T10) | sign-off runs |
 | slice utilization | 56% | 55.0% closed | `make cell-checks` on S9c |
@@ -72,7 +72,7 @@ Other targets: `make model` (Murphi model checks, about five minutes, outside CI
 - The top's tree is built without the slice clock pins, which are then hung on its ungated part with buffers beside each pin until the slice's latest registers meet the top's mean arrival at SS. The top's scan chains are put in clock-leaf order after the tree, which cut the hold buffers from 13,976 to 7,995. See `runs/top-cts.rst`.
 - The top's global route (run T7) has no overflow, and detailed routing converged to no violation in 3 h 09 min on 8 threads (`runs/top-route.rst`).
 - The one-pass dispatch sustains about 3.27 requests per cycle with random keys (cycle model), against four. It is listed in `signoff/pending`.
-- The top's first full sign-off run (T7) and its causes, the closed T8, and the patched T10 with their sign-off runs, own checks and flat timing, are in `runs/top-signoff.rst`. The top's closing step starts from its global route and routes the whole top once, with a 10 ps hold margin (2 h 55 min on 12 threads for T10). The patch stage that follows (`flow/patch.tcl`, specification section "Patch on the extracted top") swaps threshold voltage flavours on the extracted closed layout, so no cell or wire moves: it took T10 from -30.4 ps of setup and -10.8 ps of hold on the flow's extraction to +5.5 ps and +0.7 ps, and sign-off read +6.6 ps and -3.2 ps.
+- The top's first full sign-off run (T7) and its causes, the closed T8, and the patched T10 with their sign-off runs, own checks and flat timing, are in `runs/top-signoff.rst`. The top's closing step starts from its global route and routes the whole top once, with a 10 ps hold margin (2 h 55 min on 12 threads for T10). The patch stage that follows (`flow/patch.tcl`, specification section "Patch on the extracted top") swaps threshold voltage flavours on the extracted closed layout, so no cell or wire moves: it took T10 from -30.4 ps of setup and -10.8 ps of hold on the flow's extraction to +5.5 ps and +0.7 ps, and sign-off read +6.6 ps and -3.2 ps. Its capture clock step, which swaps the clock drivers above the last hold paths' registers one flavour faster, then took the flow's hold to +3.7 ps and sign-off's to -0.9 ps on one endpoint (T10p2).
 - The whole flow was rebuilt from an empty build folder on a new machine (run T10), and the slice came out as S9c again. Its stages took about 5 h from the empty folder to the top's GDS (the top's detailed route alone 2 h 55 min), and `make -j3 signoff` on that build folder took 73 minutes more for both sign-off runs and the own checks. `make signoff` has not yet run from a clean checkout in one go.
 - The top's detailed route spends most of its time in the west half of the spine, where cells ended at 55 to 78% of each 20 x 10 um bin while the middle of the spine stayed nearly empty.
 - Not done yet: the top's hold, slew, port skew, clock slew, register skew and IR misses, flat timing across the hierarchy, `make signoff` from a clean checkout in one run, and the ECO revision.
