@@ -28,8 +28,10 @@ also swapped drivers for paths that earlier swaps had already lifted above
 4 ps (such as 8.6 to 10.4 ps); a check of each path's slack before each swap
 would leave those alone.
 
-``signoff run signoff/srpe.toml -j 10`` on that layout (run T10p2, in a
-scratch checkout with the slice's run of T10 beside it) then read hold
+The patch stage of this commit, run by ``make top-gds`` on the same closed
+layout, wrote the same DEF and netlist (equal checksums) and the same list
+of swaps. ``signoff run signoff/srpe.toml -j 10`` on that layout (run T10p2,
+in a scratch checkout with the slice's run of T10 beside it) then read hold
 -0.9 ps at FF on one endpoint, ``u_slice_1/scan_out[1]`` into the scan input
 of a port 3 output stage register, against -3.2 ps on 15. Setup stayed at
 +6.6 ps at SS, and slews, IR drop, LVS, equivalence, crossings and gate-level
