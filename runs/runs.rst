@@ -50,7 +50,7 @@ top-close-3 (T10)       top       closed       -30.4    -68.8    -10.8     0    
 top-patch-1 (T10)       top       patched      +5.5     0        +0.7      n/r      0      189 cells swapped
 top sign-off (T10)      top       sign-off     +6.6     0        -3.2      n/r      0      13,779 (81,412 cells)
 top-patch-2 (T10)       top       patched      +5.5     0        +3.7      n/r      0      213 cells swapped
-top sign-off (T10p2)    top       sign-off     +6.6     0        -0.9      n/r      n/r    13,779 (81,412 cells)
+top sign-off (T10p2)    top       sign-off     +6.6     0        -0.9      n/r      0      13,779 (81,412 cells)
 ======================= ========= ============ ======== ======== ========= ======== ====== ====================
 
 Hold is read at placement with ideal clocks and is only indicative.
@@ -116,5 +116,5 @@ Row top-patch-2 is the patch with its capture clock step, run on the same
 closed layout of T10. The step swapped 26 clock drivers (leaf buffers, the
 buffers above them, and four clock gates from RVT to LVT) one flavour faster, and the
 flow's worst hold rose from +0.7 to +3.7 ps. Its sign-off run (T10p2) is in
-``top-signoff.rst``; its DRC figure was not read when this table was written.
+``top-signoff.rst``.
 

@@ -35,7 +35,16 @@ in a scratch checkout with the slice's run of T10 beside it) then read hold
 -0.9 ps at FF on one endpoint, ``u_slice_1/scan_out[1]`` into the scan input
 of a port 3 output stage register, against -3.2 ps on 15. Setup stayed at
 +6.6 ps at SS, and slews, IR drop, LVS, equivalence, crossings and gate-level
-simulation gave the figures of T10.
+simulation gave the figures of T10. Port skew read 52.0 ps on 199 port
+registers (T10: 52.2 ps on 205), and the clock pin slew was unchanged. The
+run took 62 minutes and read::
+
+    SIGNOFF OPEN srpe (not signed off): 24 passed; open: mutants, ir, slack,
+    clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+
+so every check that misses is one that ``signoff/pending`` lists with its
+figure. The lock comparison does not apply in the scratch checkout; it
+passed in the T10 run.
 
 Patched top (T10)
 -----------------
