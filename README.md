@@ -4,7 +4,7 @@ Buller-SRPE is the SRP initiator and memory-key translation engine of a dual-por
 
 ![Patched top of run T10: eight slices in two rows either side of the spine](runs/srpe_patch.png)
 
-The design is **not signed off**. The slice is signed off: after a closing stage on its routed layout (run S9c, rebuilt as part of T10), `signoff run signoff/srpe_slice.toml` gives SIGNOFF PASS with 28 checks passed, and its GDS and closed views feed the top. The top (run T10) is closed, routed with no violation, patched by threshold voltage swaps on its extracted wires and streamed to GDS. Its sign-off run meets setup at SS (+6.6 ps) and passes 24 checks, among them equivalence, crossings, LVS, DRC and the constraint checks, and gives SIGNOFF OPEN: every miss is listed with its figure in `signoff/pending`. With the patch's capture clock swaps (run T10p2) it misses hold by 0.9 ps at FF on one endpoint, and it misses port skew, clock and signal slews and the top's share of IR drop (`runs/top-signoff.rst`). RTL freeze was declared at commit 5f3b4de; the one RTL change since, the registered gate enables, carries its reason in its commit.
+The design is **not signed off**. The slice is signed off: after a closing stage on its routed layout (run S9c, rebuilt as part of T10), `signoff run signoff/srpe_slice.toml` gives SIGNOFF PASS with 28 checks passed, and its GDS and closed views feed the top. The top (run T10) is closed, routed with no violation, patched by threshold voltage swaps on its extracted wires and streamed to GDS. The sign-off run on the layout of this commit's patch stage (run T10p2) meets setup at SS (+6.6 ps), passes 24 checks, among them equivalence, crossings, LVS, DRC and the constraint checks, and gives SIGNOFF OPEN: it misses hold by 0.9 ps at FF on one endpoint, port skew, clock and signal slews and the top's share of IR drop, each listed with its figure in `signoff/pending` (`runs/top-signoff.rst`). RTL freeze was declared at commit 5f3b4de; the one RTL change since, the registered gate enables, carries its reason in its commit.
 
 ## Targets and results
 
