@@ -209,6 +209,11 @@ foreach path [failing_paths min fast $patch_capture_margin $patch_swap_paths] {
     continue
   }
   foreach cell [clock_drivers $clock_pin $patch_capture_levels] {
+    # The list was read before the first swap, which may already have
+    # lifted this path.
+    if {[endpoint_slack $endpoint slack_min] >= $patch_capture_margin} {
+      break
+    }
     if {[dict exists $capture_tried $cell]} {
       continue
     }

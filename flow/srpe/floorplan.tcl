@@ -76,8 +76,12 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+# Row cutting keeps only about half of the halo clear above and below a slice,
+# so there the straps stop closer to it. With the full halo, the first spine
+# row's VDD rail under the lower slices reached no M5 strap and was fed from
+# the channels alone (2.04% static drop at the top of run T10).
 define_pdn_grid -name slice -macro -cells srpe_slice -voltage_domains CORE \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $macro_halo $strap_halo $macro_halo $strap_halo]
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen
 

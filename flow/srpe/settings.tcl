@@ -17,6 +17,7 @@ set pin_depth 0.192
 # POWER
 set strap_pitch 5.4
 set top_strap_pitch 10.8
+set strap_halo 0.4              ;# um, from a slice's spine-facing edge to the core straps
 
 # PLACEMENT
 set place_density 0.60

@@ -6,5 +6,7 @@ set patch_hold_margin 8         ;# ps
 set patch_swap_paths 5000       ;# failing paths read in each pass
 set patch_swap_rounds 3
 set patch_slew_pins 200        ;# worst pins over their slew limit whose drivers are swapped
-set patch_capture_margin 4      ;# ps, hold paths whose capturing clock drivers are tried
+# With a capture margin of 4 ps, sign-off read -0.9 ps on a path that the flow
+# read at +3.7 ps.
+set patch_capture_margin 8      ;# ps, hold paths whose capturing clock drivers are tried
 set patch_capture_levels 3      ;# drivers above the register's clock pin
