@@ -978,22 +978,33 @@ the edits in one session stopped with EST-0104. In order:
 
 * Clock nets, which repair leaves alone. A buffer input of the tree over
   135 ps at SS moves, with the other slow inputs of its net, to a new BUFx8
-  at their centre. A net whose register or clock gate pins are over 60 ps at
-  SS has its driver sized up one step. Clock wires are mostly resistance, so
-  their slews change little between corners, and 60 ps at SS keeps the
-  sign-off limit of 60 ps at TT.
+  at their centre. A net whose register or clock gate pins are over the sink
+  limit at SS has its driver sized up one step. Clock wires are mostly
+  resistance, so their slews change little between corners. The slice's sink
+  limit is 60 ps at SS, the sign-off limit at TT. On the extracted top of T10
+  seven register pins read 93 ps at TT behind drivers that this step had
+  sized on the global route, so the top's sink limit is 45 ps, and where the
+  driver is already a BUFx16f the pins over it move to a new BUFx8 at their
+  centre.
 * At the top only, gated branches. The tree builder balances a gated branch
   coarsely, and on the first routed top the port registers behind some gates
   saw the edge up to 61 ps before the registers' mean, against a port skew
-  limit of 47 ps. A gate whose registers are more than 40 ps early gets one
-  BUFx4 (about 20 ps at SS) ahead of its clock pin for every 20 ps.
+  limit of 47 ps. A gate whose registers are more than 25 ps early gets one
+  BUFx4 (about 20 ps at SS) ahead of its clock pin for every 20 ps. Every
+  gate is measured before any is delayed, because a gate measured after the
+  buffers of earlier gates read up to 98 ps early where the same gate
+  measured first read 30 ps. With a threshold of 40 ps, T10's closing step
+  delayed one gate (47.2 ps early), while the extracted T10 had 14 gates 25
+  to 62 ps early. With 25 ps, T10's global route gives 21 gates, up to
+  44.6 ps early.
 * At the top only, the core reset pin. In shift mode it is timed against the
   clock at its synchronizer's asynchronous pins, where the functional
   constraints leave it untimed, so hold repair cannot see it. Two BUFx2 go
   ahead of each such pin, for a removal miss of 8.1 ps at FF and about 9 ps
   each.
 * Slew, capacitance and fanout repair on the extracted wires (the global
-  route at the top) with a 10% margin, setup repair, and hold repair with a
+  route at the top) with a 10% margin (20% at the top, where extraction of
+  T10 read up to 173 ps against 150 ps after repair to 135 ps), setup repair, and hold repair with a
   10 ps margin and every input that shift mode gives no minimum delay taken
   at 0 ps. On the first routed top, extraction read setup 15 ps and hold
   14 ps worse than its global route, so the top's repair keeps a setup
@@ -1084,8 +1095,16 @@ Power grid and IR drop
 
 The slice has M1 and M2 rails and M5 and M6 straps, and its M6 straps are its
 supply pins. The top adds M7 straps over every slice and the spine, joined to
-the slice pins by V6 vias. The spine itself has M1 and M2 rails and vertical
-M5 and M7 straps only, so M4 and M6 stay free for the buses.
+the slice pins by V6 vias. The spine itself has M1 and M2 rails, vertical M5
+and M7 straps and horizontal M6 straps, all at the slice's pitches, so M4
+stays free for the buses.
+
+The core straps stop at the slices' halo on the west and east sides and
+0.4 um from their top and bottom edges. Row cutting keeps only about half of
+the 1.08 um halo clear there, and with the straps held at the full halo the
+first spine row under the lower slices kept a VDD rail that no M5 strap
+crossed. That rail was fed only from the channels between columns, and every
+one of the worst nodes of the top's drop lay on it (run T10, below).
 
 The static drop of the two levels adds, so the 3% per rail of the
 requirements is split 1.5% to the slice (measured from its M6 pins) and 1.5%
@@ -1094,6 +1113,15 @@ to the top (to the slice pins and the spine cells). At the SS corner 1.5% is
 macro, 23 mW a slice (37 mA at 0.63 V) and 184 mW for the engine. The logic
 power comes from the activity of the sustained workload run and is filled in
 at the first power analysis.
+
+Sign-off's drop analysis of the patched top of run T10, at 0.7 V with the M7
+straps as sources, read 14.3 mV (2.04%) on VDD at a slice clock buffer in
+the first spine row under the lower slices. All 153 nodes under 689.5 mV lay
+on that row's rail, and the worst node of any other row read 1.9 mV (0.27%).
+The straps now reach that rail (above). A query of the new floorplan's
+database found M5 via stacks at most 12 um apart on every VDD and VSS rail,
+where T10's floorplan had one gap of 102.6 um, on that rail. The drop of the
+new layout has not been measured yet.
 
 Timing budgets
 --------------

@@ -76,7 +76,12 @@ dict for {name iterms} $splits {
   incr split
 }
 
+# A driver already at the largest size keeps its net only where
+# clock_sink_split is set. There the register pins over the sink limit move
+# to a new buffer at their centre, since a wire-bound tail gains nothing from
+# a stronger driver.
 set resized_drivers 0
+set sink_split [expr {[info exists clock_sink_split] && $clock_sink_split}]
 dict for {name inst} $slow_drivers {
   set step [lsearch $clock_driver_sizes [[$inst getMaster] getName]]
   if {$step >= 0 && $step < [llength $clock_driver_sizes] - 1} {
@@ -84,6 +89,40 @@ dict for {name inst} $slow_drivers {
     puts "clock driver $name: [[$inst getMaster] getName] to $larger for register clock pins over $clock_sink_slew ps"
     $inst swapMaster [[ord::get_db] findMaster $larger]
     incr resized_drivers
+  } elseif {$step >= 0 && $sink_split} {
+    set net [[$inst findITerm Y] getNet]
+    set tail {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![[$iterm getInst] isBlock]
+          && [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max] > $clock_sink_slew} {
+        lappend tail $iterm
+      }
+    }
+    if {![llength $tail]} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach iterm $tail {
+      lassign [$iterm getAvgXY] found px py
+      set x [expr {$x + $px / [llength $tail]}]
+      set y [expr {$y + $py / [llength $tail]}]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_split_buffer] clock_split_$split]
+    set branch [odb::dbNet_create $block clock_split_net_$split]
+    $branch setSigType CLOCK
+    $branch setNonDefaultRule [$net getNonDefaultRule]
+    foreach iterm $tail {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "clock net %s: %d register pins over %.0f ps take %s at (%.1f, %.1f) um" [$net getName] [llength $tail] \
+      $clock_sink_slew [$buffer getName] [expr {$x / $units}] [expr {$y / $units}]]
+    incr split
   }
 }
 
@@ -120,8 +159,11 @@ proc gated_sinks {net} {
   return $sinks
 }
 
+# The arrivals are read in full before any gate is delayed, and after the
+# driver swaps above, which the search does not see by itself.
+sta::arrivals_invalid
 set register_mean [clock_arrival [all_registers -clock core_clk -edge_triggered -clock_pins]]
-set delayed 0
+set early_gates {}
 foreach inst [expr {$balance_gated_branches ? [$block getInsts] : {}}] {
   if {![string match {ICG*} [[$inst getMaster] getName]]} {
     continue
@@ -135,9 +177,14 @@ foreach inst [expr {$balance_gated_branches ? [$block getInsts] : {}}] {
     continue
   }
   set early [expr {$register_mean - [clock_arrival $sinks]}]
-  if {$early <= $clock_gate_early} {
-    continue
+  if {$early > $clock_gate_early} {
+    lappend early_gates [list $inst [llength $sinks] $early]
   }
+}
+
+set delayed 0
+foreach gate $early_gates {
+  lassign $gate inst sink_count early
   set count [expr {int(round($early / $clock_pin_delay))}]
   set clock_pin [$inst findITerm CLK]
   set source [$clock_pin getNet]
@@ -155,7 +202,7 @@ foreach inst [expr {$balance_gated_branches ? [$block getInsts] : {}}] {
   $clock_pin disconnect
   $clock_pin connect $source
   puts [format "clock gate %s: %d registers %.1f ps before the mean, %d buffers ahead of its clock pin" \
-    [$inst getName] [llength $sinks] $early $count]
+    [$inst getName] $sink_count $early $count]
   incr delayed
 }
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Usage: scripts/stage.sh LEVEL STAGE, with LEVEL srpe_slice or srpe and STAGE
-# synth, floorplan, place, abstract, cts, route, final, close, postroute,
-# patch, gds, views or handoff. A stage
+# synth, floorplan, place, abstract, cts, route, final, close, patch, gds,
+# views or handoff. A stage
 # reruns only when the hash of its inputs differs from the one stamped by its
 # last good run.
 set -euo pipefail
@@ -17,8 +17,6 @@ route_threads=8
 if [ "$level" = srpe ]; then
   route_threads=12
 fi
-# The post-route repair reroutes a few hundred nets of the routed top.
-postroute_threads=8
 build=build/$level
 synth_work=$root/$build/synth
 results=$synth_work/results/asap7/$level/base
@@ -94,18 +92,8 @@ case $stage in
     inputs="$close_from $objects/vars.tcl $macros $views $sdc flow/corners.tcl flow/close.tcl flow/close_edits.tcl flow/$level/settings.tcl flow/$level/settings_route.tcl flow/$level/settings_close.tcl"
     outputs="$build/close.odb $build/close.def $build/close.v $build/close.spef"
     ;;
-  postroute)
-    inputs="$build/close.odb $build/close.spef $objects/vars.tcl $macros $views $sdc flow/corners.tcl flow/postroute.tcl flow/postroute_edits.tcl flow/$level/settings.tcl flow/$level/settings_route.tcl flow/$level/settings_close.tcl flow/$level/settings_postroute.tcl"
-    outputs="$build/postroute.odb $build/postroute.def $build/postroute.v $build/postroute.spef"
-    ;;
   patch)
-    # The top is patched after its post-route repair, the slice straight
-    # after closing.
-    patch_from=close
-    if [ "$level" = srpe ]; then
-      patch_from=postroute
-    fi
-    inputs="$build/$patch_from.odb $build/$patch_from.spef $objects/vars.tcl $macros $views $sdc flow/corners.tcl flow/patch.tcl flow/$level/settings.tcl flow/$level/settings_route.tcl flow/$level/settings_close.tcl flow/$level/settings_patch.tcl"
+    inputs="$build/close.odb $build/close.spef $objects/vars.tcl $macros $views $sdc flow/corners.tcl flow/patch.tcl flow/$level/settings.tcl flow/$level/settings_route.tcl flow/$level/settings_close.tcl flow/$level/settings_patch.tcl"
     outputs="$build/patch.odb $build/patch.def $build/patch.v $build/patch.spef"
     ;;
   gds)
@@ -142,7 +130,6 @@ hash=$({
   case $stage in
     final) echo "detailed routing on $route_threads threads" ;;
     close) echo "detailed routing on $route_threads threads" ;;
-    postroute) echo "post-route repair on $postroute_threads threads" ;;
     patch) echo "threshold voltage patch on $route_threads threads" ;;
   esac
   openroad -version
@@ -200,14 +187,8 @@ case $stage in
         openroad -no_init -threads $route_threads -exit flow/close.tcl >> "$log" 2>&1
     done
     ;;
-  postroute)
-    : > "$log"
-    for step in edits repair; do
-      FLOW_POSTROUTE_STEP=$step openroad -no_init -threads $postroute_threads -exit flow/postroute.tcl >> "$log" 2>&1
-    done
-    ;;
   patch)
-    FLOW_PATCH_FROM=$patch_from openroad -no_init -threads $route_threads -exit flow/patch.tcl > "$log" 2>&1
+    openroad -no_init -threads $route_threads -exit flow/patch.tcl > "$log" 2>&1
     ;;
   gds)
     scripts/gds.sh "$level" "$layout" > "$log" 2>&1

@@ -10,7 +10,9 @@ set close_removal_buffer BUFx2_ASAP7_75t_R
 # route stage, and the top is routed globally again after legalization.
 set close_estimates global_routing
 set close_incremental_route 0
-set close_slew_margin 10        ;# percent
+# On T10 extraction put 131 pins over the 150 ps limit, up to 173 ps, after
+# repair to 135 ps on the global route.
+set close_slew_margin 20        ;# percent
 set close_hold_buffer_percent 5 ;# of the instances
 # On the first routed top, extraction read setup 15 ps and hold 14 ps worse
 # than the global route. Setup keeps that margin. A hold margin of 25 ps took
@@ -23,8 +25,14 @@ set close_hold_margin 10        ;# ps
 # Clock wires are mostly resistance, so their slews differ little between
 # corners, and the sink limit at SS keeps sign-off's 60 ps at TT.
 set clock_split_slew 135        ;# ps, buffer inputs
-set clock_sink_slew 60          ;# ps, register and clock gate pins
+# On T10, seven register pins whose drivers this step had sized up read 93 ps
+# at TT once extracted, so the sink limit is taken lower here and a tail
+# behind a BUFx16f driver moves to a buffer of its own.
+set clock_sink_slew 45          ;# ps, register and clock gate pins
+set clock_sink_split 1
 set clock_split_buffer BUFx8_ASAP7_75t_L
 set balance_gated_branches 1    ;# port registers behind gates came out early
-set clock_gate_early 40         ;# ps, a gated branch this far ahead of the mean is delayed
+# With 40 ps, extraction of T10 found 14 gated branches 25 to 62 ps early,
+# against a port skew limit of 47 ps.
+set clock_gate_early 25         ;# ps, a gated branch this far ahead of the mean is delayed
 set clock_driver_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
