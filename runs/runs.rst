@@ -51,6 +51,7 @@ top-patch-1 (T10)       top       patched      +5.5     0        +0.7      n/r  
 top sign-off (T10)      top       sign-off     +6.6     0        -3.2      n/r      0      13,779 (81,412 cells)
 top-patch-2 (T10)       top       patched      +5.5     0        +3.7      n/r      0      213 cells swapped
 top sign-off (T10p2)    top       sign-off     +6.6     0        -0.9      n/r      0      13,779 (81,412 cells)
+top-postroute-1 (T10)   top       repaired     -17.5    -34.6    +8.0      137      n/a    stopped in detailed route
 ======================= ========= ============ ======== ======== ========= ======== ====== ====================
 
 Hold is read at placement with ideal clocks and is only indicative.
@@ -118,3 +119,10 @@ buffers above them, and four clock gates from RVT to LVT) one flavour faster, an
 flow's worst hold rose from +0.7 to +3.7 ps. Its sign-off run (T10p2) is in
 ``top-signoff.rst``.
 
+Row top-postroute-1 is a post-route repair on T10's closed and extracted
+layout, with detailed routing of only the changed nets. Its figures are the
+flow's after repair on the extracted wires, before routing, and its overflow
+is that of the global route of the 2,067 changed nets around the kept
+wires. Its detailed route walked the whole top in each pass and was stopped
+early in the first; the record, with the IR finding of T10 and the closing
+step's new targets, is in ``top-ir-and-repair.rst``.

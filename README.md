@@ -4,7 +4,7 @@ Buller-SRPE is the SRP initiator and memory-key translation engine of a dual-por
 
 ![Patched top of run T10: eight slices in two rows either side of the spine](runs/srpe_patch.png)
 
-The design is **not signed off**. The slice is signed off: after a closing stage on its routed layout (run S9c, rebuilt as part of T10), `signoff run signoff/srpe_slice.toml` gives SIGNOFF PASS with 28 checks passed, and its GDS and closed views feed the top. The top (run T10) is closed, routed with no violation, patched by threshold voltage swaps on its extracted wires and streamed to GDS. The sign-off run on the layout of this commit's patch stage (run T10p2) meets setup at SS (+6.6 ps), passes 24 checks, among them equivalence, crossings, LVS, DRC and the constraint checks, and gives SIGNOFF OPEN: it misses hold by 0.9 ps at FF on one endpoint, port skew, clock and signal slews and the top's share of IR drop, each listed with its figure in `signoff/pending` (`runs/top-signoff.rst`). RTL freeze was declared at commit 5f3b4de; the one RTL change since, the registered gate enables, carries its reason in its commit.
+The design is **not signed off**. The slice is signed off: after a closing stage on its routed layout (run S9c, rebuilt as part of T10), `signoff run signoff/srpe_slice.toml` gives SIGNOFF PASS with 28 checks passed, and its GDS and closed views feed the top. The top (run T10, flow of commit 43a025a) is closed, routed with no violation, patched by threshold voltage swaps on its extracted wires and streamed to GDS. Its sign-off run (T10p2) meets setup at SS (+6.6 ps), passes 24 checks, among them equivalence, crossings, LVS, DRC and the constraint checks, and gives SIGNOFF OPEN: it misses hold by 0.9 ps at FF on one endpoint, port skew, clock and signal slews and the top's share of IR drop, each listed with its figure in `signoff/pending` (`runs/top-signoff.rst`). Since T10 the top's core straps reach the spine row whose rail carried all of T10's worst drop, and its closing step works to tighter clock, slew and gated-branch targets (`runs/top-ir-and-repair.rst`); the top of this commit (run T11) has not yet been through detailed routing or a sign-off run. RTL freeze was declared at commit 5f3b4de; the one RTL change since, the registered gate enables, carries its reason in its commit.
 
 ## Targets and results
 
@@ -33,7 +33,7 @@ The design is **not signed off**. The slice is signed off: after a closing stage
 | testbench coverage | 90% of lines and branches | top 99.6% and 98.4%, slice 99.4% and 98.3% | sign-off coverage check |
 | requests per cycle at the four ports, keys spread at random | four | about 3.27 (cycle model of the dispatch rule, not the RTL) | design review, review of later changes |
 
-Every figure names its run. The T10 figures come from this commit's flow, rebuilt from an empty build folder, and from `make -j3 signoff` on that folder; the top's power, IR drop, slack and levels checks were run again after the slice's run, because in that run the top's run had started before the slice's report was written (`runs/top-signoff.rst`). Open items and their figures are listed in `signoff/pending` and `runs/runs.rst`.
+Every figure names its run. The T10 figures come from the flow of commit 43a025a, rebuilt from an empty build folder, and from `make -j3 signoff` on that folder; the top's power, IR drop, slack and levels checks were run again after the slice's run, because in that run the top's run had started before the slice's report was written (`runs/top-signoff.rst`). Open items and their figures are listed in `signoff/pending` and `runs/runs.rst`.
 
 ## Layout of the repository
 
