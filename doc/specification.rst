@@ -1369,6 +1369,15 @@ Known limitations
   the registers' mean. On the first routed top (T7) they met timing. On the
   next (T8), ``tp3_req_valid`` into a slot gate of its port missed by 1.6 ps
   at its global route.
+* The slice's timing views are written with no input transition on its data
+  pins, so the top reads the slice's setup at those pins with an ideal edge.
+  Flat timing of T10 sees the rest. Its worst setup path, a ``u_mgmt``
+  column stage into ``u_slice_7``'s descriptor word gate, reaches the slice
+  pin ``mgmt_valid`` with a 94.2 ps edge, and the slice's input buffer then
+  takes 53.0 ps at SS, where the view's setup arc (287.2 ps) assumes a sharp
+  edge. We read the flat miss of 22.5 ps, on a path that the top's sign-off
+  passes, as coming from that. Views written with a set input transition
+  have not yet been tried.
 * The testbench's DMA model returns a walk read no sooner than 5 cycles after
   it is sent, so a walk return gate that opened one cycle late would go
   unseen. A return with no read outstanding, which the interface forbids,
