@@ -1376,8 +1376,10 @@ Known limitations
   pin ``mgmt_valid`` with a 94.2 ps edge, and the slice's input buffer then
   takes 53.0 ps at SS, where the view's setup arc (287.2 ps) assumes a sharp
   edge. We read the flat miss of 22.5 ps, on a path that the top's sign-off
-  passes, as coming from that. Views written with a set input transition
-  have not yet been tried.
+  passes, as coming mostly from that. Written from the routed slice with a
+  90 ps input transition on the data pins, the view's setup arc at
+  ``mgmt_valid`` rises from 288.2 to 306.0 ps and its hold arc falls from
+  84.6 to 66.9 ps at SS. Such views have not yet been through a top run.
 * The testbench's DMA model returns a walk read no sooner than 5 cycles after
   it is sent, so a walk return gate that opened one cycle late would go
   unseen. A return with no read outstanding, which the interface forbids,
