@@ -52,6 +52,10 @@ top sign-off (T10)      top       sign-off     +6.6     0        -3.2      n/r  
 top-patch-2 (T10)       top       patched      +5.5     0        +3.7      n/r      0      213 cells swapped
 top sign-off (T10p2)    top       sign-off     +6.6     0        -0.9      n/r      0      13,779 (81,412 cells)
 top-postroute-1 (T10)   top       repaired     -17.5    -34.6    +8.0      137      n/a    stopped in detailed route
+slice rebuild (T11)     slice     sign-off     +18.7    0        +8.4      n/r      0      4,216 (55.0%)
+top-place-9 (T11)       top       placement    -16.6    -16.6    +34.7     not run  n/a    12,258 (75.2%)
+top-cts-7 (T11)         top       clock tree   -12.8    -26.7    +9.9      not run  n/a    1,645 hold buffers
+top-grt-5 (T11)         top       global route +0.9     0        +8.4      0        n/a    79,130 cells
 ======================= ========= ============ ======== ======== ========= ======== ====== ====================
 
 Hold is read at placement with ideal clocks and is only indicative.
@@ -126,3 +130,15 @@ is that of the global route of the 2,067 changed nets around the kept
 wires. Its detailed route walked the whole top in each pass and was stopped
 early in the first; the record, with the IR finding of T10 and the closing
 step's new targets, is in ``top-ir-and-repair.rst``.
+
+Run T11 is the top with the straps that reach the first spine row and the
+closing step's new targets. ``make -j3 signoff`` started it from an empty
+build folder on commit 79a55ac and was stopped at the top's tree, once the
+new straps were committed (16bbe43). Started again, it found the slice's
+stages current, since their inputs had not changed, and rebuilt the top from
+its floorplan. The closing step's settings (a79d8a8) were taken into the
+same checkout during the top's global route, before the closing step began.
+Its inputs up to the global route differ from T10's only by the power grid. The
+slice's closed DEF and netlist came out byte for byte as in T10, and its
+sign-off run gave SIGNOFF PASS again (27 checks; the lock check had no
+locked limits to compare in that scratch checkout).
