@@ -1379,7 +1379,12 @@ Known limitations
   passes, as coming mostly from that. Written from the routed slice with a
   90 ps input transition on the data pins, the view's setup arc at
   ``mgmt_valid`` rises from 288.2 to 306.0 ps and its hold arc falls from
-  84.6 to 66.9 ps at SS. Such views have not yet been through a top run.
+  84.6 to 66.9 ps at SS. Timed with the top's netlist and parasitics of
+  T10, the path reads +10.0 ps at the slice pin with the routed views and
+  -7.7 ps with the 90 ps views, against -22.5 ps flat, and six slice input
+  pins then miss setup. The slice input pins of T10 see 54.7 ps on average
+  and up to 138.3 ps at SS. Such views have not yet been through a top run,
+  and they leave about 15 ps of this path's gap to flat timing unexplained.
 * The testbench's DMA model returns a walk read no sooner than 5 cycles after
   it is sent, so a walk return gate that opened one cycle late would go
   unseen. A return with no read outstanding, which the interface forbids,
