@@ -1044,7 +1044,8 @@ stays in place and every wire stays as routed:
   each cell goes one flavour slower if setup through it stays above 5 ps or
   no worse. The capturing register is left alone, and every input that shift
   mode gives no minimum delay is taken at 0 ps.
-* On each hold path at FF that is under 4 ps after the rounds, the drivers
+* On each hold path at FF that is under 8 ps after the rounds (4 ps up to
+  T10), and is still under it when its turn comes, the drivers
   above the capturing register's clock pin (its leaf buffer, and up to two
   more buffers or the clock gate above it) go one flavour faster, so that the
   register sees the edge earlier. Such a swap moves the clock of every

@@ -275,7 +275,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach pin $sinks {
-  if {[get_property $pin slew_max] > $clock_sink_slew} {
+  if {[get_property $pin slew_max] > $patch_sink_slew} {
     set slow_drivers [add_driver $slow_drivers $pin]
   }
 }

@@ -10,3 +10,6 @@ set patch_slew_pins 200        ;# worst pins over their slew limit whose drivers
 # read at +3.7 ps.
 set patch_capture_margin 8      ;# ps, hold paths whose capturing clock drivers are tried
 set patch_capture_levels 3      ;# drivers above the register's clock pin
+# The closing step aims lower on its estimates. On extracted wires the patch
+# works to the sign-off limit of 60 ps, read at SS, which is the slower corner.
+set patch_sink_slew 60          ;# ps, register and clock gate pins

@@ -8,3 +8,4 @@ set patch_swap_rounds 3
 set patch_slew_pins 200        ;# worst pins over their slew limit whose drivers are swapped
 set patch_capture_margin 4      ;# ps, hold paths whose capturing clock drivers are tried
 set patch_capture_levels 3      ;# drivers above the register's clock pin
+set patch_sink_slew 60          ;# ps, register and clock gate pins
