@@ -52,6 +52,8 @@ top sign-off (T10)      top       sign-off     +6.6     0        -3.2      n/r  
 top-patch-2 (T10)       top       patched      +5.5     0        +3.7      n/r      0      213 cells swapped
 top sign-off (T10p2)    top       sign-off     +6.6     0        -0.9      n/r      0      13,779 (81,412 cells)
 top-postroute-1 (T10)   top       repaired     -17.5    -34.6    +8.0      137      n/a    stopped in detailed route
+top-patch-3 (T10)       top       patched      +5.5     0        +3.7      n/r      0      246 cells swapped
+top slack (T10p3)       top       sign-off     +6.6     0        -0.9      n/r      n/a    ``--only slack``
 slice rebuild (T11)     slice     sign-off     +18.7    0        +8.4      n/r      0      4,216 (55.0%)
 top-place-9 (T11)       top       placement    -16.6    -16.6    +34.7     not run  n/a    12,258 (75.2%)
 top-cts-7 (T11)         top       clock tree   -12.8    -26.7    +9.9      not run  n/a    1,645 hold buffers
@@ -122,6 +124,18 @@ closed layout of T10. The step swapped 26 clock drivers (leaf buffers, the
 buffers above them, and four clock gates from RVT to LVT) one flavour faster, and the
 flow's worst hold rose from +0.7 to +3.7 ps. Its sign-off run (T10p2) is in
 ``top-signoff.rst``.
+
+Row top-patch-3 is the patch of this commit (capture margin 8 ps, with the
+endpoint read again before each capture swap) on T10's closed layout,
+written beside the committed patch as ``patch_t10b``. The capture step
+swapped 59 clock drivers (T10p2: 26) and left the flow's worst hold at
++3.7 ps. Sign-off's slack check on it (``-D layout=patch_t10b --only
+slack``) read the same miss as T10p2, -0.9 ps at FF from
+``u_slice_1/scan_out[1]`` into ``g_port[3].u_tp_port.out_stage[77]``'s scan
+input. Its report shows why the capture swaps cannot reach it: the
+register's clock arrives through the last 24 ps of wire of a leaf net whose
+pins see 73.5 ps of slew at FF, one of the nets that sign-off's clock slew
+check lists. The closing step of T11 splits or upsizes such leaf nets.
 
 Row top-postroute-1 is a post-route repair on T10's closed and extracted
 layout, with detailed routing of only the changed nets. Its figures are the
