@@ -134,8 +134,10 @@ slack``) read the same miss as T10p2, -0.9 ps at FF from
 ``u_slice_1/scan_out[1]`` into ``g_port[3].u_tp_port.out_stage[77]``'s scan
 input. Its report shows why the capture swaps cannot reach it: the
 register's clock arrives through the last 24 ps of wire of a leaf net whose
-pins see 73.5 ps of slew at FF, one of the nets that sign-off's clock slew
-check lists. The closing step of T11 splits or upsizes such leaf nets.
+pins see 73.5 ps of slew at FF. Its driver,
+``clkbuf_3_5_0_g_port[3].u_tp_port.out_clk``, is one of the seven whose
+register pins the post-route trial found over 60 ps at SS on the extracted
+wires. The closing step of T11 splits or upsizes such leaf nets.
 
 Row top-postroute-1 is a post-route repair on T10's closed and extracted
 layout, with detailed routing of only the changed nets. Its figures are the
