@@ -130,7 +130,8 @@ dict for {name inst} $slow_drivers {
 # The tree builder balances a gated branch coarsely, and port registers behind
 # a gate came out up to 58 ps early. A gate whose registers see the edge more
 # than clock_gate_early before the mean of all registers at SS gets buffers
-# ahead of its clock pin, one for each clock_pin_delay of the difference.
+# ahead of its clock pin, one for each clock_pin_delay of its lead over that
+# limit.
 proc clock_arrival {pins} {
   set total 0.0
   foreach pin $pins {
@@ -185,7 +186,10 @@ foreach inst [expr {$balance_gated_branches ? [$block getInsts] : {}}] {
 set delayed 0
 foreach gate $early_gates {
   lassign $gate inst sink_count early
-  set count [expr {int(round($early / $clock_pin_delay))}]
+  # Enough buffers to bring the registers within clock_gate_early of the
+  # mean, not onto it, since each one costs hold buffers on every input path
+  # into the bank.
+  set count [expr {int(ceil(($early - $clock_gate_early) / $clock_pin_delay))}]
   set clock_pin [$inst findITerm CLK]
   set source [$clock_pin getNet]
   lassign [$clock_pin getAvgXY] found x y
