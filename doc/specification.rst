@@ -989,8 +989,11 @@ the edits in one session stopped with EST-0104. In order:
 * At the top only, gated branches. The tree builder balances a gated branch
   coarsely, and on the first routed top the port registers behind some gates
   saw the edge up to 61 ps before the registers' mean, against a port skew
-  limit of 47 ps. A gate whose registers are more than 25 ps early gets one
-  BUFx4 (about 20 ps at SS) ahead of its clock pin for every 20 ps. Every
+  limit of 47 ps. A gate whose registers are more than 25 ps early gets
+  enough BUFx4 (about 20 ps each at SS) ahead of its clock pin to bring them
+  within 25 ps of the mean. Delayed onto the mean, a bank of input port
+  registers took up to 66 ps of hold repair on each input and its buffers
+  overflowed the global route at the east edge (run T11). Every
   gate is measured before any is delayed, because a gate measured after the
   buffers of earlier gates read up to 98 ps early where the same gate
   measured first read 30 ps. With a threshold of 40 ps, T10's closing step

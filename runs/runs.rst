@@ -58,6 +58,7 @@ slice rebuild (T11)     slice     sign-off     +18.7    0        +8.4      n/r  
 top-place-9 (T11)       top       placement    -16.6    -16.6    +34.7     not run  n/a    12,258 (75.2%)
 top-cts-7 (T11)         top       clock tree   -12.8    -26.7    +9.9      not run  n/a    1,645 hold buffers
 top-grt-5 (T11)         top       global route +0.9     0        +8.4      0        n/a    79,130 cells
+top-close-4 (T11)       top       repaired     +15.1    0        +5.8      354      n/a    GRT-0116, stopped
 ======================= ========= ============ ======== ======== ========= ======== ====== ====================
 
 Hold is read at placement with ideal clocks and is only indicative.
@@ -158,3 +159,23 @@ Its inputs up to the global route differ from T10's only by the power grid. The
 slice's closed DEF and netlist came out byte for byte as in T10, and its
 sign-off run gave SIGNOFF PASS again (27 checks; the lock check had no
 locked limits to compare in that scratch checkout).
+
+T11's closing step stopped in its global route. Its edits and repair read::
+
+    clock and reset edits: setup WNS -35.0 ps, TNS -481.5 ps (slow), hold WNS -49.3 ps (fast)
+    [INFO RSZ-0038] Inserted 281 buffers in 189 nets.
+    [INFO RSZ-0046] Found 4770 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1341 hold buffers.
+    repaired: setup WNS 15.1 ps, TNS 0.0 ps (slow), hold WNS 5.8 ps (fast)
+
+The gated branches had been delayed onto the registers' mean. The walk
+return input bank (``u_walk_port.u_input_gate``, 51.6 ps early) took three
+BUFx4, and its input paths, whose minimum input delay is 20 ps, then missed
+hold by up to 66.0 ps (``u_walk_port.input_data[81]``). Legalization moved
+3,970 cells and added 2% of wire length, and the global route ended after
+100 congestion passes with GRT-0116, 2 h 18 min after the repair session
+began. Every one of its 354 overflowed cells (one track each, horizontal)
+lies at the east edge, x 420 to 440 um and y 180 to 230 um, among the walk
+return and host input nets. The step now delays a branch only to within
+25 ps of the mean (two BUFx4 for that bank), and T11's closing step was
+started again on that change.
