@@ -1018,7 +1018,9 @@ the edits in one session stopped with EST-0104. In order:
   only new and resized cells move. The slice keeps its global route and
   updates it for the changed nets. At the top, whose incremental global route
   stopped on a slice pin during repair (GRT-0703), the whole top is routed
-  globally again.
+  globally again. Up to 50 global-route cells one track over capacity are
+  left to the detailed router, whose tracks the global route derates, and
+  more stop the step (T11 ended with 11, all at the east edge).
 * Detailed routing of every signal net again from the global route, then
   antenna repair, fill and extraction.
 

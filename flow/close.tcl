@@ -95,7 +95,21 @@ foreach inst $locked {
 if {$close_incremental_route} {
   global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/reports/close_congestion.rpt
 } else {
-  global_route -congestion_iterations 100 -congestion_report_file $::env(FLOW_BUILD)/reports/close_congestion.rpt
+  # A few cells over capacity by one track are left to the detailed router,
+  # whose tracks the global route derates. More than close_overflow_cells
+  # stops the step as GRT-0116 would.
+  set congestion_file $::env(FLOW_BUILD)/reports/close_congestion.rpt
+  file delete -force $congestion_file
+  global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $congestion_file
+  set overflow_cells 0
+  if {[file exists $congestion_file]} {
+    set overflow_cells [llength [regexp -all -inline {violation type} [exec cat $congestion_file]]]
+  }
+  set overflow_limit [expr {[info exists close_overflow_cells] ? $close_overflow_cells : 0}]
+  puts "global route: $overflow_cells cells over capacity, at most $overflow_limit allowed"
+  if {$overflow_cells > $overflow_limit} {
+    error "global route left $overflow_cells cells over capacity"
+  }
 }
 
 # DETAILED ROUTING

@@ -59,6 +59,7 @@ top-place-9 (T11)       top       placement    -16.6    -16.6    +34.7     not r
 top-cts-7 (T11)         top       clock tree   -12.8    -26.7    +9.9      not run  n/a    1,645 hold buffers
 top-grt-5 (T11)         top       global route +0.9     0        +8.4      0        n/a    79,130 cells
 top-close-4 (T11)       top       repaired     +15.1    0        +5.8      354      n/a    GRT-0116, stopped
+top-close-5 (T11)       top       repaired     +15.1    0        +2.7      11       n/a    GRT-0116, stopped
 ======================= ========= ============ ======== ======== ========= ======== ====== ====================
 
 Hold is read at placement with ideal clocks and is only indicative.
@@ -178,4 +179,15 @@ began. Every one of its 354 overflowed cells (one track each, horizontal)
 lies at the east edge, x 420 to 440 um and y 180 to 230 um, among the walk
 return and host input nets. The step now delays a branch only to within
 25 ps of the mean (two BUFx4 for that bank), and T11's closing step was
-started again on that change.
+started again on that change. The second try read::
+
+    clock and reset edits: setup WNS -23.6 ps, TNS -64.6 ps (slow), hold WNS -21.5 ps (fast)
+    [INFO RSZ-0038] Inserted 271 buffers in 185 nets.
+    [INFO RSZ-0032] Inserted 134 hold buffers.
+    repaired: setup WNS 15.1 ps, TNS 0.0 ps (slow), hold WNS 2.7 ps (fast)
+
+and its global route again ended with GRT-0116 after about 20 minutes, now
+with 11 cells one track over capacity (9 horizontal, 2 vertical), all at the
+east edge between y = 200 and 230 um. The step now lets the detailed router
+take up to 50 such cells and stops above that. The stop came before T11's
+closing step could run a third time, so T11 has no detailed route yet.

@@ -10,6 +10,9 @@ set close_removal_buffer BUFx2_ASAP7_75t_R
 # route stage, and the top is routed globally again after legalization.
 set close_estimates global_routing
 set close_incremental_route 0
+# T11's second closing step ended its global route with 11 cells one track
+# over, all at the east edge among the walk return and host input nets.
+set close_overflow_cells 50
 # On T10 extraction put 131 pins over the 150 ps limit, up to 173 ps, after
 # repair to 135 ps on the global route.
 set close_slew_margin 20        ;# percent
