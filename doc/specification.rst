@@ -1375,22 +1375,27 @@ Known limitations
   the registers' mean. On the first routed top (T7) they met timing. On the
   next (T8), ``tp3_req_valid`` into a slot gate of its port missed by 1.6 ps
   at its global route.
-* The slice's timing views are written with no input transition on its data
-  pins, so the top reads the slice's setup at those pins with an ideal edge.
-  Flat timing of T10 sees the rest. Its worst setup path, a ``u_mgmt``
-  column stage into ``u_slice_7``'s descriptor word gate, reaches the slice
-  pin ``mgmt_valid`` with a 94.2 ps edge, and the slice's input buffer then
-  takes 53.0 ps at SS, where the view's setup arc (287.2 ps) assumes a sharp
-  edge. We read the flat miss of 22.5 ps, on a path that the top's sign-off
-  passes, as coming mostly from that. Written from the routed slice with a
-  90 ps input transition on the data pins, the view's setup arc at
-  ``mgmt_valid`` rises from 288.2 to 306.0 ps and its hold arc falls from
-  84.6 to 66.9 ps at SS. Timed with the top's netlist and parasitics of
-  T10, the path reads +10.0 ps at the slice pin with the routed views and
-  -7.7 ps with the 90 ps views, against -22.5 ps flat, and six slice input
-  pins then miss setup. The slice input pins of T10 see 54.7 ps on average
-  and up to 138.3 ps at SS. Such views have not yet been through a top run,
-  and they leave about 15 ps of this path's gap to flat timing unexplained.
+* Up to run T11, the slice's timing views were written with no input
+  transition on its data pins, so the top read the slice's setup at those
+  pins with an ideal edge. Flat timing of T10 sees the rest. Its worst setup
+  path, a ``u_mgmt`` column stage into ``u_slice_7``'s descriptor word gate,
+  reaches the slice pin ``mgmt_valid`` with a 94.2 ps edge, and the slice's
+  input buffer then takes 53.0 ps at SS, where the view's setup arc
+  (288.2 ps) assumes a sharp edge. We read the flat miss of 22.5 ps, on a
+  path that the top's sign-off passes, as coming mostly from that. The SS
+  view is now written at a 90 ps input transition on the data pins, and all
+  three views give each data pin a ``max_transition`` of 90 ps, so the top's
+  repair holds every slice input to the slew that the view was timed at. The
+  fast view keeps an ideal edge, which gives the larger hold arc. At
+  ``mgmt_valid`` the setup arc rises from 288.2 to 306.0 ps. Timed with the
+  top's netlist and parasitics of T10, the path reads +10.0 ps at the slice
+  pin with the old views and -7.7 ps with the new SS view, against -22.5 ps
+  flat, and 274 of the 4,434 slice input pins exceed the new limit (worst
+  138.3 ps at ``u_slice_5/walk_rsp_data[60]``). These views have not yet been
+  through a top run, and they leave about 15 ps of this path's gap to flat
+  timing unexplained. The slice's extraction is not the cause: the flow's
+  parasitics and those of the slice's sign-off run give the same 78.6 ps of
+  slack from ``mgmt_valid`` inside the slice.
 * The testbench's DMA model returns a walk read no sooner than 5 cycles after
   it is sent, so a walk return gate that opened one cycle late would go
   unseen. A return with no read outstanding, which the interface forbids,
