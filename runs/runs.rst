@@ -60,6 +60,8 @@ top-cts-7 (T11)         top       clock tree   -12.8    -26.7    +9.9      not r
 top-grt-5 (T11)         top       global route +0.9     0        +8.4      0        n/a    79,130 cells
 top-close-4 (T11)       top       repaired     +15.1    0        +5.8      354      n/a    GRT-0116, stopped
 top-close-5 (T11)       top       repaired     +15.1    0        +2.7      11       n/a    GRT-0116, stopped
+top-cts-8 (T12)         top       clock tree   -12.8    -26.7    +9.9      not run  n/a    1,645 hold buffers
+top-grt-6 (T12)         top       global route +0.4     0        +8.7      0        n/a    80,380 cells
 ======================= ========= ============ ======== ======== ========= ======== ====== ====================
 
 Hold is read at placement with ideal clocks and is only indicative.
@@ -191,3 +193,16 @@ with 11 cells one track over capacity (9 horizontal, 2 vertical), all at the
 east edge between y = 200 and 230 um. The step now lets the detailed router
 take up to 50 such cells and stops above that. The stop came before T11's
 closing step could run a third time, so T11 has no detailed route yet.
+
+Run T12 is T11's top built on slice views that are timed at a 90 ps input
+slew and limit each slice data pin to it (commit c45e893). ``make
+top-route`` in the working build folder found the slice's stages current,
+wrote the three views again (551 data pins limited in each), and rebuilt the
+top from its floorplan. The placed DEF came out byte for byte as T11's, and
+the tree's figures were T11's, since no slice pin path was among the tree
+step's worst. The global route's repair found 415 slew violations (T11: 134)
+and added 733 buffers on 415 nets (T11: 313 on 130). The views are the
+only input of this stage that differs from T11's. The global route ended with no overflow at
++0.4 ps of setup and +8.7 ps of hold, on 80,380 cells (T11: 79,130). T12
+has not yet been closed.
+
