@@ -202,7 +202,7 @@ top from its floorplan. The placed DEF came out byte for byte as T11's, and
 the tree's figures were T11's, since no slice pin path was among the tree
 step's worst. The global route's repair found 415 slew violations (T11: 134)
 and added 733 buffers on 415 nets (T11: 313 on 130). The views are the
-only input of this stage that differs from T11's. The global route ended with no overflow at
+only input of the run that differs from T11's. The global route ended with no overflow at
 +0.4 ps of setup and +8.7 ps of hold, on 80,380 cells (T11: 79,130). T12
 has not yet been closed.
 
