@@ -60,6 +60,7 @@ top-cts-7 (T11)         top       clock tree   -12.8    -26.7    +9.9      not r
 top-grt-5 (T11)         top       global route +0.9     0        +8.4      0        n/a    79,130 cells
 top-close-4 (T11)       top       repaired     +15.1    0        +5.8      354      n/a    GRT-0116, stopped
 top-close-5 (T11)       top       repaired     +15.1    0        +2.7      11       n/a    GRT-0116, stopped
+top-close-6 (T11)       top       routed       -74.7    -516.5   -13.7     11       0      2,401 cells changed
 top-cts-8 (T12)         top       clock tree   -12.8    -26.7    +9.9      not run  n/a    1,645 hold buffers
 top-grt-6 (T12)         top       global route +0.4     0        +8.7      0        n/a    80,380 cells
 ======================= ========= ============ ======== ======== ========= ======== ====== ====================
@@ -191,8 +192,27 @@ started again on that change. The second try read::
 and its global route again ended with GRT-0116 after about 20 minutes, now
 with 11 cells one track over capacity (9 horizontal, 2 vertical), all at the
 east edge between y = 200 and 230 um. The step now lets the detailed router
-take up to 50 such cells and stops above that. The stop came before T11's
-closing step could run a third time, so T11 has no detailed route yet.
+take up to 50 such cells and stops above that.
+
+The third try, on commit 1b5d27a in the same build folder, repeated the
+second's edits and repair exactly, and its global route ended with the same
+11 cells over capacity, which the step passed on::
+
+    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    global route: 11 cells over capacity, at most 50 allowed
+    [INFO DRT-0267] cpu time = 24:00:14, elapsed time = 02:48:55, memory = 19698.62 (MB), peak = 24958.15 (MB)
+    closed layout: setup WNS -74.7 ps, TNS -516.5 ps (slow), hold WNS -13.7 ps (fast)
+    closed layout: 0 routing violations
+
+The detailed router cleared the overflow with the rest (46,009 violations
+in T10's first pass, 45,417 here, none after the last). On the extracted
+wires the worst setup path runs from ``u_res_xbar.offer_valid[0]`` to
+``g_port[0].u_tp_port.out_stage[22]``. Most of its loss is one routed net:
+``place32595`` (BUFx6f, fanout 12, 31.0 fF) reaches ``_55726_/A2`` through
+78.5 ps of wire with a 237.0 ps edge, and the OA21x2 then takes 106.1 ps.
+The closing step's slew repair runs on the global route's estimate, before
+this wire was routed. T10's closed layout read -30.4 ps,
+-68.8 ps and -10.8 ps.
 
 Run T12 is T11's top built on slice views that are timed at a 90 ps input
 slew and limit each slice data pin to it (commit c45e893). ``make
