@@ -61,6 +61,7 @@ top-grt-5 (T11)         top       global route +0.9     0        +8.4      0    
 top-close-4 (T11)       top       repaired     +15.1    0        +5.8      354      n/a    GRT-0116, stopped
 top-close-5 (T11)       top       repaired     +15.1    0        +2.7      11       n/a    GRT-0116, stopped
 top-close-6 (T11)       top       routed       -74.7    -516.5   -13.7     11       0      2,401 cells changed
+top-patch-4 (T11)       top       patched      +9.7     0        -2.1      n/r      0      332 cells swapped
 top-cts-8 (T12)         top       clock tree   -12.8    -26.7    +9.9      not run  n/a    1,645 hold buffers
 top-grt-6 (T12)         top       global route +0.4     0        +8.7      0        n/a    80,380 cells
 ======================= ========= ============ ======== ======== ========= ======== ====== ====================
@@ -213,6 +214,18 @@ wires the worst setup path runs from ``u_res_xbar.offer_valid[0]`` to
 The closing step's slew repair runs on the global route's estimate, before
 this wire was routed. T10's closed layout read -30.4 ps,
 -68.8 ps and -10.8 ps.
+
+The patch (row top-patch-4) swapped 332 cells to another threshold voltage
+flavour: 186 in three rounds on setup and hold paths, 77 capture clock
+drivers and 69 drivers of slow transitions. Its three rounds took setup
+from -74.7 to -6.3 ps, and the capture clock and slew swaps brought it to
++9.7 ps, with hold at -2.1 ps at FF::
+
+    round 3: setup WNS -6.3 ps, TNS -6.3 ps (slow), hold WNS -7.9 ps (fast)
+    capture clocks: 78 drivers tried, 77 swapped
+    capture clocks: setup WNS 0.8 ps, TNS 0.0 ps (slow), hold WNS -2.1 ps (fast)
+    slow transitions: 69 drivers
+    patched layout: setup WNS 9.7 ps, TNS 0.0 ps (slow), hold WNS -2.1 ps (fast)
 
 Run T12 is T11's top built on slice views that are timed at a 90 ps input
 slew and limit each slice data pin to it (commit c45e893). ``make
