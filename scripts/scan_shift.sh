@@ -55,17 +55,17 @@ models=("$out/cells.v" tests/scan/icg_cells.v "$out/physical.v")
 seq_libs=$(ls "$platform"/lib/NLDM/asap7sc7p5t_SEQ_{LVT,RVT,SLVT}_SS_nldm_*.lib)
 awk '/^  cell \(/ { cell = $2; kind = cell; sub(/^\(/, "", kind); sub(/x[0-9].*/, "", kind) }
      /next_state/ && (kind == "SDFH" || kind == "DFFHQN") { $1 = $1; print kind, $0 }
-     cell == "(ICGx1_ASAP7_75t_R)" && /statetable|: [HLN] *[,"]|state_function/ { gsub(/[ \\]/, ""); print "ICG", $0 }' \
+     cell ~ /^\(ICGx1_ASAP7_75t_(L|R|SL)\)$/ && /statetable|: [HLN] *[,"]|state_function/ { gsub(/[ \\]/, ""); print "ICG", $0 }' \
   $seq_libs | LC_ALL=C sort | uniq -c | sed 's/^ *//' > "$out/liberty_functions.txt"
 cat > "$out/liberty_expected.txt" <<'EOF'
 9 DFFHQN next_state : "!D";
-1 ICG H--:-:N";}
-1 ICG LHH:-:H,
-1 ICG LHL:-:H,
-1 ICG LLH:-:H,
-1 ICG state_function:"CLK&IQ";
-1 ICG statetable("CLKENASE","IQ"){
-1 ICG table:"LLL:-:L,
+3 ICG H--:-:N";}
+3 ICG LHH:-:H,
+3 ICG LHL:-:H,
+3 ICG LLH:-:H,
+3 ICG state_function:"CLK&IQ";
+3 ICG statetable("CLKENASE","IQ"){
+3 ICG table:"LLL:-:L,
 12 SDFH next_state : "(!D * !SE) + (!D * !SI) + (SE * !SI)";
 EOF
 if ! diff "$out/liberty_expected.txt" "$out/liberty_functions.txt"; then

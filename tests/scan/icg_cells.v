@@ -1,4 +1,4 @@
-// Clock gate cell of the kit, which the Liberty-derived models leave out.
+// Clock gate cells of the kit, which the Liberty-derived models leave out.
 module ICGx1_ASAP7_75t_R (
   input  CLK,
   input  ENA,
@@ -16,5 +16,28 @@ module ICGx1_ASAP7_75t_R (
   end
 
   assign GCLK = CLK & enable_latch;
+
+endmodule
+
+// The other threshold voltage flavours share the state table
+module ICGx1_ASAP7_75t_L (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  ICGx1_ASAP7_75t_R u_cell (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+
+endmodule
+
+module ICGx1_ASAP7_75t_SL (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  ICGx1_ASAP7_75t_R u_cell (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
 
 endmodule

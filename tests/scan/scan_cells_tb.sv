@@ -10,7 +10,7 @@ module scan_cells_tb;
   logic        enable;
   logic [11:0] scan_qn;
   logic [8:0]  flop_qn;
-  logic        gated_clk;
+  logic [2:0]  gated_clk;
   int          errors;
 
   // CELLS
@@ -37,7 +37,9 @@ module scan_cells_tb;
   DFFHQNx3_ASAP7_75t_R   u_flop_7 (.CLK(clk), .D(d), .QN(flop_qn[7]));
   DFFHQNx3_ASAP7_75t_SL  u_flop_8 (.CLK(clk), .D(d), .QN(flop_qn[8]));
 
-  ICGx1_ASAP7_75t_R      u_gate    (.CLK(clk), .ENA(enable), .SE(se), .GCLK(gated_clk));
+  ICGx1_ASAP7_75t_L      u_gate_0  (.CLK(clk), .ENA(enable), .SE(se), .GCLK(gated_clk[0]));
+  ICGx1_ASAP7_75t_R      u_gate_1  (.CLK(clk), .ENA(enable), .SE(se), .GCLK(gated_clk[1]));
+  ICGx1_ASAP7_75t_SL     u_gate_2  (.CLK(clk), .ENA(enable), .SE(se), .GCLK(gated_clk[2]));
 
   // Liberty next_state of SDFH*, with QN = IQN
   function automatic logic scan_next(logic data, logic scan_enable, logic scan_data);
@@ -91,17 +93,17 @@ module scan_cells_tb;
     // must not reach GCLK.
     for (int inputs = 0; inputs < 4; inputs++) begin
       {enable, se} = inputs[1:0];
-      #1 if (gated_clk !== 1'b0) begin
+      #1 if (gated_clk !== 3'b000) begin
         $display("FAIL clock gate: GCLK %b while CLK is low", gated_clk);
         errors++;
       end
       clk = 1'b1;
-      #1 if (gated_clk !== (enable | se)) begin
+      #1 if (gated_clk !== {3{enable | se}}) begin
         $display("FAIL clock gate ENA SE = %b: GCLK %b", inputs[1:0], gated_clk);
         errors++;
       end
       {enable, se} = ~inputs[1:0];
-      #1 if (gated_clk !== (inputs[1] | inputs[0])) begin
+      #1 if (gated_clk !== {3{inputs[1] | inputs[0]}}) begin
         $display("FAIL clock gate ENA SE = %b changed while CLK is high: GCLK %b", inputs[1:0], gated_clk);
         errors++;
       end
@@ -110,7 +112,7 @@ module scan_cells_tb;
     end
 
     if (errors == 0) begin
-      $display("SCAN CELLS PASS: 12 SDFH, 9 DFFHQN, 1 ICG");
+      $display("SCAN CELLS PASS: 12 SDFH, 9 DFFHQN, 3 ICG");
     end else begin
       $display("SCAN CELLS FAIL: %0d errors", errors);
     end
