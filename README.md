@@ -2,9 +2,9 @@
 
 Buller-SRPE is the SRP initiator and memory-key translation engine of a dual-port NDR InfiniBand host channel adapter. It turns host requests into SRP_CMD information units, completes SRP_RSP units back to the host, and translates the R_Key and virtual address of every RDMA read and write from four transport lanes into a physical address. Translation runs in eight identical slices (`srpe_slice`, hardened once and placed eight times), each with a 256x128 descriptor SRAM and a two-way translation cache in two 256x64 SRAMs, under one top (`srpe`). The target is ASAP7 at 1.0625 GHz (941 ps) on `core_clk`, with registers on a 100 MHz `apb_pclk`.
 
-![Patched top of run T10: eight slices in two rows either side of the spine](runs/srpe_patch.png)
+![Patched top of run T11: eight slices in two rows either side of the spine](runs/srpe_patch.png)
 
-The design is **not signed off**. The slice is signed off: after a closing stage on its routed layout (run S9c, rebuilt as part of T10), `signoff run signoff/srpe_slice.toml` gives SIGNOFF PASS with 28 checks passed, and its GDS and closed views feed the top. The top (run T10, flow of commit 43a025a) is closed, routed with no violation, patched by threshold voltage swaps on its extracted wires and streamed to GDS. Its sign-off run (T10p2) meets setup at SS (+6.6 ps), passes 24 checks, among them equivalence, crossings, LVS, DRC and the constraint checks, and gives SIGNOFF OPEN: it misses hold by 0.9 ps at FF on one endpoint, port skew, clock and signal slews and the top's share of IR drop, each listed with its figure in `signoff/pending` (`runs/top-signoff.rst`). Since T10 the top's core straps reach the spine row whose rail carried all of T10's worst drop, and its closing step works to tighter clock, slew and gated-branch targets (`runs/top-ir-and-repair.rst`); the top of this commit (run T11) has not yet been through detailed routing or a sign-off run. RTL freeze was declared at commit 5f3b4de; the one RTL change since, the registered gate enables, carries its reason in its commit.
+The design is **not signed off**. The slice is signed off: after a closing stage on its routed layout (run S9c, rebuilt byte for byte in T10 and T11), `signoff run signoff/srpe_slice.toml` gives SIGNOFF PASS with 27 checks passed, and its GDS and closed views feed the top. The top of run T11 (flow of commit 1b5d27a, `make -j3 signoff` from an empty build folder) is closed, routed with no violation, patched by threshold voltage swaps on its extracted wires and streamed to GDS. Its sign-off run meets setup at SS (+1.0 ps) and the top's share of IR drop (1.22% on VDD), and misses hold by 3.4 ps at FF on one functional endpoint, signal slews (282 pins over 150 ps at SS) and register skew, each listed with its figure in `signoff/pending` (`runs/runs.rst`). The flow of this commit times the slice's setup view at a 90 ps input slew and holds every slice data pin to it (run T12, routed globally, not yet closed). RTL freeze was declared at commit 5f3b4de; the one RTL change since, the registered gate enables, carries its reason in its commit.
 
 ## Targets and results
 
@@ -15,25 +15,25 @@ The design is **not signed off**. The slice is signed off: after a closing stage
 | hit latency, port to port | at most 13 cycles | 10 | same run |
 | core setup at 941 ps, slice | met | +18.7 ps at SS, routed and extracted | slice sign-off run (S9c), `runs/slice-route.rst` |
 | core hold, slice | met at SS and FF | +8.4 ps, worst of both modes | same run |
-| core setup at 941 ps, top | met | +6.6 ps at SS | top sign-off run (T10), `runs/top-signoff.rst` |
-| core hold, top | met at SS and FF | -0.9 ps at FF (1 endpoint in each mode; -3.2 ps on 15 before the capture clock swaps); removal met | top sign-off run (T10p2) |
+| core setup at 941 ps, top | met | +1.0 ps at SS | top sign-off run (T11), `runs/runs.rst` |
+| core hold, top | met at SS and FF | -3.4 ps at FF (1 endpoint in the functional mode, 34 in shift) | top sign-off run (T11) |
 | core setup, flat across the hierarchy | met | -22.5 ps at SS (a column stage into a slice clock gate); hold -7.6 ps at FF, -26.5 ps in shift | `make flat-timing` on the sign-off runs of T10 and the closed slice |
-| max transition | 150 ps (base), 100 ps (ECO) | slice 150 ps met (S9c); top 173.2 ps, 66 pins over (T10) | sign-off runs |
+| max transition | 150 ps (base), 100 ps (ECO) | slice 150 ps met (S9c); top 338.8 ps, 282 pins over at SS (T11) | sign-off runs |
 | slice utilization | 56% | 55.0% closed | `make cell-checks` on S9c |
-| SLVT share per level | at most 32% | slice 3.2% (S9c), top 4.53% (patched, T10) | `make cell-checks` |
-| hold buffers | under 8% of cell area | slice 5.7% (S9c), top 5.44% (patched, T10) | `make cell-checks` |
-| static IR drop | 1.5% per level | slice 0.53% (S9c); top 2.04% on VDD (T10; fails) | sign-off runs |
+| SLVT share per level | at most 32% | slice 3.2% (S9c), top 4.66% (patched, T11) | `make cell-checks` |
+| hold buffers | under 8% of cell area | slice 5.7% (S9c), top 5.34% (patched, T11) | `make cell-checks` |
+| static IR drop | 1.5% per level | slice 0.53% (S9c); top 1.22% on VDD, 1.17% on VSS (T11) | sign-off runs |
 | slice clock | | 240.5 ps mean insertion, 40.0 ps skew at SS | `make clock-report` on S9c |
-| top clock | | 543.6 ps mean insertion, 112.3 ps skew at SS (fails 94.1 ps), 72.6 ps at FF (patched, T10) | `make clock-report` on T10 |
-| scan shift, every chain | passes | slice 2 chains (S9c), top 17 chains, 65,871 bits (patched, T10) | `make scan-shift` |
+| top clock | | 558.9 ps mean insertion, 104.2 ps skew at SS (fails 94.1 ps), 71.4 ps at FF (patched, T11) | `make clock-report` on T11 |
+| scan shift, every chain | passes | slice 2 chains (S9c), top 17 chains, 65,871 bits (patched, T11) | `make scan-shift` |
 | slice cells (estimate) | about 24,000 | 23,870 synthesized, 28,531 closed | `make cell-checks` on S9c |
-| top cells (planned size in the limits) | 34,000, synthesis up to 1.5 times | 54,680 synthesized, 81,412 patched (T10) | top sign-off run (T10), `make cell-checks` |
-| engine cells | about 209,000 | 309,660 (patched top of T10 and 8 closed slices) | `make cell-checks` |
+| top cells (planned size in the limits) | 34,000, synthesis up to 1.5 times | 54,680 synthesized, 81,448 patched (T11) | top sign-off run, `make cell-checks` |
+| engine cells | about 209,000 | 309,696 (patched top of T11 and 8 closed slices) | `make cell-checks` |
 | spine routing | no overflow at global route | no overflow (628 edges on T4) | top global route (T7), `runs/top-route.rst` |
 | testbench coverage | 90% of lines and branches | top 99.6% and 98.4%, slice 99.4% and 98.3% | sign-off coverage check |
 | requests per cycle at the four ports, keys spread at random | four | about 3.27 (cycle model of the dispatch rule, not the RTL) | design review, review of later changes |
 
-Every figure names its run. The T10 figures come from the flow of commit 43a025a, rebuilt from an empty build folder, and from `make -j3 signoff` on that folder; the top's power, IR drop, slack and levels checks were run again after the slice's run, because in that run the top's run had started before the slice's report was written (`runs/top-signoff.rst`). Open items and their figures are listed in `signoff/pending` and `runs/runs.rst`.
+Every figure names its run. The T11 figures come from the flow of commit 1b5d27a, run by `make -j3 signoff` from an empty build folder in a checkout outside the working tree, where sign-off's lock check had no locked limits to compare; the scan shift figure comes from the same netlists with the clock gate models of the next commit, since the run's own scan shift stopped on a clock gate flavour that the patch had swapped in (`runs/runs.rst`). Flat timing figures are still T10's. Open items and their figures are listed in `signoff/pending` and `runs/runs.rst`.
 
 ## Layout of the repository
 
@@ -73,6 +73,6 @@ Other targets: `make model` (Murphi model checks, about five minutes, outside CI
 - The top's global route (run T7) has no overflow, and detailed routing converged to no violation in 3 h 09 min on 8 threads (`runs/top-route.rst`).
 - The one-pass dispatch sustains about 3.27 requests per cycle with random keys (cycle model), against four. It is listed in `signoff/pending`.
 - The top's first full sign-off run (T7) and its causes, the closed T8, and the patched T10 with their sign-off runs, own checks and flat timing, are in `runs/top-signoff.rst`. The top's closing step starts from its global route and routes the whole top once, with a 10 ps hold margin (2 h 55 min on 12 threads for T10). The patch stage that follows (`flow/patch.tcl`, specification section "Patch on the extracted top") swaps threshold voltage flavours on the extracted closed layout, so no cell or wire moves: it took T10 from -30.4 ps of setup and -10.8 ps of hold on the flow's extraction to +5.5 ps and +0.7 ps, and sign-off read +6.6 ps and -3.2 ps. Its capture clock step, which swaps the clock drivers above the last hold paths' registers one flavour faster, then took the flow's hold to +3.7 ps and sign-off's to -0.9 ps on one endpoint (T10p2).
-- The whole flow was rebuilt from an empty build folder on a new machine (run T10), and the slice came out as S9c again. Its stages took about 5 h from the empty folder to the top's GDS (the top's detailed route alone 2 h 55 min), and `make -j3 signoff` on that build folder took 73 minutes more for both sign-off runs and the own checks. `make signoff` has not yet run from a clean checkout in one go.
+- The whole flow was rebuilt from an empty build folder on a new machine (run T10), and the slice came out as S9c again. Its stages took about 5 h from the empty folder to the top's GDS (the top's detailed route alone 2 h 55 min), and `make -j3 signoff` on that build folder took 73 minutes more for both sign-off runs and the own checks. `make signoff` has not yet run from a clean checkout in one go. Run T11 was the first to go from an empty build folder to the end of both sign-off runs with one command line, started again twice after stops in its closing step (`runs/runs.rst`); the top's closing step took 3 h 41 min, its detailed route 2 h 49 min on 12 threads.
 - The top's detailed route spends most of its time in the west half of the spine, where cells ended at 55 to 78% of each 20 x 10 um bin while the middle of the spine stayed nearly empty.
 - Not done yet: the top's hold, slew, port skew, clock slew, register skew and IR misses, flat timing across the hierarchy, `make signoff` from a clean checkout in one run, and the ECO revision.
