@@ -73,6 +73,6 @@ Other targets: `make model` (Murphi model checks, about five minutes, outside CI
 - The top's global route (run T7) has no overflow, and detailed routing converged to no violation in 3 h 09 min on 8 threads (`runs/top-route.rst`).
 - The one-pass dispatch sustains about 3.27 requests per cycle with random keys (cycle model), against four. It is listed in `signoff/pending`.
 - The top's first full sign-off run (T7) and its causes, the closed T8, and the patched T10 with their sign-off runs, own checks and flat timing, are in `runs/top-signoff.rst`. The top's closing step starts from its global route and routes the whole top once, with a 10 ps hold margin (2 h 55 min on 12 threads for T10). The patch stage that follows (`flow/patch.tcl`, specification section "Patch on the extracted top") swaps threshold voltage flavours on the extracted closed layout, so no cell or wire moves: it took T10 from -30.4 ps of setup and -10.8 ps of hold on the flow's extraction to +5.5 ps and +0.7 ps, and sign-off read +6.6 ps and -3.2 ps. Its capture clock step, which swaps the clock drivers above the last hold paths' registers one flavour faster, then took the flow's hold to +3.7 ps and sign-off's to -0.9 ps on one endpoint (T10p2).
-- The whole flow was rebuilt from an empty build folder on a new machine (run T10), and the slice came out as S9c again. Its stages took about 5 h from the empty folder to the top's GDS (the top's detailed route alone 2 h 55 min), and `make -j3 signoff` on that build folder took 73 minutes more for both sign-off runs and the own checks. `make signoff` has not yet run from a clean checkout in one go. Run T11 was the first to go from an empty build folder to the end of both sign-off runs with one command line, started again twice after stops in its closing step (`runs/runs.rst`); the top's closing step took 3 h 41 min, its detailed route 2 h 49 min on 12 threads.
+- The whole flow was rebuilt from an empty build folder on a new machine (run T10), and the slice came out as S9c again. Its stages took about 5 h from the empty folder to the top's GDS (the top's detailed route alone 2 h 55 min), and `make -j3 signoff` on that build folder took 73 minutes more for both sign-off runs and the own checks. `make signoff` has not yet run from a clean checkout in one go. Run T11 went from an empty build folder to the end of both sign-off runs by `make -j3 signoff`, started again after a power grid change during its tree and after each of two stops in the top's closing step (`runs/runs.rst`); the top's closing step took 3 h 41 min, its detailed route 2 h 49 min on 12 threads.
 - The top's detailed route spends most of its time in the west half of the spine, where cells ended at 55 to 78% of each 20 x 10 um bin while the middle of the spine stayed nearly empty.
 - Not done yet: the top's hold, slew, port skew, clock slew, register skew and IR misses, flat timing across the hierarchy, `make signoff` from a clean checkout in one run, and the ECO revision.
