@@ -62,6 +62,7 @@ top-close-4 (T11)       top       repaired     +15.1    0        +5.8      354  
 top-close-5 (T11)       top       repaired     +15.1    0        +2.7      11       n/a    GRT-0116, stopped
 top-close-6 (T11)       top       routed       -74.7    -516.5   -13.7     11       0      2,401 cells changed
 top-patch-4 (T11)       top       patched      +9.7     0        -2.1      n/r      0      332 cells swapped
+top sign-off (T11)      top       sign-off     +1.0     0        -3.4      n/r      0      13,795 (81,448 cells)
 top-cts-8 (T12)         top       clock tree   -12.8    -26.7    +9.9      not run  n/a    1,645 hold buffers
 top-grt-6 (T12)         top       global route +0.4     0        +8.7      0        n/a    80,380 cells
 ======================= ========= ============ ======== ======== ========= ======== ====== ====================
@@ -226,6 +227,37 @@ from -74.7 to -6.3 ps, and the capture clock and slew swaps brought it to
     capture clocks: setup WNS 0.8 ps, TNS 0.0 ps (slow), hold WNS -2.1 ps (fast)
     slow transitions: 69 drivers
     patched layout: setup WNS 9.7 ps, TNS 0.0 ps (slow), hold WNS -2.1 ps (fast)
+
+``make -j3 signoff`` then ran both sign-off runs and the own checks on
+T11. The slice gave SIGNOFF PASS (27 checks). The top passed 24 checks,
+among them equivalence, crossings, LVS, DRC, routing, power and the
+constraint checks, and read::
+
+    PASS  ir           2 of 2 items passed
+    fail hold/func/FF: -0.003437 ns (at least 0), u_res_xbar.offer_port[0][1]$_DFF_P_/QN to g_port[2].u_tp_port.out_stage[28]$_DFF_P_/SI; 1 of 44705 endpoints miss
+    fail slew/func/SS: 282 pins over; worst place39732/A 0.3388 ns (at most 0.15)
+    fail port_skew/func/SS/core_clk: 0.050876 ns (at most 0.04705), u_walk_port.credit_in$_SDFF_PN0_/CLK at 0.4991, mean 0.55; 2 of 4318 port registers over
+    fail slew/func/TT: 82.626 ps (at most 60), u_srp_cmd.pair_sum[16]$_DFF_P_/CLK; 9 of 20668 pins over
+    fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+    SIGNOFF FAIL srpe (not signed off): 24 passed; failed: ir; open: mutants, slack, clocks, electrical
+
+Setup met at SS (+1.0 ps), and IR drop read 1.22% on VDD and 1.17% on VSS
+(T10: 2.04%), so the straps that reach the first spine row cured it; the
+``ir`` check failed only because the pending row for it no longer had
+anything to cover, and the row is removed. Port skew fell from 199
+registers over to 2. Signal slews got worse (282 pins over at SS, T10: 66):
+the closing step repairs them on the global route's estimate, and routed
+nets such as the one on the closed layout's worst path come out slower.
+
+Of the own checks, cell checks failed on the engine's size (309,696 cells)
+and the clock report on register skew (104.2 ps at SS, limit 94.1 ps).
+The scan shift stopped in elaboration, because the patch had swapped clock
+gates to the ICGx1 L flavour, for which the simulation had no model. With
+models for all three flavours (the next commit), the same netlists shift
+all 17 chains (65,871 bits) correctly. Flat timing read setup -25.6 ps at
+SS, from ``u_req_xbar.g_bus[3].stored[85]`` into ``u_slice_3``'s input
+buffer, a slice input path of the kind that T12's views address, and hold
+-11.8 ps at FF (-27.3 ps in shift) on input ports.
 
 Run T12 is T11's top built on slice views that are timed at a 90 ps input
 slew and limit each slice data pin to it (commit c45e893). ``make

@@ -17,7 +17,7 @@ The design is **not signed off**. The slice is signed off: after a closing stage
 | core hold, slice | met at SS and FF | +8.4 ps, worst of both modes | same run |
 | core setup at 941 ps, top | met | +1.0 ps at SS | top sign-off run (T11), `runs/runs.rst` |
 | core hold, top | met at SS and FF | -3.4 ps at FF (1 endpoint in the functional mode, 34 in shift) | top sign-off run (T11) |
-| core setup, flat across the hierarchy | met | -22.5 ps at SS (a column stage into a slice clock gate); hold -7.6 ps at FF, -26.5 ps in shift | `make flat-timing` on the sign-off runs of T10 and the closed slice |
+| core setup, flat across the hierarchy | met | -25.6 ps at SS (a top request register into a slice input buffer); hold -11.8 ps at FF, -27.3 ps in shift | `make flat-timing` on the sign-off runs of T11 and the closed slice |
 | max transition | 150 ps (base), 100 ps (ECO) | slice 150 ps met (S9c); top 338.8 ps, 282 pins over at SS (T11) | sign-off runs |
 | slice utilization | 56% | 55.0% closed | `make cell-checks` on S9c |
 | SLVT share per level | at most 32% | slice 3.2% (S9c), top 4.66% (patched, T11) | `make cell-checks` |
@@ -33,7 +33,7 @@ The design is **not signed off**. The slice is signed off: after a closing stage
 | testbench coverage | 90% of lines and branches | top 99.6% and 98.4%, slice 99.4% and 98.3% | sign-off coverage check |
 | requests per cycle at the four ports, keys spread at random | four | about 3.27 (cycle model of the dispatch rule, not the RTL) | design review, review of later changes |
 
-Every figure names its run. The T11 figures come from the flow of commit 1b5d27a, run by `make -j3 signoff` from an empty build folder in a checkout outside the working tree, where sign-off's lock check had no locked limits to compare; the scan shift figure comes from the same netlists with the clock gate models of the next commit, since the run's own scan shift stopped on a clock gate flavour that the patch had swapped in (`runs/runs.rst`). Flat timing figures are still T10's. Open items and their figures are listed in `signoff/pending` and `runs/runs.rst`.
+Every figure names its run. The T11 figures come from the flow of commit 1b5d27a, run by `make -j3 signoff` from an empty build folder in a checkout outside the working tree, where sign-off's lock check had no locked limits to compare; the scan shift figure comes from the same netlists with the clock gate models of the next commit, since the run's own scan shift stopped on a clock gate flavour that the patch had swapped in (`runs/runs.rst`). Open items and their figures are listed in `signoff/pending` and `runs/runs.rst`.
 
 ## Layout of the repository
 
