@@ -928,7 +928,7 @@ registers are within 10 ps of that mean at SS. Tapping the tree, rather than
 the clock port, keeps the path down to the tap common to the top and slice
 registers, so OCV is only charged below it.
 
-Measured on the patched top of run T10, by the sign-off run (port registers
+Measured on the patched top of run T11, by the sign-off run (port registers
 and clock pin slew) and by the project's clock report (the rest). The skew,
 port skew and clock pin slew miss their limits and stand in the pending list:
 
@@ -940,25 +940,25 @@ port skew and clock pin slew miss their limits and stand in the pending list:
      - TT
      - FF
    * - mean clock arrival at the top's registers
-     - 543.6 ps
+     - 558.9 ps
      -
-     - 330.3 ps
+     - 345.2 ps
    * - skew at the top's registers
-     - 112.3 ps
+     - 104.2 ps
      -
-     - 72.6 ps
-   * - port registers off their mean (534.8 ps), at most
-     - 52.2 ps
+     - 71.4 ps
+   * - port registers off their mean (550.0 ps), at most
+     - 50.9 ps
      -
      -
    * - worst clock pin slew
      -
-     - 92.6 ps
+     - 82.6 ps
      -
    * - slice clock pins
-     - 228.0 to 245.6 ps
+     - 255.8 to 269.8 ps
      -
-     - 147.4 ps (mean)
+     - 167.3 ps (mean)
 
 The first tree built for the top (run T4) had left the slice pins on the
 net, and the tree builder balanced them against its registers through the
@@ -1126,8 +1126,9 @@ the first spine row under the lower slices. All 153 nodes under 689.5 mV lay
 on that row's rail, and the worst node of any other row read 1.9 mV (0.27%).
 The straps now reach that rail (above). A query of the new floorplan's
 database found M5 via stacks at most 12 um apart on every VDD and VSS rail,
-where T10's floorplan had one gap of 102.6 um, on that rail. The drop of the
-new layout has not been measured yet.
+where T10's floorplan had one gap of 102.6 um, on that rail. On the patched
+top of run T11, sign-off read 1.22% on VDD (8.5 mV) and 1.17% on VSS, within
+the top's share of 1.5%.
 
 Timing budgets
 --------------
