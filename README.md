@@ -4,7 +4,7 @@ Buller-SRPE is the SRP initiator and memory-key translation engine of a dual-por
 
 ![Patched top of run T11: eight slices in two rows either side of the spine](runs/srpe_patch.png)
 
-The design is **not signed off**. The slice is signed off: after a closing stage on its routed layout (run S9c, rebuilt byte for byte in T10 and T11), `signoff run signoff/srpe_slice.toml` gives SIGNOFF PASS with 27 checks passed, and its GDS and closed views feed the top. The top of run T11 (flow of commit 1b5d27a, `make -j3 signoff` from an empty build folder) is closed, routed with no violation, patched by threshold voltage swaps on its extracted wires and streamed to GDS. Its sign-off run meets setup at SS (+1.0 ps) and the top's share of IR drop (1.22% on VDD), and misses hold by 3.4 ps at FF on one functional endpoint, signal slews (282 pins over 150 ps at SS) and register skew, each listed with its figure in `signoff/pending` (`runs/runs.rst`). The flow of this commit times the slice's setup view at a 90 ps input slew and holds every slice data pin to it (run T12, routed globally, not yet closed). RTL freeze was declared at commit 5f3b4de; the one RTL change since, the registered gate enables, carries its reason in its commit.
+The design is **not signed off**. The slice is signed off: after a closing stage on its routed layout (run S9c, rebuilt byte for byte in T10 and T11), `signoff run signoff/srpe_slice.toml` gives SIGNOFF PASS with 27 checks passed, and its GDS and closed views feed the top. The top of run T11 (flow of commit 1b5d27a, `make -j3 signoff` from an empty build folder) is closed, routed with no violation, patched by threshold voltage swaps on its extracted wires and streamed to GDS. Its sign-off run meets setup at SS (+1.0 ps) and the top's share of IR drop (1.22% on VDD), and misses hold by 3.4 ps at FF on one functional endpoint, signal slews (282 pins over 150 ps at SS), clock pin slew, port skew (2 registers), register skew and the mutant score (24 of 30), each listed with its figure in `signoff/pending` (`runs/runs.rst`). The flow of this commit times the slice's setup view at a 90 ps input slew and holds every slice data pin to it (run T12, routed globally, not yet closed). RTL freeze was declared at commit 5f3b4de; the one RTL change since, the registered gate enables, carries its reason in its commit.
 
 ## Targets and results
 
