@@ -81,6 +81,9 @@ slice ECO sign-off (E2) slice     ECO sign-off -5.6     -6.6     +2.5      n/r  
 slice ECO sign-off (E3) slice     ECO sign-off +9.6     0        +2.5      n/r      0      4,417 (839 changed)
 top-cts-10 (T14)        top       clock tree   -50.9    -5647.7  +9.9      not run  n/a    6,246 hold buffers
 top-grt-11 (T14)        top       global route -44.0    -1707.5  +10.0     GRT-0116 n/a    11 extra passes, stopped
+top-grt-12 (T14)        top       global route -44.0    -1799.1  +10.0     0        n/a    route stage, 48 min
+top-close-7 (T14)       top       repaired     -36.9    -1264.6  +10.0     0        n/a    144 hold buffers
+top-close-8 (T14)       top       routed       -89.0    -11126.9 -0.4      n/r      0      2 h 43 min detailed route
 ======================= ========= ============ ======== ======== ========= ======== ====== ====================
 
 Hold is read at placement with ideal clocks and is only indicative.
@@ -104,6 +107,9 @@ top placement (T14)             13 min
 top tree (T14)                  42 min
 top global route (T14)          11 min with 6 min of pin access
 top timing repair on it (T14)   about 85 min, stopped at -44.0 ps
+top tree, rerun (T14)           42 min
+top route stage (T14)           48 min
+top closing step (T14)          3 h 34 min, 2 h 43 min of it in detailed route
 =============================== ================
 
 
@@ -125,6 +131,29 @@ route after them then stopped with GRT-0116. The route stage now leaves up
 to 50 cells over capacity after its repairs to the closing step, which
 routes every net again, as the closing step itself does before detailed
 routing.
+
+The rerun of T14's tree gave the same database as the first (-50.9 ps, same
+size to the byte), and its route stage then finished in 48 minutes with no
+cell over capacity: -52.6 ps before repair, -44.0 ps (TNS -1,799.1 ps) and
++10.0 ps after it. The 20 worst paths in its report all run inside the
+dispatch decision, from ``u_req_xbar.rank_live`` and ``rank_slot_open`` to
+``rank_slot_open``, a loop of one cycle through the four ranks' choices, the
+grants, the slices taken and the slices open to each rank next. Its data path
+is 24 cells and about 910 ps at SS, five of them buffers. The closing step's
+repair on its own global route reached -36.9 ps with 144 hold buffers, and
+its detailed route took 2 h 43 min on 12 threads with 52,366, 13,103 and
+10,876 violations after the first three passes and none after the last. The
+extracted layout reads::
+
+    closed layout: setup WNS -89.0 ps, TNS -11126.9 ps (slow), hold WNS -0.4 ps (fast)
+    closed layout: 0 routing violations
+
+The same decision loop holds the worst 20 paths, now 959 ps of data path
+against about 870 ps, so detailed routing cost this loop 52 ps more than the
+global route's estimate. The threshold voltage patch was running on it at
+the end of this record. What the patch leaves of this loop can only be
+closed by a shallower form of the decision in the RTL, since the loop's
+registers launch and capture each other, so no clock skew helps it.
 Run S9c and the top up to its global route were rebuilt from an empty build
 folder on a new machine as run T9. The slice's stages, its own checks and its
 sign-off run gave S9c's figures again (``runs/signoff.csv`` unchanged), and

@@ -155,7 +155,10 @@ The input's 380 ps budget counts from the mean clock arrival, while the
 capture clock takes the 5% early derate (475.0 ps against a late arrival of
 about 500 ps), and about 130 ps of the path is wire from the west edge to
 the rank logic in the middle of the spine. Timing repair on the global
-route brought it to -44.0 ps on 87 endpoints.
+route brought the top to -44.0 ps on 87 endpoints, and the 20 worst paths
+after repair run inside the dispatch decision loop, from the rank registers
+back to ``u_req_xbar.rank_slot_open`` (see the run record of T14's closing
+step in ``runs.rst``).
 
 What is unchecked
 -----------------

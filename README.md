@@ -6,7 +6,7 @@ Buller-SRPE is the SRP initiator and memory-key translation engine of a dual-por
 
 The spine's cell utilization per 5 um bin on the same layout is in `runs/srpe_spine_density.png`.
 
-The design is **not signed off**. The slice of this RTL is signed off in both revisions: its base (run S11, core held to the locked 13,121 um2 outline) gives SIGNOFF PASS with 28 checks from `signoff run signoff/srpe_slice.toml`, and its ECO revision (run E3: 10 ps hold uncertainty, 100 ps slew limit, 2.89% of instances added or moved) gives SIGNOFF PASS with 29 checks from `signoff/srpe_slice_eco.toml`; both are recorded in `runs/signoff.csv`. The top of run T11 (flow of commit 1b5d27a, `make -j3 signoff` from an empty build folder) is closed, routed with no violation, patched by threshold voltage swaps on its extracted wires and streamed to GDS. Its sign-off run meets setup at SS (+1.0 ps) and the top's share of IR drop (1.22% on VDD), and misses hold by 3.4 ps at FF on one functional endpoint, signal slews (282 pins over 150 ps at SS), clock pin slew, port skew (2 registers), register skew and the mutant score (24 of 30), each listed with its figure in `signoff/pending` (`runs/runs.rst`). Those figures are for the RTL before the dispatch change at RTL freeze. The RTL of this commit dispatches greedily (3.984 hits per cycle with random keys in the bench). Its first top (T13) did not route: the global route's congestion passes detoured critical nets (-959.7 ps before repair). With two sites of padding and critical nets routed first on resistance-aware layers, the top of run T14 routed globally with no overflow in 11 passes and 10 minutes and read -52.6 ps before repair and -44.0 ps after it, every miss a lane input into the dispatch's rank registers (`runs/top-floorplan.rst`). Its route stage stopped when the incremental global route after the repairs overflowed, and now leaves such cells to the closing step; its closing step, sign-off and the top's ECO are still to come. RTL freeze was declared at commit 5f3b4de; the changes since (the registered gate enables, and the greedy dispatch planned at freeze) carry their reasons in their commits.
+The design is **not signed off**. The slice of this RTL is signed off in both revisions: its base (run S11, core held to the locked 13,121 um2 outline) gives SIGNOFF PASS with 28 checks from `signoff run signoff/srpe_slice.toml`, and its ECO revision (run E3: 10 ps hold uncertainty, 100 ps slew limit, 2.89% of instances added or moved) gives SIGNOFF PASS with 29 checks from `signoff/srpe_slice_eco.toml`; both are recorded in `runs/signoff.csv`. The top of run T11 (flow of commit 1b5d27a, `make -j3 signoff` from an empty build folder) is closed, routed with no violation, patched by threshold voltage swaps on its extracted wires and streamed to GDS. Its sign-off run meets setup at SS (+1.0 ps) and the top's share of IR drop (1.22% on VDD), and misses hold by 3.4 ps at FF on one functional endpoint, signal slews (282 pins over 150 ps at SS), clock pin slew, port skew (2 registers), register skew and the mutant score (24 of 30), each listed with its figure in `signoff/pending` (`runs/runs.rst`). Those figures are for the RTL before the dispatch change at RTL freeze. The RTL of this commit dispatches greedily (3.984 hits per cycle with random keys in the bench). Its first top (T13) did not route: the global route's congestion passes detoured critical nets (-959.7 ps before repair). With two sites of padding and critical nets routed first on resistance-aware layers, the top of run T14 routed globally with no overflow in 11 passes and 10 minutes and read -52.6 ps before repair and -44.0 ps after it (`runs/top-floorplan.rst`). Its closing step routed it in detail with no violation in 2 h 43 min on 12 threads, and its extracted layout misses setup by 89.0 ps at SS (TNS -11,126.9 ps) with hold at -0.4 ps at FF. The worst paths all lie in the dispatch decision loop, one cycle from the rank registers of `u_req_xbar` through the four ranks' grants back to them, which needs a shallower form in the RTL (`runs/runs.rst`). Its patch, sign-off and the top's ECO are still to come. RTL freeze was declared at commit 5f3b4de; the changes since (the registered gate enables, and the greedy dispatch planned at freeze) carry their reasons in their commits.
 
 ## Targets and results
 
@@ -77,4 +77,4 @@ Other targets: `make model` (Murphi model checks, about five minutes, outside CI
 - The top's first full sign-off run (T7) and its causes, the closed T8, and the patched T10 with their sign-off runs, own checks and flat timing, are in `runs/top-signoff.rst`. The top's closing step starts from its global route and routes the whole top once, with a 10 ps hold margin (2 h 55 min on 12 threads for T10). The patch stage that follows (`flow/patch.tcl`, specification section "Patch on the extracted top") swaps threshold voltage flavours on the extracted closed layout, so no cell or wire moves: it took T10 from -30.4 ps of setup and -10.8 ps of hold on the flow's extraction to +5.5 ps and +0.7 ps, and sign-off read +6.6 ps and -3.2 ps. Its capture clock step, which swaps the clock drivers above the last hold paths' registers one flavour faster, then took the flow's hold to +3.7 ps and sign-off's to -0.9 ps on one endpoint (T10p2).
 - The whole flow was rebuilt from an empty build folder on a new machine (run T10), and the slice came out as S9c again. Its stages took about 5 h from the empty folder to the top's GDS (the top's detailed route alone 2 h 55 min), and `make -j3 signoff` on that build folder took 73 minutes more for both sign-off runs and the own checks. `make signoff` has not yet run from a clean checkout in one go. Run T11 went from an empty build folder to the end of both sign-off runs by `make -j3 signoff`, started again after a power grid change during its tree and after each of two stops in the top's closing step (`runs/runs.rst`); the top's closing step took 3 h 41 min, its detailed route 2 h 49 min on 12 threads.
 - The top's detailed route spends most of its time in the west half of the spine, where cells ended at 55 to 78% of each 20 x 10 um bin while the middle of the spine stayed nearly empty. Placement trials judged at global route (`runs/top-floorplan.rst`) keep the units where the data flow puts them and pad every cell by a site on each side in global placement, which halves the spine's bins over 70%. The top's tree was rebuilt around its clock gates (`runs/top-clock-tree.rst`): register skew at the tree stage fell from 103.8 to 58.5 ps at SS.
-- Not done yet: the top of the greedy dispatch (T14) through its closing step and sign-off, and with it the top's hold, slew, port skew, clock slew and register skew on a routed tree of the new kind, flat timing across the hierarchy, `make signoff` from a clean checkout in one run within 5 hours, the top's ECO revision and its sign-off, and release 1.0.
+- Not done yet: the top of the greedy dispatch closed at setup (T14 misses by 89.0 ps after detailed routing in the dispatch decision loop) and its sign-off, and with it the top's hold, slew, port skew, clock slew and register skew on a routed tree of the new kind, flat timing across the hierarchy, `make signoff` from a clean checkout in one run within 5 hours, the top's ECO revision and its sign-off, and release 1.0.
