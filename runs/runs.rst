@@ -84,6 +84,7 @@ top-grt-11 (T14)        top       global route -44.0    -1707.5  +10.0     GRT-0
 top-grt-12 (T14)        top       global route -44.0    -1799.1  +10.0     0        n/a    route stage, 48 min
 top-close-7 (T14)       top       repaired     -36.9    -1264.6  +10.0     0        n/a    144 hold buffers
 top-close-8 (T14)       top       routed       -89.0    -11126.9 -0.4      n/r      0      2 h 43 min detailed route
+top-patch-5 (T14)       top       patched      -72.6    -7817.1  +6.1      n/r      0      330 cells swapped
 ======================= ========= ============ ======== ======== ========= ======== ====== ====================
 
 Hold is read at placement with ideal clocks and is only indicative.
@@ -150,10 +151,18 @@ extracted layout reads::
 
 The same decision loop holds the worst 20 paths, now 959 ps of data path
 against about 870 ps, so detailed routing cost this loop 52 ps more than the
-global route's estimate. The threshold voltage patch was running on it at
-the end of this record. What the patch leaves of this loop can only be
-closed by a shallower form of the decision in the RTL, since the loop's
-registers launch and capture each other, so no clock skew helps it.
+global route's estimate. The threshold voltage patch's three rounds of swaps
+(226 cells one flavour faster on setup paths, 104 one slower on hold paths)
+left::
+
+    round 3: setup WNS -72.6 ps, TNS -7817.1 ps (slow), hold WNS 6.1 ps (fast)
+
+Its capture clock step swapped nothing, and its slew step (145 drivers) was
+still running at the end of this record, so the patched layout's final line,
+its GDS and its sign-off run are not recorded here. T14 cannot close setup.
+The loop's registers launch and capture each other, so no clock skew helps
+it, and it needs a shallower form of the decision in the RTL, proved
+equivalent to this one, before the next full top run.
 Run S9c and the top up to its global route were rebuilt from an empty build
 folder on a new machine as run T9. The slice's stages, its own checks and its
 sign-off run gave S9c's figures again (``runs/signoff.csv`` unchanged), and
