@@ -23,14 +23,14 @@ The module alone was synthesized for both forms with the same recipe
 timed in OpenSTA with an ideal clock, no wires and 560 ps on the request
 inputs. These are data arrival times, not the flow's slacks:
 
-================================= ============= ============
-figure                            today's form  trial
-================================= ============= ============
-cells                             13,734        18,187
-worst path into ``rank_slot_open`` 714.6 ps      780.9 ps
-request inputs to a register      954.6 ps      961.3 ps
-request inputs to ``rank_slot_open`` 868.7 ps    964.8 ps
-================================= ============= ============
+====================================== ============== ============
+figure                                 today's form   trial
+====================================== ============== ============
+cells                                  13,734         18,187
+worst path into ``rank_slot_open``     714.6 ps       780.9 ps
+request inputs to a register           954.6 ps       961.3 ps
+request inputs to ``rank_slot_open``   868.7 ps       964.8 ps
+====================================== ============== ============
 
 The trial lost 66 ps. Timing each half with the other registered showed why:
 the reservation path into the open bits (``outcome_open``, 739.9 ps alone)
