@@ -6,7 +6,7 @@ Buller-SRPE is the SRP initiator and memory-key translation engine of a dual-por
 
 The spine's cell utilization per 5 um bin on the same layout is in `runs/srpe_spine_density.png`.
 
-The design is **not signed off**. The slice of this RTL is signed off in both revisions: its base (run S11, core held to the locked 13,121 um2 outline) gives SIGNOFF PASS with 28 checks from `signoff run signoff/srpe_slice.toml`, and its ECO revision (run E3: 10 ps hold uncertainty, 100 ps slew limit, 2.89% of instances added or moved) gives SIGNOFF PASS with 29 checks from `signoff/srpe_slice_eco.toml`; both are recorded in `runs/signoff.csv`. The top of run T11 (flow of commit 1b5d27a, `make -j3 signoff` from an empty build folder) is closed, routed with no violation, patched by threshold voltage swaps on its extracted wires and streamed to GDS. Its sign-off run meets setup at SS (+1.0 ps) and the top's share of IR drop (1.22% on VDD), and misses hold by 3.4 ps at FF on one functional endpoint, signal slews (282 pins over 150 ps at SS), clock pin slew, port skew (2 registers), register skew and the mutant score (24 of 30), each listed with its figure in `signoff/pending` (`runs/runs.rst`). Those figures are for the RTL before the dispatch change at RTL freeze. The RTL of this commit dispatches greedily (3.984 hits per cycle with random keys in the bench). Its first top (T13) did not route: the global route's congestion passes detoured critical nets (-959.7 ps before repair). With two sites of padding and critical nets routed first on resistance-aware layers, the top of run T14 routed globally with no overflow in 11 passes and 10 minutes and read -52.6 ps before repair and -44.0 ps after it (`runs/top-floorplan.rst`). Its closing step routed it in detail with no violation in 2 h 43 min on 12 threads, and its extracted layout misses setup by 89.0 ps at SS (TNS -11,126.9 ps) with hold at -0.4 ps at FF. The worst paths all lie in the dispatch decision loop, one cycle from the rank registers of `u_req_xbar` through the four ranks' grants back to them, which needs a shallower form in the RTL (`runs/runs.rst`). Its patch, sign-off and the top's ECO are still to come. RTL freeze was declared at commit 5f3b4de; the changes since (the registered gate enables, and the greedy dispatch planned at freeze) carry their reasons in their commits.
+The design is **not signed off**. The slice of this RTL is signed off in both revisions: its base (run S11, core held to the locked 13,121 um2 outline) gives SIGNOFF PASS with 28 checks from `signoff run signoff/srpe_slice.toml`, and its ECO revision (run E3: 10 ps hold uncertainty, 100 ps slew limit, 2.89% of instances added or moved) gives SIGNOFF PASS with 29 checks from `signoff/srpe_slice_eco.toml`; both are recorded in `runs/signoff.csv`. The top of run T11 (flow of commit 1b5d27a, `make -j3 signoff` from an empty build folder) is closed, routed with no violation, patched by threshold voltage swaps on its extracted wires and streamed to GDS. Its sign-off run meets setup at SS (+1.0 ps) and the top's share of IR drop (1.22% on VDD), and misses hold by 3.4 ps at FF on one functional endpoint, signal slews (282 pins over 150 ps at SS), clock pin slew, port skew (2 registers), register skew and the mutant score (24 of 30), each listed with its figure in `signoff/pending` (`runs/runs.rst`). Those figures are for the RTL before the dispatch change at RTL freeze. The RTL of this commit dispatches greedily (3.984 hits per cycle with random keys in the bench). Its first top (T13) did not route: the global route's congestion passes detoured critical nets (-959.7 ps before repair). With two sites of padding and critical nets routed first on resistance-aware layers, the top of run T14 routed globally with no overflow in 11 passes and 10 minutes and read -52.6 ps before repair and -44.0 ps after it (`runs/top-floorplan.rst`). Its closing step routed it in detail with no violation in 2 h 43 min on 12 threads, and its extracted layout misses setup by 89.0 ps at SS (TNS -11,126.9 ps) with hold at -0.4 ps at FF. The worst paths all lie in the dispatch decision loop, one cycle from the rank registers of `u_req_xbar` through the four ranks' grants back to them, which needs a change of the decision's timing in the RTL: a rearrangement within the cycle lost 66 ps on the module alone (`runs/runs.rst`, `runs/dispatch-loop.rst`). Its patch, sign-off and the top's ECO are still to come. RTL freeze was declared at commit 5f3b4de; the changes since (the registered gate enables, and the greedy dispatch planned at freeze) carry their reasons in their commits.
 
 ## Targets and results
 
