@@ -540,3 +540,85 @@ fixed before the next full run.
      - minor
      - Corrected. The 83 pins still fit.
      - floorplan check
+
+Dispatch timing after the first routed top
+------------------------------------------
+
+The first routed top (run T14) missed setup by 89.0 ps in the dispatch loop,
+through the selection of the next credit, reservation and open state by the
+rank that took each slice. The change takes the open bits, credit counts and
+reservations off the loop: a slice opens to the next decision only with a
+credit to spare, and each slice decides its next reservation from registered
+state. One reviewer who had no part in it read only the requirements and the
+changed plan, and worked its cases in the cycle model (hits only, 20,000-cycle
+windows, seeds 1 to 10 for random keys, 300 generated patterns of slices per
+port). The random-key rate held at 3.982 to 3.986 against 3.981 to 3.984
+before, and two to four ports shared one slice to within one request, with
+and without a sweep. The findings were fixed in the plan before the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 40 8 30 19
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 1
+     - The credit test, read as credits not yet reduced by the previous
+       cycle's take plus the returned credit less one, lets one port
+       streaming to a swept slice reach 8 requests outstanding against 7
+       entries by cycle 36.
+     - moderate
+     - The plan states the test on the credits after every earlier
+       decision, as the model and the RTL form it. The model asserts that no
+       request is sent without a credit.
+     - ``tests/test_dispatch_model.py``, every bench run (a lost request
+       fails its port's result check)
+   * - 2
+     - The model's input buffer fill figure peaks at 1 with random keys, so
+       it shows nothing about overflow.
+     - minor
+     - The model asserts on the credit count directly.
+     - ``tests/test_dispatch_model.py``
+   * - 3
+     - Port 0 always sends to slice 2, port 1 to slices 1, 0, 1, port 2 to
+       0, 2 and port 3 to 1, 2. Port 0's younger requests take slice 2 ahead
+       of port 2's oldest, the reservation misjudges one cycle in three, and
+       the total falls from 2.667 to 2.542 per cycle. The longest wait is 17
+       cycles in both forms. Over 300 generated patterns the summed rates
+       were equal.
+     - minor
+     - None needed for the requirement. The plan states the misjudged case.
+       Two fixes lost the random-key rate (3.956 to 3.961 and 3.926 to
+       3.930).
+     - ``tests/test_dispatch_model.py`` (this pattern)
+   * - 4
+     - The spare-credit rule is not free below full rate. With slice 0
+       swept, one pattern falls from 2.334 to 2.251 per cycle and another
+       from 2.283 to 2.106.
+     - minor
+     - The plan says the rule costs nothing only while the slice is taken
+       every cycle. The input buffer stays at 7 entries, since the slice
+       outline is locked and random keys keep their rate.
+     - ``tests/test_dispatch_model.py`` (spare-credit cases)
+   * - 5
+     - Not caused by the change. With random keys and one slice or every
+       slice swept, the ports fall to 3.41 to 3.43 per cycle, in both forms,
+       and do not recover after a 64-cycle sweep. Results pile up at the
+       heads of the receive buffers (15.6 on average against 4.0) and ports
+       sit at their in-flight limit in 14% of cycles.
+     - serious
+     - Open. The cause in the result path is not yet isolated. It does not
+       touch the random-key figure, which is measured without a sweep.
+     - ``tests/test_dispatch_model.py`` (no overflow while swept); a bench
+       run with sweeps is still to come
+   * - 6
+     - Not caused by the change. A port whose lane takes a result one cycle
+       in 16 waits up to 1,152 cycles for a busy slice, because its
+       reservation is dropped at its in-flight limit and its free slot goes
+       to younger requests. No port was kept off for good.
+     - moderate
+     - Open, listed as a known limitation.
+     - none yet

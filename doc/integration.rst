@@ -383,9 +383,9 @@ Other open items:
 * The slice views of T11 were timed with an ideal edge at the data pins. The
   current flow times them at a 90 ps edge and holds every slice data pin to
   it, but that flow's top (run T12) is not closed yet.
-* With keys spread at random, the one-pass dispatch sustains about 3.27
-  requests per cycle at the four ports against four (cycle model, not the
-  RTL).
+* With keys spread at random and sweeps running, the cycle model of the
+  dispatch falls to about 3.42 hits per cycle and does not recover after the
+  sweep (design specification, Known limitations).
 * The engine has 309,696 cells (T11) against an estimate of about 209,000.
 * The build of T11 holds no ECO revision, so ``make handoff-views`` stops on
   it there.

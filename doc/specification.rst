@@ -201,9 +201,14 @@ after another in a rank order. The first port takes its oldest request whose
 slice is open to it. Each later port takes its oldest request whose slice is
 open to it and not yet taken by a port ranked before it, so a port that loses
 its first choice falls back to its next request in the same decision. A slice
-is open to a port when it has a request credit and is not reserved for
-another port. The credit is taken and the slot freed at the end of the
-decision cycle, and the grants are registered. In the next cycle each
+is open to a port when it has a request credit to spare and is not reserved
+for another port. Both are decided in the cycle before, from registered state
+and without that cycle's grants. A slice has a credit to spare when its
+credits after every earlier decision, plus the credit it returns in that
+cycle, less one for the slice that cycle's decision may take, leave at least
+one. The slot is freed at the end of the decision
+cycle, the slices taken are registered and subtracted from their credit
+counts a cycle later, and the grants are registered. In the next cycle each
 granted request is copied from its slot onto its port's bus register, and
 the 4:1 select of its slice's column is registered beside it. The slot can
 take a new request on the same edge that copies it. A request still passes
@@ -217,13 +222,28 @@ cycle does not, since it puts port 0 ahead of port 1 in three cycles of four.
 
 A port whose oldest request loses its slice, for want of a credit or to a
 port ranked before it, reserves that slice, and the slice then opens to that
-port alone until it dispatches there. Each slice grants its reservation
-round robin over the ports that ask. The order sequence alone does not
+port alone until it dispatches there. The order sequence alone does not
 share a slice that runs short of credits, because the cycles in which the
 credit count is zero recur with the slice's own pattern (one slot in 16
-during a sweep) and fall on the same orders. A reservation is dropped when
-its port stops asking, as a port at its limit of translations in flight
-does, so a stalled lane never closes a slice to the other ports. The request
+during a sweep) and fall on the same orders. The ports asking a slice are
+those below their limit whose oldest request names it. Each cycle, each
+slice decides its reservation for the next from registered state, not from
+the grants:
+
+* A reserved slice whose port asks and has the slice open is taken by that
+  port, since its oldest request is ready and no other port may take the
+  slice. The reservation passes round robin over the other asking ports.
+* A reserved slice whose port asks without a credit stays reserved.
+* A reserved slice whose port no longer asks passes round robin over the
+  asking ports, or is freed when none asks, so a stalled lane never closes
+  a slice to the other ports.
+* A free slice open to the first asking port in rank order is expected to go
+  to that port, and is reserved round robin over the other asking ports.
+  Without a credit it is reserved round robin over all asking ports.
+
+The last case misjudges a cycle in which a port ranked before the first
+asker takes the slice with a younger request. The first asker then loses
+without a reservation in that cycle and asks again in the next. The request
 credit counters are 4 bits wide.
 
 The decision is the longest loop at the west end, because every port waits
@@ -241,19 +261,20 @@ same registers, and it is built for depth:
   brings its slice as a number, which is compared with the numbers kept
   beside the slots, because that is shallower on the path from the pins
   than a compare of decoded slices.
-* Each slot also holds whether its slice is open to its port, and whether
-  it is valid with its port below the limit, so a rank starts from two
-  register bits per slot. The open bit is decoded from the slice after the
-  last grant, where it drives one register, rather than before the first
-  rank, where it would drive every case of the rank.
+* Each slot holds one ready bit, set when the slot is valid, its port is
+  below the limit and its slice is open to its port, so a rank starts from
+  one register bit per slot. The open part is formed from registered state
+  in the cycle before, so only the slot's own grant and its port's limit
+  reach the bit after the last rank.
 * Each rank forms its choice for each of the seven cases of the rank above
   it (one of its six slots or none) and selects among them once that grant
   is known, so the chain adds a 7:1 select per rank rather than a full
   choice. The slices taken two or more ranks above are masked at the last
   gates of each choice.
-* The next credit counts, reservations, open bits, in-flight counts and
-  ready are formed for each rank that may take each slice, and for none,
-  ahead of the grants, so a select follows the last grant.
+* The credit counters take the slices taken from a register a cycle late,
+  and the reservations are decided from registered state, so neither waits
+  for the grants. The in-flight counts and ready are formed for both
+  outcomes of their port ahead of the grants.
 * The slot data is not on the loop. It is selected in the next cycle from
   the registered grant.
 
@@ -294,6 +315,37 @@ figures by tens of picoseconds. Holding the candidate bits a second time in
 the other polarity, to halve their load, gave -90.4 ps placed and +27.5 ps
 after repair.
 
+These estimates were of the first form, in which the open bits, credit
+counts and reservations were selected by the rank that took each slice after
+the last grant. After detailed routing of the top (run T14) that loop read
+-89.0 ps, with the credit counters at -69.8 ps and the reservation pointers
+at -73.7 ps, and no skew can help a loop whose registers launch and capture
+each other. The open bits, credit counts and reservations were then taken
+off the loop as described above. Both forms were synthesized alone with the
+top's recipe and timed with ideal clocks and no wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first form
+     - built
+   * - cells
+     - 13,734
+     - 12,484
+   * - worst register to register arrival
+     - 718.3 ps (a live bit to a reservation pointer)
+     - 639.9 ps (a live bit to a ready bit, through the reservations)
+   * - worst slack into the credit counters
+     - 212.2 ps
+     - 687.7 ps
+   * - worst slack into the live bits
+     - 243.8 ps
+     - 317.0 ps
+
+The longest path of the built form no longer passes a grant, so it is not a
+loop with the decision.
+
 Results
 ~~~~~~~
 
@@ -329,7 +381,10 @@ cycle only if it holds at least one credit for every cycle of its loop.
   decision takes the credit, the port bus register is loaded, the entry is
   written again, and the new request can enter S1 in the next cycle. The
   input buffer holds 7 entries, one more than the loop, so the second
-  dispatch cycle cost one entry.
+  dispatch cycle cost one entry. A slice taken in every cycle never has a
+  credit held back by the spare-credit rule of the dispatch, so the rule
+  costs nothing at full rate. It holds one back only after a cycle in which
+  the slice was not taken.
 * Result loop, 8 cycles. The result credit is taken when the request enters
   S1 (cycle 5 above). The result reaches the receive buffer in cycle 10 and
   leaves it in cycle 11, when ``res_credit`` is sent. The slice counts the
@@ -362,10 +417,11 @@ sweep or command takes a slot. With the sweep slot reserved, the worst case
 under a running sweep is 15 hits in 16 cycles. The four ports sustain four
 per cycle when their keys spread over the slices.
 
-With keys spread at random the ports take 3.984 hits per cycle in the
+With keys spread at random the ports take 3.983 hits per cycle in the
 testbench (run ``random_keys``), and the cycle model of the dispatch gives
 3.98 over 20,000 cycles, against 3.26 for the one-pass dispatch it
-replaced. The model also shows ports that share one slice, with or without
+replaced. The first built form, with exact credits and reservations taken
+from the grants, gave 3.984 in the testbench. The model also shows ports that share one slice, with or without
 a running sweep, getting equal shares to within one request.
 
 Miss path
@@ -1554,6 +1610,14 @@ Known limitations
   waits for that port.
 * A port with 13 translations in flight dispatches nothing, so a port with
   13 misses waiting on walks sends no hits until one completes.
+* With random keys and sweeps running, the cycle model of the dispatch and
+  result paths falls to 3.41 to 3.43 hits per cycle and does not recover
+  after the sweep ends. Results wait at the heads of the receive buffers and
+  ports sit at their in-flight limit. The cause is not yet isolated, and no
+  bench run covers it.
+* A port whose lane takes results slowly drops its reservation at its
+  in-flight limit, so in the cycle model such a port waited up to 1,152
+  cycles for a slice that three streaming ports kept busy.
 * A failed WRITE_DESC or INVALIDATE_KEY may still have taken effect, which
   the interface allows.
 * A management broadcast driven in the cycle the core reset reaches ``mgmt``

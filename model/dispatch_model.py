@@ -24,6 +24,8 @@ class Design:
     greedy: bool
     reserve_on_loss: bool        # else only when the slice has no credit
     rank_order: str              # "rotation" or "sequence"
+    credit_spare: bool = False   # a slice opens only with a credit left if the decision before takes it
+    reservation: str = "grants"  # formed from the "grants", from the registered "state", or "lagged" a cycle
 
 
 # The one-pass dispatch that the greedy one replaced.
@@ -31,10 +33,17 @@ ONE_PASS = Design(places=5, ready_limit=5, ready_counts_offer=True, bus_cycles=1
                   input_buffer=6, in_flight=12, greedy=False, reserve_on_loss=False,
                   rank_order="rotation")
 
-# The greedy dispatch with its decision and bus copy in separate cycles.
+# The greedy dispatch with its decision and bus copy in separate cycles, its
+# open bits and reservations formed without the grants.
 GREEDY = Design(places=6, ready_limit=5, ready_counts_offer=False, bus_cycles=2,
                 input_buffer=7, in_flight=13, greedy=True, reserve_on_loss=True,
-                rank_order="sequence")
+                rank_order="sequence", credit_spare=True, reservation="state")
+
+# The same with exact credits and reservations taken from the grants, as
+# first built.
+GREEDY_FROM_GRANTS = Design(places=6, ready_limit=5, ready_counts_offer=False, bus_cycles=2,
+                            input_buffer=7, in_flight=13, greedy=True, reserve_on_loss=True,
+                            rank_order="sequence")
 
 
 def rank_orders(cycles):
@@ -82,6 +91,8 @@ class Engine:
         self.request_credit = [design.input_buffer] * SLICES
         self.reserved = [None] * SLICES
         self.reserve_pointer = [0] * SLICES
+        self.open_reserved = [None] * SLICES     # the reservations that the open bits see
+        self.taken_last = set()
 
         # slices
         self.input_buffer = [deque() for _ in range(SLICES)]
@@ -115,8 +126,11 @@ class Engine:
         return sorted(slots, key=lambda e: self.slot_age[port][e])
 
     def open_to(self, slice_, port):
-        owner = self.reserved[slice_]
-        return self.request_credit[slice_] > 0 and owner in (None, port)
+        owner = self.open_reserved[slice_]
+        credit = self.request_credit[slice_]
+        if self.design.credit_spare and slice_ not in self.taken_last:
+            credit -= 1
+        return credit > 0 and owner in (None, port)
 
     # DECISION
     def decide_greedy(self, order, active):
@@ -144,6 +158,25 @@ class Engine:
                         best[slice_] = (port, e)
                     break
         return {port: e for port, e in best.values()}
+
+    def reserve_from_state(self, oldest, order):
+        # Only the reserved port can take a reserved slice, and it does when
+        # the slice is open to it. A free slice open to the first asking port
+        # is expected to go to that port.
+        for s in range(SLICES):
+            asking = [p for p in order if oldest[p] == s]
+            owner = self.reserved[s]
+            others = set(asking)
+            if owner is not None and owner in asking:
+                if not self.open_to(s, owner):
+                    continue
+                others.discard(owner)
+            elif owner is None and asking and self.open_to(s, asking[0]):
+                others.discard(asking[0])
+            winner = round_robin(others, self.reserve_pointer[s])
+            self.reserved[s] = winner
+            if winner is not None:
+                self.reserve_pointer[s] = (winner + 1) % PORTS
 
     def reserve(self, oldest, grants):
         # oldest[p]: slice of the oldest request of a port that may dispatch
@@ -189,12 +222,19 @@ class Engine:
             grants = self.decide_greedy(order, active)
         else:
             grants = self.decide_one_pass(order, active)
-        self.reserve(oldest, grants)
+        seen = list(self.reserved)
+        if design.reservation == "state":
+            self.reserve_from_state(oldest, order)
+        else:
+            self.reserve(oldest, grants)
+        self.open_reserved = seen if design.reservation == "lagged" else list(self.reserved)
+        self.taken_last = {self.slot_slice[p][e] for p, e in grants.items()}
         self.grant_log.append(tuple(sorted(grants)))
 
         for port, e in grants.items():
             slice_ = self.slot_slice[port][e]
             self.request_credit[slice_] -= 1
+            assert self.request_credit[slice_] >= 0, "request sent without a credit"
             self.slot_slice[port][e] = None
             self.in_flight[port] += 1
             self.most_in_flight = max(self.most_in_flight, self.in_flight[port])

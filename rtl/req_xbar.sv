@@ -134,35 +134,32 @@ module req_xbar
 
   // SLOT STATE BY RANK
   // Each port's slots are held here again in the rank position the port has
-  // in the cycle ahead, with their slices, their age order, which slots of
-  // every pair of ranks name the same slice, and whether each slot's slice
-  // is open to its port. A rank's candidates are then two register bits per
-  // slot, and the open bit is decoded after the last grant, where it has a
-  // single load, rather than before the first, where it has many.
+  // in the cycle ahead, with their slices, their age order, and which slots
+  // of every pair of ranks name the same slice. A rank's candidates are one
+  // register bit per slot, live and with its slice open, formed from
+  // registered state only, so no grant reaches it other than the slot's own.
   logic [SLOTS-1:0]       rank_valid [PORTS];
   logic [SLOTS-1:0]       rank_live [PORTS];        // valid, and the port below its limit
+  logic [SLOTS-1:0]       rank_ready [PORTS];       // live, and the slot's slice open to its port
   logic [SLICES-1:0]      rank_target [PORTS][SLOTS];
   logic [2:0]             rank_slice [PORTS][SLOTS];   // the slice again as a number
   logic [AGE_BITS-1:0]    rank_age [PORTS];
   logic [SLOTS*SLOTS-1:0] rank_same [RANK_PAIRS];   // bit SLOTS*f+e: slot f of the upper rank, slot e of the lower
-  logic [SLOTS-1:0]       rank_slot_open [PORTS];   // the slot's slice is open to its port
 
   // CREDITS
-  // A returned credit arrives late from the slice, so whether a credit is
-  // left after the cycle is formed with it at the last gate.
-  logic [CREDIT_BITS-1:0] credit_count [SLICES];
-  logic [CREDIT_BITS-1:0] credit_more [SLICES];
-  logic [CREDIT_BITS-1:0] credit_less [SLICES];
-  logic [SLICES-1:0]      credit_if_kept;
-  logic [SLICES-1:0]      credit_if_taken;
+  // The slices taken are registered and subtracted a cycle late, so the
+  // counter and the open bits load without the grants. A slice opens to the
+  // next decision only if a credit would be left after this one took it.
+  logic [CREDIT_BITS-1:0] credit_count [SLICES];     // before the previous cycle's take
+  logic [SLICES-1:0]      taken_last;
+  logic [CREDIT_BITS-1:0] credit_now [SLICES];
+  logic [SLICES-1:0]      credit_spare;
   logic [SLICES-1:0]      announced;
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      credit_more[s] = credit_count[s] + CREDIT_BITS'(slice_req_credit[s]);
-      credit_less[s] = credit_more[s] - CREDIT_BITS'(1);
-      credit_if_kept[s] = (credit_count[s] != '0) | slice_req_credit[s];
-      credit_if_taken[s] = (credit_count[s] > CREDIT_BITS'(1)) | ((credit_count[s] == CREDIT_BITS'(1)) & slice_req_credit[s]);
+      credit_now[s] = credit_count[s] - CREDIT_BITS'(taken_last[s]);
+      credit_spare[s] = (credit_now[s] > CREDIT_BITS'(1)) | ((credit_now[s] == CREDIT_BITS'(1)) & slice_req_credit[s]);
     end
   end
 
@@ -181,7 +178,7 @@ module req_xbar
 
   always_comb begin
     for (int k = 0; k < PORTS; k++) begin
-      ready_slot[k] = rank_live[k] & rank_slot_open[k];
+      ready_slot[k] = rank_ready[k];
       blocked[k] = '0;
       for (int c = 0; c < CASES; c++) begin
         shut[k][c] = '0;
@@ -225,78 +222,84 @@ module req_xbar
     end
   end
 
-  // SLICES TAKEN
-  logic [SLICES-1:0] took [PORTS];
+  // RESERVATIONS
+  // A port whose oldest request does not dispatch reserves its slice, which
+  // then opens to that port alone until it dispatches there. Each slice
+  // grants its reservation round robin over the ports that ask, and drops it
+  // when its port stops asking, as a port at its limit does. The outcome is
+  // decided from registered state, not from the grants: a reserved slice
+  // open to its asking port is taken by it, and a free slice open to the
+  // first asking rank is taken by that rank.
+  logic [SLOTS-1:0]  first [PORTS];              // oldest slot of each rank that may dispatch
+  logic [SLICES-1:0] first_slice [PORTS];        // slice of that slot, or none
+  logic [PORTS-1:0]  first_open;
+  logic [PORTS-1:0]  asking [SLICES];            // ports whose oldest request names the slice
+  logic [PORTS-1:0]  leader [SLICES];            // first asking rank, one-hot
+  logic [SLICES-1:0] reserve_valid;
+  logic [PORTS-1:0]  reserve_port [SLICES];      // one-hot
+  logic [1:0]        reserve_pointer [SLICES];
+  logic [PORTS-1:0]  taker [SLICES];             // port expected to take the slice, or none
+  logic [SLICES-1:0] keep;
+  logic [PORTS-1:0]  ask [SLICES];
+  logic [PORTS-1:0]  winner [SLICES];
+  logic [SLICES-1:0] reserve_valid_next;
+  logic [PORTS-1:0]  reserve_port_next [SLICES];
+  logic [1:0]        reserve_pointer_next [SLICES];
+  logic [SLICES-1:0] open_next [PORTS];          // by next rank
 
   always_comb begin
+    for (int k = 0; k < PORTS; k++) begin
+      first[k] = oldest(rank_live[k], rank_age[k]);
+      first_open[k] = |(first[k] & rank_ready[k]);
+      first_slice[k] = '0;
+      for (int e = 0; e < SLOTS; e++) begin
+        first_slice[k] = first_slice[k] | ({SLICES{first[k][e]}} & rank_target[k][e]);
+      end
+    end
+
+    for (int s = 0; s < SLICES; s++) begin
+      asking[s] = '0;
+      leader[s] = '0;
+      taker[s] = '0;
+      for (int k = 0; k < PORTS; k++) begin
+        asking[s] = asking[s] | ({PORTS{first_slice[k][s]}} & rank_port[k]);
+        leader[s][k] = first_slice[k][s];
+        for (int j = 0; j < k; j++) begin
+          leader[s][k] = leader[s][k] & ~first_slice[j][s];
+        end
+        if (reserve_valid[s]) begin
+          taker[s] = taker[s] | ({PORTS{first_slice[k][s] & first_open[k]}} & rank_port[k] & reserve_port[s]);
+        end else begin
+          taker[s] = taker[s] | ({PORTS{leader[s][k] & first_open[k]}} & rank_port[k]);
+        end
+      end
+
+      keep[s] = reserve_valid[s] & |(asking[s] & reserve_port[s]) & ~|taker[s];
+      ask[s] = asking[s] & ~taker[s];
+      winner[s] = round_robin(ask[s], reserve_pointer[s]);
+      reserve_valid_next[s] = keep[s] | |ask[s];
+      reserve_port_next[s] = keep[s] ? reserve_port[s] : winner[s];
+      reserve_pointer_next[s] = (keep[s] || ask[s] == '0) ? reserve_pointer[s] : port_index(winner[s]) + 2'd1;
+      for (int k = 0; k < PORTS; k++) begin
+        open_next[k][s] = credit_spare[s] & (~reserve_valid_next[s] | |(reserve_port_next[s] & next_port[k]));
+      end
+    end
+  end
+
+  // SLICES TAKEN
+  logic [SLICES-1:0] took [PORTS];
+  logic [SLICES-1:0] taken;
+
+  always_comb begin
+    taken = '0;
     for (int k = 0; k < PORTS; k++) begin
       took[k] = '0;
       for (int e = 0; e < SLOTS; e++) begin
         took[k] = took[k] | ({SLICES{grant[k][e]}} & rank_target[k][e]);
       end
+      taken = taken | took[k];
     end
   end
-
-  // RESERVATIONS
-  // A port whose oldest request does not dispatch reserves its slice, which
-  // then opens to that port alone until it dispatches there. Each slice
-  // grants its reservation round robin over the ports that ask, and drops it
-  // when its port stops asking, as a port at its limit of translations in
-  // flight does. The state after the cycle is formed for each port that may
-  // take the slice, and for none, before the grants are known.
-  logic [SLOTS-1:0]  first [PORTS];              // oldest slot of each rank that may dispatch
-  logic [PORTS-1:0]  asking [SLICES];            // ports whose oldest request names the slice
-  logic [SLICES-1:0] reserve_valid;
-  logic [PORTS-1:0]  reserve_port [SLICES];      // one-hot
-  logic [1:0]        reserve_pointer [SLICES];
-
-  // outcome by the rank that takes the slice, or none
-  logic [PORTS-1:0]  ask [SLICES][PORTS+1];
-  logic              keep [SLICES][PORTS+1];
-  logic [PORTS-1:0]  winner [SLICES][PORTS+1];
-  logic              credit_left [SLICES][PORTS+1];
-  logic              outcome_valid [SLICES][PORTS+1];
-  logic [PORTS-1:0]  outcome_port [SLICES][PORTS+1];
-  logic [1:0]        outcome_pointer [SLICES][PORTS+1];
-  logic [SLICES-1:0] outcome_open [PORTS][PORTS+1];   // by next rank
-
-  always_comb begin
-    for (int k = 0; k < PORTS; k++) begin
-      first[k] = oldest(rank_live[k], rank_age[k]);
-    end
-
-    for (int s = 0; s < SLICES; s++) begin
-      asking[s] = '0;
-      for (int k = 0; k < PORTS; k++) begin
-        for (int e = 0; e < SLOTS; e++) begin
-          asking[s] = asking[s] | ({PORTS{first[k][e] & rank_target[k][e][s]}} & rank_port[k]);
-        end
-      end
-
-      for (int x = 0; x <= PORTS; x++) begin
-        if (x < PORTS) begin
-          ask[s][x] = asking[s] & ~rank_port[x];
-          keep[s][x] = 1'b0;
-          credit_left[s][x] = credit_if_taken[s];
-        end else begin
-          ask[s][x] = asking[s];
-          keep[s][x] = reserve_valid[s] & |(asking[s] & reserve_port[s]);
-          credit_left[s][x] = credit_if_kept[s];
-        end
-        winner[s][x] = round_robin(ask[s][x], reserve_pointer[s]);
-
-        outcome_valid[s][x] = keep[s][x] | |ask[s][x];
-        outcome_port[s][x] = keep[s][x] ? reserve_port[s] : winner[s][x];
-        outcome_pointer[s][x] = (keep[s][x] || ask[s][x] == '0) ? reserve_pointer[s] : port_index(winner[s][x]) + 2'd1;
-        for (int k = 0; k < PORTS; k++) begin
-          outcome_open[k][x][s] = credit_left[s][x] & (~outcome_valid[s][x] | |(outcome_port[s][x] & next_port[k]));
-        end
-      end
-    end
-  end
-
-  // The rank that took each slice selects its outcome, the last rank last.
-  logic [SLICES-1:0] open_next [PORTS];
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -305,39 +308,20 @@ module req_xbar
         reserve_port[s] <= '0;
         reserve_pointer[s] <= '0;
       end
+      taken_last <= '0;
       reserve_valid <= '0;
       announced <= '0;
       slices_ready <= 1'b0;
     end else begin
       for (int s = 0; s < SLICES; s++) begin
-        credit_count[s] <= credit_more[s];
-        reserve_valid[s] <= outcome_valid[s][PORTS];
-        reserve_port[s] <= outcome_port[s][PORTS];
-        reserve_pointer[s] <= outcome_pointer[s][PORTS];
-        for (int k = 0; k < PORTS; k++) begin
-          if (took[k][s]) begin
-            credit_count[s] <= credit_less[s];
-            reserve_valid[s] <= outcome_valid[s][k];
-            reserve_port[s] <= outcome_port[s][k];
-            reserve_pointer[s] <= outcome_pointer[s][k];
-          end
-        end
+        credit_count[s] <= credit_now[s] + CREDIT_BITS'(slice_req_credit[s]);
+        reserve_port[s] <= reserve_port_next[s];
+        reserve_pointer[s] <= reserve_pointer_next[s];
       end
+      taken_last <= taken;
+      reserve_valid <= reserve_valid_next;
       announced <= announced | slice_req_credit;
       slices_ready <= &announced;
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < PORTS; k++) begin
-      for (int s = 0; s < SLICES; s++) begin
-        open_next[k][s] = outcome_open[k][PORTS][s];
-        for (int x = 0; x < PORTS; x++) begin
-          if (took[x][s]) begin
-            open_next[k][s] = outcome_open[k][x][s];
-          end
-        end
-      end
     end
   end
 
@@ -387,14 +371,14 @@ module req_xbar
       for (int k = 0; k < PORTS; k++) begin
         rank_valid[k] <= '0;
         rank_live[k] <= '0;
-        rank_slot_open[k] <= '0;
+        rank_ready[k] <= '0;
       end
     end else begin
       for (int k = 0; k < PORTS; k++) begin
         rank_valid[k] <= valid_next[k];
         rank_live[k] <= valid_next[k] & ~{SLOTS{limit_next[k]}};
         for (int e = 0; e < SLOTS; e++) begin
-          rank_slot_open[k][e] <= |(target_next[k][e] & open_next[k]);
+          rank_ready[k][e] <= valid_next[k][e] & ~limit_next[k] & |(target_next[k][e] & open_next[k]);
         end
       end
     end

@@ -7,7 +7,7 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
-from dispatch_model import GREEDY, ONE_PASS, PORTS, Engine, rank_orders  # noqa: E402
+from dispatch_model import GREEDY, GREEDY_FROM_GRANTS, ONE_PASS, PORTS, Engine, rank_orders  # noqa: E402
 
 WINDOW = 20000
 SWEPT = 15 / 16
@@ -51,12 +51,32 @@ def test_greedy_dispatch_with_random_keys(seed):
     assert min(window.latencies) == 11
 
 
+@pytest.mark.parametrize("seed", [1, 2, 3])
+def test_open_bits_without_grants_keep_the_random_key_rate(seed):
+    built = Engine(GREEDY_FROM_GRANTS, ["random"] * PORTS, seed=seed).run(WINDOW)
+    window = Engine(GREEDY, ["random"] * PORTS, seed=seed).run(WINDOW)
+    assert window.rate >= built.rate - 0.002
+
+
 def test_keys_kept_apart_give_four_per_cycle():
     window = Engine(GREEDY, [[0, 1], [2, 3], [4, 5], [6, 7]]).run(WINDOW)
     assert window.rate == 4.0
 
 
 # ONE SLICE
+@pytest.mark.parametrize("entries", [6, 7])
+def test_spare_credit_rule_keeps_one_slice_at_full_rate(entries):
+    design = dataclasses.replace(GREEDY, input_buffer=entries)
+    window = Engine(design, stream({0})).run(WINDOW)
+    assert window.rate == 1.0
+
+
+def test_spare_credit_rule_holds_a_credit_back_below_full_rate():
+    exact = dataclasses.replace(GREEDY_FROM_GRANTS, input_buffer=5)
+    spare = dataclasses.replace(GREEDY, input_buffer=5)
+    assert Engine(spare, stream({0})).run(WINDOW).rate < Engine(exact, stream({0})).run(WINDOW).rate
+
+
 @pytest.mark.parametrize("design, latency", [(GREEDY, 11), (ONE_PASS, 10)])
 def test_one_port_streams_to_one_slice(design, latency):
     window = Engine(design, stream({0})).run(WINDOW)
@@ -78,12 +98,40 @@ def test_ports_share_a_slice_under_a_sweep_equally(ports):
     assert window.spread(ports) <= 1
 
 
+def test_reservations_seen_a_cycle_late_share_a_swept_slice_unequally():
+    design = dataclasses.replace(GREEDY_FROM_GRANTS, reservation="lagged")
+    ports = {0, 1}
+    window = Engine(design, stream(ports), sweep=[0]).run(WINDOW)
+    assert window.spread(ports) > WINDOW // 100
+    assert Engine(design, ["random"] * PORTS, seed=1).run(WINDOW).rate < 3.96
+
+
 def test_reserving_only_without_credit_shares_a_swept_slice_unequally():
-    design = dataclasses.replace(GREEDY, reserve_on_loss=False)
+    design = dataclasses.replace(GREEDY_FROM_GRANTS, reserve_on_loss=False)
     ports = {0, 1, 2, 3}
     window = Engine(design, stream(ports), sweep=[0]).run(WINDOW)
     assert window.rate == SWEPT
     assert window.spread(ports) > WINDOW // 100
+
+
+# FALLBACK AHEAD OF THE FIRST ASKER
+# Port 0's requests keep taking slice 2, which port 2's oldest request also
+# names, so the reservation decided from registered state misjudges one
+# cycle in three. The ports still all move.
+def test_fallback_ahead_of_the_first_asker():
+    dest = [2, [1, 0, 1], [0, 2], [1, 2]]
+    built = Engine(GREEDY_FROM_GRANTS, dest).run(WINDOW)
+    window = Engine(GREEDY, dest).run(WINDOW)
+    assert window.rate > 0.95 * built.rate
+    assert min(window.per_port) > WINDOW // 4
+
+
+# SWEEP WITH RANDOM KEYS
+@pytest.mark.parametrize("design", [GREEDY, GREEDY_FROM_GRANTS])
+def test_swept_slices_never_overflow(design):
+    engine = Engine(design, ["random"] * PORTS, seed=1, sweep=range(8))
+    engine.run(WINDOW)
+    assert engine.most_in_flight <= design.in_flight
 
 
 # STALLED LANE
