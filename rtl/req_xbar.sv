@@ -147,18 +147,19 @@ module req_xbar
   logic [SLOTS*SLOTS-1:0] rank_same [RANK_PAIRS];   // bit SLOTS*f+e: slot f of the upper rank, slot e of the lower
 
   // CREDITS
-  // The slices taken are registered and subtracted a cycle late, so the
-  // counter and the open bits load without the grants. A slice opens to the
-  // next decision only if a credit would be left after this one took it.
+  // A slice's credit is taken a cycle late, from the slice that the port
+  // buses copy to, so the counter and the open bits load without the
+  // grants. A slice opens to the next decision only if a credit would be
+  // left after this one took it.
   logic [CREDIT_BITS-1:0] credit_count [SLICES];     // before the previous cycle's take
-  logic [SLICES-1:0]      taken_last;
+  logic [SLICES-1:0]      bus_slice [PORTS];         // slice taken by each port in the previous cycle
   logic [CREDIT_BITS-1:0] credit_now [SLICES];
   logic [SLICES-1:0]      credit_spare;
   logic [SLICES-1:0]      announced;
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      credit_now[s] = credit_count[s] - CREDIT_BITS'(taken_last[s]);
+      credit_now[s] = credit_count[s] - CREDIT_BITS'(bus_slice[0][s] | bus_slice[1][s] | bus_slice[2][s] | bus_slice[3][s]);
       credit_spare[s] = (credit_now[s] > CREDIT_BITS'(1)) | ((credit_now[s] == CREDIT_BITS'(1)) & slice_req_credit[s]);
     end
   end
@@ -286,21 +287,6 @@ module req_xbar
     end
   end
 
-  // SLICES TAKEN
-  logic [SLICES-1:0] took [PORTS];
-  logic [SLICES-1:0] taken;
-
-  always_comb begin
-    taken = '0;
-    for (int k = 0; k < PORTS; k++) begin
-      took[k] = '0;
-      for (int e = 0; e < SLOTS; e++) begin
-        took[k] = took[k] | ({SLICES{grant[k][e]}} & rank_target[k][e]);
-      end
-      taken = taken | took[k];
-    end
-  end
-
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       for (int s = 0; s < SLICES; s++) begin
@@ -308,7 +294,6 @@ module req_xbar
         reserve_port[s] <= '0;
         reserve_pointer[s] <= '0;
       end
-      taken_last <= '0;
       reserve_valid <= '0;
       announced <= '0;
       slices_ready <= 1'b0;
@@ -318,7 +303,6 @@ module req_xbar
         reserve_port[s] <= reserve_port_next[s];
         reserve_pointer[s] <= reserve_pointer_next[s];
       end
-      taken_last <= taken;
       reserve_valid <= reserve_valid_next;
       announced <= announced | slice_req_credit;
       slices_ready <= &announced;
@@ -458,7 +442,6 @@ module req_xbar
   logic [127:0]      bus_data [PORTS];
   logic [PORTS-1:0]  bus_select [SLICES];   // one-hot port for each slice
   logic [SLICES-1:0] bus_valid;
-  logic [SLICES-1:0] bus_slice [PORTS];
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
