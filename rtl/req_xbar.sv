@@ -322,6 +322,8 @@ module req_xbar
   logic [1:0]        limit_if [PORTS];          // {if granted, if not} of the port at each rank
   logic [SLOTS-1:0]  valid_next [PORTS];
   logic [PORTS-1:0]  limit_next;
+  logic [SLOTS-1:0]  held_ready [PORTS];        // ready bit of each slot that is not written
+  logic [PORTS-1:0]  arriving_open;             // slice of the request written is open
 
   always_comb begin
     for (int k = 0; k < PORTS; k++) begin
@@ -348,6 +350,15 @@ module req_xbar
       valid_next[k] = (rank_valid[moved[k]] & ~grant[moved[k]]) | write_next[k];
       limit_next[k] = granted[moved[k]] ? limit_if[moved[k]][1] : limit_if[moved[k]][0];
     end
+
+    // The write strobe comes last from the pins, so the ready bit is formed
+    // for a written slot and for a held one and the strobe selects.
+    for (int k = 0; k < PORTS; k++) begin
+      arriving_open[k] = |(arriving_next[k] & open_next[k]);
+      for (int e = 0; e < SLOTS; e++) begin
+        held_ready[k][e] = rank_valid[moved[k]][e] & ~grant[moved[k]][e] & |(held_target[k][e] & open_next[k]);
+      end
+    end
   end
 
   always_ff @(posedge core_clk) begin
@@ -362,7 +373,7 @@ module req_xbar
         rank_valid[k] <= valid_next[k];
         rank_live[k] <= valid_next[k] & ~{SLOTS{limit_next[k]}};
         for (int e = 0; e < SLOTS; e++) begin
-          rank_ready[k][e] <= valid_next[k][e] & ~limit_next[k] & |(target_next[k][e] & open_next[k]);
+          rank_ready[k][e] <= (write_next[k][e] ? arriving_open[k] : held_ready[k][e]) & ~limit_next[k];
         end
       end
     end
