@@ -360,10 +360,13 @@ head is the output register. A port at the limit proposes nothing. Every
 result therefore has a place waiting in its port, and a stalled lane never
 leaves results in the receive buffers, where they would hold result credits
 that every port needs. A result goes straight into the output register when
-nothing is queued ahead of it, so the queue adds no latency. A hit at full
-rate is counted at the decisions of the 10 cycles from its grant to its
-acceptance, so a port streaming one hit per cycle needs a limit of 11, and 13
-keeps two places spare, as 12 did before the dispatch took a second cycle.
+nothing is queued ahead of it, so the queue adds no latency. The limit for
+the next decision is formed from the registered count alone, so a result that
+the lane accepts frees its place one decision later, and the lane's ready
+never reaches the dispatch within a cycle. A hit at full rate is therefore
+counted at the decisions of the 11 cycles from its grant to the cycle after
+its acceptance, so a port streaming one hit per cycle needs a limit of 12,
+and 13 keeps one place spare.
 
 ``res_pending`` is formed from the valid bits of the receive buffers and the
 port result queues, so it is exact. A result counts from the cycle after it

@@ -26,6 +26,7 @@ class Design:
     rank_order: str              # "rotation" or "sequence"
     credit_spare: bool = False   # a slice opens only with a credit left if the decision before takes it
     reservation: str = "grants"  # formed from the "grants", from the registered "state", or "lagged" a cycle
+    limit_lag: bool = False      # a result accepted by the lane frees its place a decision later
 
 
 # The one-pass dispatch that the greedy one replaced.
@@ -37,7 +38,8 @@ ONE_PASS = Design(places=5, ready_limit=5, ready_counts_offer=True, bus_cycles=1
 # open bits and reservations formed without the grants.
 GREEDY = Design(places=6, ready_limit=5, ready_counts_offer=False, bus_cycles=2,
                 input_buffer=7, in_flight=13, greedy=True, reserve_on_loss=True,
-                rank_order="sequence", credit_spare=True, reservation="state")
+                rank_order="sequence", credit_spare=True, reservation="state",
+                limit_lag=True)
 
 # The same with exact credits and reservations taken from the grants, as
 # first built.
@@ -106,6 +108,7 @@ class Engine:
         self.latencies = []
         self.grant_log = []
         self.most_in_flight = 0
+        self.accepted_last = [0] * PORTS
         self.most_buffered = 0
 
     def later(self, cycle, action):
@@ -210,7 +213,9 @@ class Engine:
         order = next(self.orders)
         if design.rank_order == "rotation":
             order = tuple((cycle + place) % PORTS for place in range(PORTS))
-        active = [p for p in range(PORTS) if self.in_flight[p] < design.in_flight]
+        counted = [self.in_flight[p] + (self.accepted_last[p] if design.limit_lag else 0) for p in range(PORTS)]
+        active = [p for p in range(PORTS) if counted[p] < design.in_flight]
+        self.accepted_last = [0] * PORTS
         held = [sum(s is not None for s in self.slot_slice[p]) for p in range(PORTS)]
         oldest = [None] * PORTS
         for p in active:
@@ -277,6 +282,7 @@ class Engine:
             if queue and queue[0][0] < cycle and not stalled:
                 _, accepted = queue.popleft()
                 self.in_flight[port] -= 1
+                self.accepted_last[port] += 1
                 self.returned[port] += 1
                 self.latencies.append(cycle - accepted)
                 if self.first_return[port] is None:

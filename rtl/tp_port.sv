@@ -120,10 +120,10 @@ module tp_port
   assign count_if_granted = accepted ? outstanding : outstanding + COUNT_BITS'(1);
   assign count_if_held = accepted ? outstanding - COUNT_BITS'(1) : outstanding;
 
-  // The lane's ready comes late from the pins, so it only selects.
-  assign request_limit = {accepted ? (outstanding == COUNT_BITS'(PORT_OUTSTANDING))
-                                   : (outstanding == COUNT_BITS'(PORT_OUTSTANDING - 1)),
-                          ~accepted & (outstanding == COUNT_BITS'(PORT_OUTSTANDING))};
+  // The lane's ready is left out of the limit, so a result accepted in this
+  // cycle frees its place a decision later and no pin reaches the dispatch.
+  assign request_limit = {outstanding >= COUNT_BITS'(PORT_OUTSTANDING - 1),
+                          outstanding == COUNT_BITS'(PORT_OUTSTANDING)};
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
