@@ -60,3 +60,80 @@ rearrangement inside the cycle does not close that. The next step is a
 change of the decision's timing, for example taking the reservation state
 one cycle earlier, which changes the architecture and is reviewed before
 its RTL is written.
+
+The change: open bits, credits and reservations off the loop
+-------------------------------------------------------------
+
+We measured the extracted layout of T14 by endpoint group inside
+``u_req_xbar`` (setup slack at SS, before the patch):
+
+=========================== ========= ===============================
+registers                   worst     reached from
+=========================== ========= ===============================
+``rank_slot_open``          -89.0 ps  the grants (the loop)
+``reserve_pointer``         -73.7 ps  the grants
+``credit_count``            -69.8 ps  the grants
+``reserve_port``            -61.9 ps  the grants
+``rank_same``               -42.9 ps  the lane inputs
+``rank_live``               -28.7 ps  the grants
+``rank_slice``              -23.5 ps  the lane inputs
+=========================== ========= ===============================
+
+So the loop's tail after the last grant, not the decision alone, is what
+missed. The design specification (Dispatch) now forms the open bits, the
+credit counts and the reservations from registered state only: a slice opens
+to the next decision only with a credit to spare, the credit of the slice
+taken is subtracted a cycle late, and each slice decides its next
+reservation from the asking ports and the registered open bits. The change
+was reviewed before its RTL (design review, Dispatch timing after the first
+routed top). On the module alone, with the recipe above:
+
+====================================== ============== ============
+figure                                 first form     built
+====================================== ============== ============
+cells                                  13,734         12,484
+worst register to register arrival     718.3 ps       639.9 ps
+worst slack into ``credit_count``      212.2 ps       687.7 ps
+worst slack into ``rank_live``         243.8 ps       317.0 ps
+====================================== ============== ============
+
+The longest path of the built form runs from a live bit through the
+reservations into a ready bit, and no longer passes a grant.
+
+Run T15 took this RTL through the top's flow of commit 12e698a on slice S11
+(the stages' own logs and reports):
+
+======================= ============ ============= =========================
+stage                   setup WNS    TNS           worst endpoints
+======================= ============ ============= =========================
+placement               -15.7 ps     -42.9 ps      a scan output port
+tree                    -51.9 ps     -3,680.0 ps   lane inputs into ready bits
+global route, unrepaired -73.0 ps    n/r           ``u_res_xbar`` offers
+global route, repaired  -24.7 ps     -468.3 ps     lane inputs into ready bits
+======================= ============ ============= =========================
+
+T14 read -50.9 ps at its tree and -44.0 ps (TNS -1,799.1 ps) after the same
+repair. Every one of the 20 worst paths of T15's repaired global route starts
+at a lane input: 19 at ``tp3_res_ready``, through the port's count of
+translations in flight and the rank's limit into the live and ready bits
+(-24.7 ps), and one at ``tp2_req_valid``, through the port's slot write
+strobe and the slot's slice decode into a ready bit. Three more changes
+followed:
+
+* The credit of the slice taken is taken from the slice that the port buses
+  already form from the registered grants, so the register of slices taken
+  (-24.4 ps at T15's tree, a grant loop endpoint) went.
+* The ready bit is formed for a written slot and for a held one, and the
+  write strobe selects between them at the last gate.
+* The in-flight limit of the next decision comes from the registered count
+  alone, so ``tpN_res_ready`` no longer reaches the rank registers. A result
+  accepted by the lane frees its place one decision later, and 13 places
+  keep one spare for a streaming port.
+
+Run T16 takes these three through the flow. The lane inputs still cross
+about 200 um of spine from the west edge to the rank registers, which the
+placer keeps near x = 200 um. A placement margin of 55 ps on the core
+clock's input budgets (the derate spread that the tree adds) did not move
+them, and a placement region for the dispatch registers was not taken up by
+global placement (same result to the picosecond), so neither went into the
+flow.

@@ -85,6 +85,10 @@ top-grt-12 (T14)        top       global route -44.0    -1799.1  +10.0     0    
 top-close-7 (T14)       top       repaired     -36.9    -1264.6  +10.0     0        n/a    144 hold buffers
 top-close-8 (T14)       top       routed       -89.0    -11126.9 -0.4      n/r      0      2 h 43 min detailed route
 top-patch-5 (T14)       top       patched      -72.6    -7817.1  +6.1      n/r      0      330 cells swapped
+top sign-off (T14)      top       sign-off     -72.6    n/r      met       n/r      0      80 slow pins, removal -15.8
+top-place-13 (T15)      top       placement    -15.7    -42.9    +34.5     not run  n/a    dispatch change
+top-cts-11 (T15)        top       clock tree   -51.9    -3680.0  +10.0     not run  n/a    6,374 hold buffers
+top-grt-13 (T15)        top       global route -24.7    -468.3   +8.9      0        n/a    route stage, 34 min
 ======================= ========= ============ ======== ======== ========= ======== ====== ====================
 
 Hold is read at placement with ideal clocks and is only indicative.
@@ -111,6 +115,12 @@ top timing repair on it (T14)   about 85 min, stopped at -44.0 ps
 top tree, rerun (T14)           42 min
 top route stage (T14)           48 min
 top closing step (T14)          3 h 34 min, 2 h 43 min of it in detailed route
+top patch (T14)                 56 min, about 50 in the slow transition step
+top sign-off run (T14)          63 min, beside other runs
+top synth and floorplan (T15)   3 min
+top placement (T15)             18 min
+top tree (T15)                  32 min
+top route stage (T15)           34 min
 =============================== ================
 
 

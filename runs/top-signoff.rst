@@ -336,3 +336,56 @@ Own checks on T7
   top's mean, into the slices' resets and the core reset synchronizer.
   Note that flat timing counts port budgets from the mean of all registers,
   the slices' included, which is about 50 ps earlier than the top's own.
+
+Run T14
+-------
+
+T14's closed layout was patched by ``make top-gds`` (three rounds of setup
+and hold swaps, no capture clock swap, 145 drivers of slow transitions tried
+one at a time) to -72.6 ps setup (TNS -7,817.0 ps) and +6.1 ps hold on the
+flow's extraction. The patch took 56 minutes, 50 of them in the slow
+transition step, which times the whole design twice for every driver.
+``signoff run signoff/srpe.toml -j 8`` then ran for 63 minutes beside the
+tree and route of T15::
+
+    FAIL  slack        35 of 40 items passed
+        fail setup/func/SS: -0.07262 ns (at least 0), u_req_xbar.rank_slot_open[0][0]$_DFF_P_/QN to u_req_xbar.rank_slot_open[1][1]$_DFF_P_/D; 261 of 47335 endpoints miss
+        fail removal/shift/SS: -0.015845 ns (at least 0), apb_presetn to u_apb_reset_sync.stage[1]$_DFF_PN0_/RESETN; 2 of 4 endpoints miss
+        fail pending/hold/*: nothing fails under the pending row srpe:slack:hold/*: remove the row
+    FAIL  clocks       16 of 18 items passed
+        fail pending/port_skew/*: nothing fails under the pending row srpe:clocks:port_skew/*: remove the row
+        fail pending/slew/*: nothing fails under the pending row srpe:clocks:slew/*: remove the row
+    OPEN  electrical   7 of 13 items passed
+        fail slew/func/SS: 80 pins over; worst u_slice_4/rst_n 0.2012 ns (at most 0.09)
+    ERROR rtl          0 of 1 items passed
+    OPEN  mutants      1 of 2 items passed
+    SIGNOFF FAIL srpe (not signed off): 24 passed; failed: rtl, slack, clocks, record; open: mutants, electrical
+
+=============================== ====================== ======================
+item                            T11 (patched)          T14 (patched)
+=============================== ====================== ======================
+setup at SS                     +1.0 ps                -72.6 ps (dispatch loop)
+hold at FF, functional          -3.4 ps (1 endpoint)   met
+hold in shift                   34 endpoints           met
+removal in shift, SS            met                    -15.8 ps (2 endpoints)
+port skew                       50.9 ps (2 registers)  met
+clock pin slew at TT            82.6 ps (9 pins)       met
+signal slew at SS               282 pins, 338.8 ps     80 pins, 219.5 ps
+IR drop                         1.22%                  passed
+DRC, LVS, routing, equivalence  passed                 passed
+mutants                         24 of 30               24 of 30
+=============================== ====================== ======================
+
+T14 meets hold in both modes, port skew and the clock pin slew, so their
+pending rows are removed. Of the 80
+slow pins at SS, three are slice reset pins (``u_slice_4/rst_n`` at
+201.2 ps, ``u_slice_0/rst_n`` at 193.1 ps) held to the slice views' 90 ps,
+18 are slice walk return pins, and the rest are top nets that the closing
+step repaired on the global route's estimate. The removal miss runs from
+``apb_presetn`` into the APB reset synchronizer in the shift mode. Neither
+was worked on in this run.
+
+The ``rtl`` check did not run: its Yosys was stopped by the kernel at 30.6 GB
+(out of memory, ``oom_score_adj`` 1000) while the tree of T15 ran beside it.
+It has to be run alone. The ``record`` check fails because
+``runs/signoff.csv`` has no top row with the random-key figure yet.
