@@ -555,6 +555,11 @@ windows, seeds 1 to 10 for random keys, 300 generated patterns of slices per
 port). The random-key rate held at 3.982 to 3.986 against 3.981 to 3.984
 before, and two to four ports shared one slice to within one request, with
 and without a sweep. The findings were fixed in the plan before the RTL.
+One later change of behaviour was not put to a reviewer: the in-flight limit
+of the next decision is formed from the registered count alone, so a result
+accepted by the lane frees its place one decision later (cycle model: the
+random-key rate unchanged, a lane taking every other result costs under
+0.1%). It is stated in the design specification (Results).
 
 .. list-table::
    :header-rows: 1

@@ -250,6 +250,29 @@ and once with the slice's SPEF (no missed driver with it). The placed top has
 no tree, so its registers see 2 to 3 ns of clock delay on one unbuffered net,
 and the flat run fails on setup and hold, as it must.
 
+Top, patched layout of run T14
+------------------------------
+
+Run by ``make clock-report-srpe-slow clock-report-srpe-fast
+cell-checks-srpe`` on T14's patched layout, with the scripts of commit 12e698a, after its
+sign-off run:
+
+==================================== ================== ==================
+figure                               SS                 FF
+==================================== ================== ==================
+register clock pins                  21,624             21,624
+register arrival, min to max         479.4 to 529.5 ps  303.4 to 341.6 ps
+register mean                        506.9 ps           322.0 ps
+register skew (limit 94.1 ps)        50.1 ps            38.2 ps
+slice clock pins, mean               286.5 ps           184.4 ps
+==================================== ================== ==================
+
+Both clock reports passed, against 104.2 ps at SS on T11. The cell checks
+passed: 93,144 top cells, 12,968 of them SLVT (13.92%), 6,517 hold buffers
+(3.05% of the cell area) and 325,744 cells in the engine with the eight
+closed slices. Flat timing and the scan shift were not run on T14, since its
+setup is not met.
+
 Not run
 -------
 

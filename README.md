@@ -2,11 +2,15 @@
 
 Buller-SRPE is the SRP initiator and memory-key translation engine of a dual-port NDR InfiniBand host channel adapter. It turns host requests into SRP_CMD information units, completes SRP_RSP units back to the host, and translates the R_Key and virtual address of every RDMA read and write from four transport lanes into a physical address. Translation runs in eight identical slices (`srpe_slice`, hardened once and placed eight times), each with a 256x128 descriptor SRAM and a two-way translation cache in two 256x64 SRAMs, under one top (`srpe`). The target is ASAP7 at 1.0625 GHz (941 ps) on `core_clk`, with registers on a 100 MHz `apb_pclk`.
 
-![Patched top of run T11: top cells coloured by unit in the spine, each slice with its three SRAMs](runs/srpe_top.png)
+![Patched top of run T14: top cells coloured by unit in the spine, each slice with its three SRAMs](runs/srpe_top.png)
 
 The spine's cell utilization per 5 um bin on the same layout is in `runs/srpe_spine_density.png`.
 
-The design is **not signed off**. The slice of this RTL is signed off in both revisions: its base (run S11, core held to the locked 13,121 um2 outline) gives SIGNOFF PASS with 28 checks from `signoff run signoff/srpe_slice.toml`, and its ECO revision (run E3: 10 ps hold uncertainty, 100 ps slew limit, 2.89% of instances added or moved) gives SIGNOFF PASS with 29 checks from `signoff/srpe_slice_eco.toml`; both are recorded in `runs/signoff.csv`. The top of run T11 (flow of commit 1b5d27a, `make -j3 signoff` from an empty build folder) is closed, routed with no violation, patched by threshold voltage swaps on its extracted wires and streamed to GDS. Its sign-off run meets setup at SS (+1.0 ps) and the top's share of IR drop (1.22% on VDD), and misses hold by 3.4 ps at FF on one functional endpoint, signal slews (282 pins over 150 ps at SS), clock pin slew, port skew (2 registers), register skew and the mutant score (24 of 30), each listed with its figure in `signoff/pending` (`runs/runs.rst`). Those figures are for the RTL before the dispatch change at RTL freeze. The RTL of this commit dispatches greedily (3.984 hits per cycle with random keys in the bench). Its first top (T13) did not route: the global route's congestion passes detoured critical nets (-959.7 ps before repair). With two sites of padding and critical nets routed first on resistance-aware layers, the top of run T14 routed globally with no overflow in 11 passes and 10 minutes and read -52.6 ps before repair and -44.0 ps after it (`runs/top-floorplan.rst`). Its closing step routed it in detail with no violation in 2 h 43 min on 12 threads, and its extracted layout misses setup by 89.0 ps at SS (TNS -11,126.9 ps) with hold at -0.4 ps at FF. The worst paths all lie in the dispatch decision loop, one cycle from the rank registers of `u_req_xbar` through the four ranks' grants back to them, which needs a change of the decision's timing in the RTL: a rearrangement within the cycle lost 66 ps on the module alone (`runs/runs.rst`, `runs/dispatch-loop.rst`). Its patch, sign-off and the top's ECO are still to come. RTL freeze was declared at commit 5f3b4de; the changes since (the registered gate enables, and the greedy dispatch planned at freeze) carry their reasons in their commits.
+The design is **not signed off**. The slice is signed off in both revisions: its base (run S11, core held to the locked 13,121 um2 outline) gives SIGNOFF PASS with 28 checks from `signoff run signoff/srpe_slice.toml`, and its ECO revision (run E3: 10 ps hold uncertainty, 100 ps slew limit, 2.89% of instances added or moved) gives SIGNOFF PASS with 29 checks from `signoff/srpe_slice_eco.toml`; both are recorded in `runs/signoff.csv`.
+
+The latest signed top is run T14 (greedy dispatch as first built, slice S11): closed, routed with no violation, patched and streamed to GDS. Its sign-off run passes 24 checks, among them hold in both modes, port skew, clock pin slew, IR drop (1.22% on VDD), DRC, LVS, routing, equivalence and gate-level simulation, and its own clock report and cell checks pass (register skew 50.1 ps at SS against 94.1 ps). It misses setup by 72.6 ps at SS in the dispatch decision loop, removal in the shift mode by 15.8 ps, 80 pins over their slew limit and the mutant score (24 of 30), and its `rtl` check was stopped by the kernel for want of memory (`runs/top-signoff.rst`, `signoff/pending`).
+
+The RTL of this commit takes the dispatch's open bits, credit counts and reservations off the decision loop (design specification, Dispatch; reviewed in the design review, Dispatch timing after the first routed top): on the module alone its worst register path fell from 718.3 to 639.9 ps and no longer passes a grant. Its first top, run T15, reads -24.7 ps after repair at global route against T14's -44.0 ps, with every worst path starting at a lane input; two of those input paths were then cut in the RTL, and run T16 takes this commit through the flow (`runs/dispatch-loop.rst`). RTL freeze was declared at commit 5f3b4de; every change since carries its reason in its commit.
 
 ## Targets and results
 
@@ -18,24 +22,24 @@ The design is **not signed off**. The slice of this RTL is signed off in both re
 | hit latency, port to port | at most 13 cycles | 11 | same run |
 | core setup at 941 ps, slice | met | +12.2 ps at SS (ECO E3: +9.6 ps) | slice sign-off runs (S11, E3), `runs/slice-eco.rst` |
 | core hold, slice | met at SS and FF | +6.9 ps, worst of both modes (ECO E3 with 10 ps uncertainty: +2.5 ps) | same runs |
-| core setup at 941 ps, top | met | +1.0 ps at SS | top sign-off run (T11), `runs/runs.rst` |
-| core hold, top | met at SS and FF | -3.4 ps at FF (1 endpoint in the functional mode, 34 in shift) | top sign-off run (T11) |
+| core setup at 941 ps, top | met | -72.6 ps at SS, 261 endpoints, the dispatch loop (T11: +1.0 ps before the greedy dispatch) | top sign-off run (T14), `runs/top-signoff.rst` |
+| core hold, top | met at SS and FF | met in both modes; removal in shift -15.8 ps at SS (2 endpoints) | top sign-off run (T14) |
 | core setup, flat across the hierarchy | met | -25.6 ps at SS (a top request register into a slice input buffer); hold -3.4 ps at FF (the top's own miss), shift met | `make flat-timing` on the sign-off runs of T11 and the closed slice, port budgets from the top's own mean clock arrival |
-| max transition | 150 ps (base), 100 ps (ECO) | slice 150 ps met (S11), 100 ps met (E3, worst 98.8 ps at SS); top 338.8 ps, 282 pins over at SS (T11) | sign-off runs |
+| max transition | 150 ps (base), 100 ps (ECO) | slice 150 ps met (S11), 100 ps met (E3, worst 98.8 ps at SS); top 219.5 ps, 80 pins over at SS (T14) | sign-off runs |
 | slice utilization | 56% | 55.6% closed (S11), 56.5% after the ECO (E3) | `make cell-checks-srpe_slice`, `make eco-cell-checks-srpe_slice` |
-| SLVT share per level | at most 32% | slice 2.36% (S11), 2.48% (E3), top 4.66% (patched, T11) | `make cell-checks` |
-| hold buffers | under 8% of cell area | slice 5.96% (S11), 5.81% (E3), top 5.34% (patched, T11) | `make cell-checks` |
-| static IR drop | 1.5% per level | slice 0.53% (S11); top 1.22% on VDD, 1.17% on VSS (T11) | sign-off runs |
+| SLVT share per level | at most 32% | slice 2.36% (S11), 2.48% (E3), top 13.92% (patched, T14) | `make cell-checks` |
+| hold buffers | under 8% of cell area | slice 5.96% (S11), 5.81% (E3), top 3.05% (patched, T14) | `make cell-checks` |
+| static IR drop | 1.5% per level | slice 0.53% (S11); top 1.22% on VDD, 1.17% on VSS (T14) | sign-off runs |
 | slice clock | | 240.3 ps mean insertion, 36.9 ps skew at SS (24.5 ps at FF) | `make clock-report` on S11 |
-| top clock | | 558.9 ps mean insertion, 104.2 ps skew at SS (fails 94.1 ps), 71.4 ps at FF (patched, T11) | `make clock-report` on T11 |
+| top clock | | 506.9 ps mean insertion, 50.1 ps skew at SS (limit 94.1 ps), 38.2 ps at FF (patched, T14) | `make clock-report` on T14 |
 | scan shift, every chain | passes | slice 2 chains (S11 and E3), top 17 chains, 65,871 bits (patched, T11) | `make scan-shift` |
 | slice cells (estimate) | about 24,000 | 24,242 synthesized, 29,075 closed (S11) | `make cell-checks` on S11 |
 | top cells | first estimate 17,000; corrected plan about 98,000 closed; locked ceiling 110,000 synthesized | 65,963 synthesized with the greedy dispatch (T11: 54,680 synthesized, 81,448 patched) | top synthesis of this commit, `make cell-checks` on T11 |
-| engine cells | first estimate about 209,000; corrected plan about 328,000 (within 10%) | 309,696 (patched top of T11 and 8 closed slices) | `make cell-checks` |
+| engine cells | first estimate about 209,000; corrected plan about 328,000 (within 10%) | 325,744 (patched top of T14 and 8 closed slices) | `make cell-checks` on T14 |
 | spine routing | no overflow at global route | no overflow after 11 passes (T13: 42 passes and detours) | top global route (T14), `runs/top-floorplan.rst` |
 | testbench coverage | 90% of lines and branches | top 99.6% and 98.4%, slice 99.4% and 98.3% | sign-off coverage check |
 
-Every figure names its run. The T11 figures come from the flow of commit 1b5d27a, run by `make -j3 signoff` from an empty build folder in a checkout outside the working tree, where sign-off's lock check had no locked limits to compare; the scan shift figure comes from the same netlists with the clock gate models of the next commit, since the run's own scan shift stopped on a clock gate flavour that the patch had swapped in (`runs/runs.rst`). Open items and their figures are listed in `signoff/pending` and `runs/runs.rst`.
+Every figure names its run. The T14 figures come from its stages run one by one in the working build folder with the flow of commit 586e109 (its patch, sign-off run and own checks with the scripts of commit 12e698a). The T11 figures come from the flow of commit 1b5d27a, run by `make -j3 signoff` from an empty build folder in a checkout outside the working tree, where sign-off's lock check had no locked limits to compare; the scan shift figure comes from the same netlists with the clock gate models of the next commit, since the run's own scan shift stopped on a clock gate flavour that the patch had swapped in (`runs/runs.rst`). Open items and their figures are listed in `signoff/pending` and `runs/runs.rst`.
 
 ## Layout of the repository
 
@@ -73,8 +77,8 @@ Other targets: `make model` (Murphi model checks, about five minutes, outside CI
 - The slice is closed and signed off in both revisions (runs S11 and E3). The ECO stage repairs slews to the 100 ps limit and hold at 10 ps of uncertainty on the closed layout, routes the changed nets again and swaps flavours on the extracted result, in one go (`runs/slice-eco.rst`). Scan shift of both chains passes on both netlists.
 - The top's tree is built without the slice clock pins, which are then hung on its ungated part with buffers beside each pin until the slice's latest registers meet the top's mean arrival at SS. The top's scan chains are put in clock-leaf order after the tree, which cut the hold buffers from 13,976 to 7,995. See `runs/top-cts.rst`.
 - The top's global route (run T7) has no overflow, and detailed routing converged to no violation in 3 h 09 min on 8 threads (`runs/top-route.rst`).
-- With keys spread at random the ports give 3.984 hits per cycle in the bench (`+test=random_keys`, 20,000 cycles), against 3.26 for the one-pass dispatch before it. Two and three ports sending everything to one slice share it equally (`+test=slice_share`).
+- With keys spread at random the ports give 3.984 hits per cycle in the bench (`+test=random_keys`, 20,000 cycles), against 3.26 for the one-pass dispatch before it. The cycle model shows one weakness of the dispatch and result paths that no bench run covers: with sweeps running and random keys the ports fall to about 3.42 hits per cycle and stay there (design specification, Known limitations). Two and three ports sending everything to one slice share it equally (`+test=slice_share`).
 - The top's first full sign-off run (T7) and its causes, the closed T8, and the patched T10 with their sign-off runs, own checks and flat timing, are in `runs/top-signoff.rst`. The top's closing step starts from its global route and routes the whole top once, with a 10 ps hold margin (2 h 55 min on 12 threads for T10). The patch stage that follows (`flow/patch.tcl`, specification section "Patch on the extracted top") swaps threshold voltage flavours on the extracted closed layout, so no cell or wire moves: it took T10 from -30.4 ps of setup and -10.8 ps of hold on the flow's extraction to +5.5 ps and +0.7 ps, and sign-off read +6.6 ps and -3.2 ps. Its capture clock step, which swaps the clock drivers above the last hold paths' registers one flavour faster, then took the flow's hold to +3.7 ps and sign-off's to -0.9 ps on one endpoint (T10p2).
 - The whole flow was rebuilt from an empty build folder on a new machine (run T10), and the slice came out as S9c again. Its stages took about 5 h from the empty folder to the top's GDS (the top's detailed route alone 2 h 55 min), and `make -j3 signoff` on that build folder took 73 minutes more for both sign-off runs and the own checks. `make signoff` has not yet run from a clean checkout in one go. Run T11 went from an empty build folder to the end of both sign-off runs by `make -j3 signoff`, started again after a power grid change during its tree and after each of two stops in the top's closing step (`runs/runs.rst`); the top's closing step took 3 h 41 min, its detailed route 2 h 49 min on 12 threads.
 - The top's detailed route spends most of its time in the west half of the spine, where cells ended at 55 to 78% of each 20 x 10 um bin while the middle of the spine stayed nearly empty. Placement trials judged at global route (`runs/top-floorplan.rst`) keep the units where the data flow puts them and pad every cell by a site on each side in global placement, which halves the spine's bins over 70%. The top's tree was rebuilt around its clock gates (`runs/top-clock-tree.rst`): register skew at the tree stage fell from 103.8 to 58.5 ps at SS.
-- Not done yet: the top of the greedy dispatch closed at setup (T14 misses by 89.0 ps after detailed routing in the dispatch decision loop) and its sign-off, and with it the top's hold, slew, port skew, clock slew and register skew on a routed tree of the new kind, flat timing across the hierarchy, `make signoff` from a clean checkout in one run within 5 hours, the top's ECO revision and its sign-off, and release 1.0.
+- Not done yet: the top closed at setup with the dispatch change (run T16 is in the flow), the removal miss in the shift mode and the 80 slow pins of T14, flat timing across the hierarchy, `make signoff` from a clean checkout in one run within 5 hours (T14's stages took about 7 h 20 min from placement to the end of its sign-off run, 3 h 34 min of it in the closing step and 56 min in the patch), the top's ECO revision and its sign-off, and release 1.0. T14 met hold, port skew, clock pin slew and register skew on its routed tree, so those classes are closed on the layout of the first greedy dispatch.
