@@ -296,6 +296,11 @@ foreach line [split $::slew_report "\n"] {
 }
 puts "slow transitions: [dict size $slow_drivers] drivers"
 
+# A swap that is undone leaves the design as it was, so the figures before
+# each swap are those after the last one kept, and one search a driver does.
+sta::arrivals_invalid
+set setup_before [sta::worst_slack -max -corner slow]
+set hold_before [sta::worst_slack -min -corner fast]
 foreach cell [dict keys $slow_drivers] {
   set master [get_property [get_cells $cell] ref_name]
   set variant [vt_variant $master -1]
@@ -303,9 +308,6 @@ foreach cell [dict keys $slow_drivers] {
     puts "driver $cell: $master has no faster flavour"
     continue
   }
-  sta::arrivals_invalid
-  set setup_before [sta::worst_slack -max -corner slow]
-  set hold_before [sta::worst_slack -min -corner fast]
   swap_master $cell $variant
   sta::arrivals_invalid
   set setup_after [sta::worst_slack -max -corner slow]
@@ -316,6 +318,8 @@ foreach cell [dict keys $slow_drivers] {
     puts "driver $cell: $variant costs timing, kept $master"
     continue
   }
+  set setup_before $setup_after
+  set hold_before $hold_after
   lappend swaps [list slew $cell $master $variant]
   puts "driver $cell: $master to $variant"
 }

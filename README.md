@@ -34,7 +34,7 @@ The RTL of this commit takes the dispatch's open bits, credit counts and reserva
 | top clock | | 506.9 ps mean insertion, 50.1 ps skew at SS (limit 94.1 ps), 38.2 ps at FF (patched, T14) | `make clock-report` on T14 |
 | scan shift, every chain | passes | slice 2 chains (S11 and E3), top 17 chains, 65,871 bits (patched, T11) | `make scan-shift` |
 | slice cells (estimate) | about 24,000 | 24,242 synthesized, 29,075 closed (S11) | `make cell-checks` on S11 |
-| top cells | first estimate 17,000; corrected plan about 98,000 closed; locked ceiling 110,000 synthesized | 65,963 synthesized with the greedy dispatch (T11: 54,680 synthesized, 81,448 patched) | top synthesis of this commit, `make cell-checks` on T11 |
+| top cells | first estimate 17,000; corrected plan about 98,000 closed; locked ceiling 110,000 synthesized | 64,305 synthesized (T14's RTL: 65,955 synthesized, 93,144 patched) | top synthesis of run T16 (this RTL), `make cell-checks` on T14 |
 | engine cells | first estimate about 209,000; corrected plan about 328,000 (within 10%) | 325,744 (patched top of T14 and 8 closed slices) | `make cell-checks` on T14 |
 | spine routing | no overflow at global route | no overflow after 11 passes (T13: 42 passes and detours) | top global route (T14), `runs/top-floorplan.rst` |
 | testbench coverage | 90% of lines and branches | top 99.6% and 98.4%, slice 99.4% and 98.3% | sign-off coverage check |
