@@ -116,6 +116,7 @@ top tree, rerun (T14)           42 min
 top route stage (T14)           48 min
 top closing step (T14)          3 h 34 min, 2 h 43 min of it in detailed route
 top patch (T14)                 56 min, about 50 in the slow transition step
+top patch, one search a driver  33.6 min on T14's closed layout, same netlist
 top sign-off run (T14)          63 min, beside other runs
 top synth and floorplan (T15)   3 min
 top placement (T15)             18 min
