@@ -14,6 +14,7 @@ module req_xbar
   output logic [PORTS-1:0]        port_request_granted, // some slot dispatched this cycle
   output logic [PORTS*6-1:0]      port_request_select,  // registered grant, slot copied to the bus
   input  logic [PORTS*128-1:0]    port_grant_data,
+  input  logic [PORTS*3-1:0]      port_grant_slice,     // rkey[10:8] of the slot copied
   output logic                    slices_ready,
 
   // SLICES
@@ -450,6 +451,8 @@ module req_xbar
   // PORT BUSES
   // The granted slot is copied a cycle after the decision. Its slot is not
   // written before this edge, and its port may have moved to another rank.
+  // Its slice comes from the port's copy of the slot, selected near the
+  // pins, so the rank registers feed no column select.
   logic [127:0]      bus_data [PORTS];
   logic [PORTS-1:0]  bus_select [SLICES];   // one-hot port for each slice
   logic [SLICES-1:0] bus_valid;
@@ -457,12 +460,7 @@ module req_xbar
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       select[p] = port_request_select[p*SLOTS +: SLOTS];
-      bus_slice[p] = '0;
-      for (int k = 0; k < PORTS; k++) begin
-        for (int e = 0; e < SLOTS; e++) begin
-          bus_slice[p] = bus_slice[p] | ({SLICES{rank_port[k][p] & select[p][e]}} & rank_target[k][e]);
-        end
-      end
+      bus_slice[p] = {SLICES{|select[p]}} & (SLICES'(1) << port_grant_slice[p*3 +: 3]);
     end
   end
 

@@ -145,6 +145,7 @@ module srpe
   logic [PORTS-1:0]       port_request_granted;
   logic [PORTS*6-1:0]     port_request_select;
   logic [PORTS*128-1:0]   port_grant_data;
+  logic [PORTS*3-1:0]     port_grant_slice;
   logic [PORTS-1:0]       port_result_space;
   logic [PORTS-1:0]       port_result_valid;
   logic [PORTS*77-1:0]    port_result_data;
@@ -171,6 +172,7 @@ module srpe
       .request_granted (port_request_granted[port]),
       .request_select (port_request_select[port*6 +: 6]),
       .grant_data     (port_grant_data[port*128 +: 128]),
+      .grant_slice    (port_grant_slice[port*3 +: 3]),
       .result_space   (port_result_space[port]),
       .result_valid   (port_result_valid[port]),
       .result_data    (port_result_data[port*77 +: 77]),
@@ -217,6 +219,7 @@ module srpe
     .port_request_granted (port_request_granted),
     .port_request_select (port_request_select),
     .port_grant_data     (port_grant_data),
+    .port_grant_slice    (port_grant_slice),
     .slices_ready        (slices_ready),
     .slice_req_valid     (slice_req_valid),
     .slice_req_data      (slice_req_data),

@@ -23,6 +23,7 @@ module tp_port
   input  logic         request_granted,  // some slot dispatched this cycle
   input  logic [5:0]   request_select,   // registered grant, the slot copied to the bus
   output logic [127:0] grant_data,
+  output logic [2:0]   grant_slice,      // rkey[10:8] of the slot copied to the bus
 
   // RESULTS
   output logic         result_space,
@@ -77,9 +78,10 @@ module tp_port
       .gated_clk (slot_clk)
     );
 
-    // No slice reads the slice number or the reserved bits, so they are not stored.
+    // No slice reads the reserved bits, so they are not stored. The slice
+    // number is kept for the column select only.
     always_ff @(posedge slot_clk) begin
-      stored <= {2'b0, tp_req_data[125:SLICE_LSB+3], 3'b0, tp_req_data[SLICE_LSB-1:0]};
+      stored <= {2'b0, tp_req_data[125:0]};
     end
 
     assign slot_data[e] = stored;
@@ -92,6 +94,8 @@ module tp_port
       occupied = occupied + 3'(slot_valid[e]);
       grant_data = grant_data | ({128{request_select[e]}} & slot_data[e]);
     end
+    grant_slice = grant_data[SLICE_LSB +: 3];
+    grant_data[SLICE_LSB +: 3] = '0;
   end
 
   // REQUEST READY
