@@ -276,7 +276,11 @@ same registers, and it is built for depth:
   for the grants. The in-flight counts and ready are formed for both
   outcomes of their port ahead of the grants.
 * The slot data is not on the loop. It is selected in the next cycle from
-  the registered grant.
+  the registered grant, and the granted slot's slice, which sets its
+  column's 4:1 select and is the credit taken, comes with it from the port,
+  which keeps the slice number beside the slot data. The rank registers
+  therefore drive no column select, and the placer can keep them near the
+  lane pins.
 
 Estimate of the loop at SS with 28 ps uncertainty and 5% OCV, for the four
 ports and ``req_xbar`` synthesized with the top's settings, scan flops

@@ -130,7 +130,16 @@ followed:
   accepted by the lane frees its place one decision later, and 13 places
   keep one spare for a streaming port.
 
-Run T16 takes these three through the flow. The lane inputs still cross
+A fourth change came from T16's placement, where the lane inputs into
+``rank_same`` read -32.0 ps even with ideal clocks. The column selects took
+the granted slot's slice from the rank registers' targets, which tied the
+rank logic to the columns spread along the spine. Each port now keeps the
+slice number beside its slot data and hands the granted slot's slice to the
+crossbar with the data. With nothing else changed, the placement of that
+RTL (in a scratch build folder) moved ``rank_same`` from x = 227 to 175 um
+on average and read -11.9 ps at a scan output and -2.3 ps at the worst lane
+input, against -32.0 ps. T16 was stopped in its tree stage, and run T17
+takes all four changes through the flow. The lane inputs still cross
 about 200 um of spine from the west edge to the rank registers, which the
 placer keeps near x = 200 um. A placement margin of 55 ps on the core
 clock's input budgets (the derate spread that the tree adds) did not move
