@@ -136,13 +136,15 @@ the granted slot's slice from the rank registers' targets, which tied the
 rank logic to the columns spread along the spine. Each port now keeps the
 slice number beside its slot data and hands the granted slot's slice to the
 crossbar with the data. With nothing else changed, the placement of that
-RTL (in a scratch build folder) moved ``rank_same`` from x = 227 to 175 um
-on average and read -11.9 ps at a scan output and -2.3 ps at the worst lane
+RTL (in a scratch build folder) put ``rank_same`` at x = 175 um on average (T15: 227 um)
+and read -11.9 ps at a scan output and -2.3 ps at the worst lane
 input, against -32.0 ps. T16 was stopped in its tree stage, and run T17
-takes all four changes through the flow. The lane inputs still cross
-about 200 um of spine from the west edge to the rank registers, which the
-placer keeps near x = 200 um. A placement margin of 55 ps on the core
-clock's input budgets (the derate spread that the tree adds) did not move
-them, and a placement region for the dispatch registers was not taken up by
-global placement (same result to the picosecond), so neither went into the
-flow.
+takes all four changes through the flow.
+
+Two placement trials on T15's netlist had not moved the rank logic west: a
+margin of 55 ps on the core clock's input budgets during placement (the
+derate spread that the tree adds) gave -60.3 ps with the margin and the rank
+registers where they were, and a region for the 803 dispatch registers was
+first not taken up by global placement at all (same result to the
+picosecond) and, once grouped, raised the total wirelength by half. Neither
+went into the flow.
