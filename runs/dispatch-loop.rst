@@ -146,5 +146,6 @@ margin of 55 ps on the core clock's input budgets during placement (the
 derate spread that the tree adds) gave -60.3 ps with the margin and the rank
 registers where they were, and a region for the 803 dispatch registers was
 first not taken up by global placement at all (same result to the
-picosecond) and, once grouped, raised the total wirelength by half. Neither
-went into the flow.
+picosecond) and, once grouped, left global placement at about half as much
+wirelength again (HPWL 1.44e9 against 0.96e9) and was stopped. Neither went
+into the flow.
