@@ -3247,6 +3247,13 @@ module srpe_tb;
       logic [63:0] start;
       logic [63:0] mark;
       real rate;
+      int accepted;
+      int settled;
+      int peak;
+      int waited;
+      int refill_cycles;
+      int took_after;
+      logic refilled;
 
       ctrl_write(32'h0000_ff01);
       set_dma(5, 30, 10);
@@ -3277,16 +3284,75 @@ module srpe_tb;
       while (outstanding_on[0] != 0)
         wait_cycles(1);
 
-      // A stalled port takes its limit of translations into flight and holds one more request in
-      // each of its places. The request after those waits for ready.
+      // A stalled port takes its limit of translations into flight and holds five or six more
+      // requests, six only when ready falls before the grant that reaches the limit. The request
+      // after those waits for ready. The bench sees only the sum of both counts.
       key_k = key_of(1, 4);
       ready_mode[0] = 2;
+      accepted = results_on[0];
+      peak = 0;
       for (int i = 0; i <= PORT_IN_FLIGHT + PORT_PLACES; i++)
         send_page(0, key_k, i % 16);
-      wait_cycles(60);
-      if (outstanding_on[0] != PORT_IN_FLIGHT + PORT_PLACES)
-        fail($sformatf("port 0 took %0d requests while its lane stalled, expected %0d in flight and %0d held",
-                       outstanding_on[0], PORT_IN_FLIGHT, PORT_PLACES));
+      repeat (60) begin
+        wait_cycles(1);
+        peak = outstanding_on[0] > peak ? outstanding_on[0] : peak;
+      end
+      if (results_on[0] != accepted)
+        fail("bench: the stalled lane of port 0 accepted a result before the port settled");
+      settled = outstanding_on[0];
+      $display("port 0 settled with %0d requests taken while its lane stalled", settled);
+      if (settled < PORT_IN_FLIGHT + PORT_PLACES - 1 || tp_req_ready[0] || !lane_valid[0])
+        fail($sformatf("port 0 took %0d requests while its lane stalled, with ready %b and a request waiting %b, expected %0d in flight, %0d or %0d held and ready low",
+                       settled, tp_req_ready[0], lane_valid[0], PORT_IN_FLIGHT, PORT_PLACES - 1, PORT_PLACES));
+
+      // Each result that the lane rule lets through frees one translation. A port holding six
+      // dispatches one and keeps ready low, since taking a request then needs a fourteenth in
+      // flight. A port holding five raises ready and takes a request. The freed place reaches the
+      // decision two cycles after the result, ready is registered with the grant, and slice 4,
+      // which the other streams share, gives the port its turn within one sequence of 24 rank
+      // orders.
+      refill_cycles = 4 + 24;
+      refilled = 1'b0;
+      for (int turn = 0; turn < 2 && !refilled; turn++) begin
+        waited = 0;
+        while (results_on[0] == accepted && outstanding_on[0] == settled && waited < 2 * LANE_STALL_LIMIT) begin
+          wait_cycles(1);
+          waited++;
+        end
+        if (results_on[0] == accepted && outstanding_on[0] != settled) begin
+          fail($sformatf("port 0 took more than %0d requests before its lane accepted a result", settled));
+          break;
+        end
+        if (results_on[0] == accepted) begin
+          fail($sformatf("bench: the stalled lane of port 0 accepted no result in %0d cycles", waited));
+          break;
+        end
+
+        accepted = results_on[0];
+        took_after = 0;
+        for (int i = 1; i <= refill_cycles; i++) begin
+          wait_cycles(1);
+          peak = outstanding_on[0] > peak ? outstanding_on[0] : peak;
+          if (took_after == 0 && outstanding_on[0] >= settled)
+            took_after = i;
+        end
+        if (settled == PORT_IN_FLIGHT + PORT_PLACES) begin
+          if (took_after != 0)
+            fail($sformatf("port 0 took a request %0d cycles after its lane accepted a result, with %0d in flight and %0d held",
+                           took_after, PORT_IN_FLIGHT, PORT_PLACES));
+          settled--;
+        end else begin
+          if (took_after == 0)
+            fail($sformatf("port 0 took no request within %0d cycles of its lane accepting a result, with %0d in flight and %0d held",
+                           refill_cycles, PORT_IN_FLIGHT, PORT_PLACES - 1));
+          else
+            $display("port 0 took a request %0d cycles after its lane accepted a result", took_after);
+          refilled = 1'b1;
+        end
+      end
+      if (peak > PORT_IN_FLIGHT + PORT_PLACES)
+        fail($sformatf("port 0 had %0d requests taken at once while its lane stalled, more than %0d in flight and %0d held",
+                       peak, PORT_IN_FLIGHT, PORT_PLACES));
 
       // invalidation done waits for the stalled port's old results
       mark = cycle;
@@ -3819,6 +3885,7 @@ module srpe_tb;
       real started;
       real handshake_ns;
       real offset;
+      real apb_phase;
       logic [1:0] outcome;
       int positions;
       logic [3:0] op;
@@ -3849,6 +3916,16 @@ module srpe_tb;
           end
           offset = 5.0 * position + real'($urandom_range(499, 0)) / 100.0;
           #(offset);
+
+          // A reset that falls in the time step of a clock edge leaves it open whether that
+          // edge is a reset edge, so the fall is moved a quarter period past a core_clk edge
+          // and off the apb_pclk edges.
+          do begin
+            @(posedge core_clk);
+            #(period_ns / 4.0);
+            apb_phase = ($realtime - APB_FIRST_EDGE) / 5.0;
+          end while (apb_phase - $floor(apb_phase) < 0.001 || $ceil(apb_phase) - apb_phase < 0.001);
+
           if (kind != 1)
             core_rst_n = 1'b0;
           if (kind != 0) begin
