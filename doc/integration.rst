@@ -360,20 +360,21 @@ would therefore miss at the top.
 Known limitations
 -----------------
 
-Open items of the top's sign-off (run T11):
+Open items of the top's sign-off (run T14, the last signed layout, with the
+first form of the greedy dispatch):
 
-* Hold misses by 3.4 ps at FF on one functional endpoint, a result offer
-  register into the scan input of a port output register, and on 34
-  endpoints in the shift mode.
-* 282 signal pins have transitions over 150 ps at SS, the worst 338.8 ps.
-  The closing step repairs them on the global route's estimate, and detailed
-  routing lengthens some nets.
-* 9 register clock pins have transitions over 60 ps at TT, the worst
-  82.6 ps.
-* 2 of 4,318 port registers are off the mean clock arrival by up to 50.9 ps
-  at SS, against a port skew limit of 47.05 ps.
-* Register skew is 104.2 ps at SS against 94.1 ps.
-* The mutants check catches 24 of 30 against a bar of 26.
+* Setup misses by 72.6 ps at SS in the dispatch decision loop (261
+  endpoints). The RTL has since been changed to take the loop's open bits,
+  credits and reservations off it (design specification, Dispatch), and its
+  top is not yet closed.
+* Removal misses by 15.8 ps at SS in the shift mode, from ``apb_presetn``
+  into the APB reset synchronizer (2 endpoints).
+* 80 pins are over their slew limit at SS, the worst 219.5 ps. Three are
+  slice reset pins over the 90 ps that the slice views assume.
+* The mutants check catches 22 of 30 on the current RTL against a bar of 26.
+
+Hold in both modes, port skew, the clock pin slew and the register skew
+(50.1 ps at SS) are met on T14.
 
 Other open items:
 
@@ -382,11 +383,12 @@ Other open items:
   at FF in the functional mode and -27.3 ps in the shift mode.
 * The slice views of T11 were timed with an ideal edge at the data pins. The
   current flow times them at a 90 ps edge and holds every slice data pin to
-  it, but that flow's top (run T12) is not closed yet.
+  it. Flat timing has not been run on a top of that flow.
 * With keys spread at random and sweeps running, the cycle model of the
   dispatch falls to about 3.42 hits per cycle and does not recover after the
   sweep (design specification, Known limitations).
-* The engine has 309,696 cells (T11) against an estimate of about 209,000.
+* The engine has 325,744 cells (T14) against a first estimate of about
+  209,000 and a corrected plan of about 328,000.
 * The build of T11 holds no ECO revision, so ``make handoff-views`` stops on
   it there.
 * ``make signoff`` has not yet run from a clean checkout in one go.
