@@ -89,6 +89,9 @@ top sign-off (T14)      top       sign-off     -72.6    n/r      met       n/r  
 top-place-13 (T15)      top       placement    -15.7    -42.9    +34.5     not run  n/a    dispatch change
 top-cts-11 (T15)        top       clock tree   -51.9    -3680.0  +10.0     not run  n/a    6,374 hold buffers
 top-grt-13 (T15)        top       global route -24.7    -468.3   +8.9      0        n/a    route stage, 34 min
+top-place-14 (T16)      top       placement    -32.0    -435.1   +34.7     not run  n/a    tree stopped
+top-place-15 (T17)      top       placement    -11.9    -18.9    +34.8     not run  n/a    column select change
+top-cts-12 (T17)        top       clock tree   -17.5    -99.8    +9.8      not run  n/a    6,599 hold buffers
 ======================= ========= ============ ======== ======== ========= ======== ====== ====================
 
 Hold is read at placement with ideal clocks and is only indicative.
