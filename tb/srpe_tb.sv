@@ -1892,6 +1892,12 @@ module srpe_tb;
       string during;
       logic [31:0] status;
       logic [1:0] outcome;
+      logic [63:0] counted_from;
+      logic [63:0] counted_until;
+      logic [63:0] last_taken [4];
+      int longest [4];
+      int turn;
+      int port;
 
       stream_keys.delete();
       stream_keys.push_back(key);
@@ -1910,7 +1916,9 @@ module srpe_tb;
       wait_cycles(SHARE_SETTLE);
       for (int p = 0; p < 4; p++)
         earlier[p] = results_on[p];
+      counted_from = cycle;
       wait_cycles(SHARE_CYCLES - SHARE_SETTLE);
+      counted_until = cycle;
       total = 0;
       text = "";
       for (int p = 0; p < 4; p++) begin
@@ -1951,6 +1959,29 @@ module srpe_tb;
         if (ports[p] && (real'(counts[p]) > 1.02 * mean || real'(counts[p]) < 0.98 * mean))
           fail($sformatf("slice %0d not shared equally: port %0d got %0d results against a mean of %.1f over ports %b",
                          key % 8, p, counts[p], mean, ports));
+
+      // turns on the slice
+      // A port that loses the slice reserves it, and the reservation passes round robin over the
+      // asking ports, so each of N ports takes the slice at least once in every N cycles in which
+      // it has a credit to spare. Hits of one slice keep a fixed latency, so the results show the
+      // turns. A sweep takes the credit in one cycle of 16, which adds a cycle.
+      turn = $countones(ports) + ((swept_key >= 0) ? 1 : 0);
+      for (int p = 0; p < 4; p++) begin
+        last_taken[p] = 0;
+        longest[p] = 0;
+      end
+      foreach (result_log[i]) begin
+        if (result_log[i].taken < counted_from || result_log[i].taken >= counted_until)
+          continue;
+        port = result_log[i].port;
+        if (last_taken[port] != 0 && int'(result_log[i].taken - last_taken[port]) > longest[port])
+          longest[port] = int'(result_log[i].taken - last_taken[port]);
+        last_taken[port] = result_log[i].taken;
+      end
+      for (int p = 0; p < 4; p++)
+        if (ports[p] && longest[p] > turn)
+          fail($sformatf("slice %0d shared%s by ports %b: port %0d waited %0d cycles between results, more than %0d",
+                         key % 8, during, ports, p, longest[p], turn));
     endtask
 
     static task test_slice_share();
@@ -3254,6 +3285,8 @@ module srpe_tb;
       int refill_cycles;
       int took_after;
       logic refilled;
+      int last_slices [3] = '{0, 1, 5};
+      int waiting;
 
       ctrl_write(32'h0000_ff01);
       set_dma(5, 30, 10);
@@ -3401,6 +3434,33 @@ module srpe_tb;
             endcase
         wait_cycles(60);
         write_in_kill_window(key_of(3, s));
+      end
+      wait_quiet();
+
+      // DONE AFTER THE LAST OLD RESULT
+      // Port 0 takes its limit of hits of one key, all dispatched before the CMD write, and its
+      // lane holds each result as long as the lane rule allows. The last result leaves the port's
+      // queue for its output register and waits there 64 cycles. STATUS is polled once in three
+      // APB cycles, so each key starts its invalidation one APB cycle later than the key before,
+      // and one of the three polls falls early in that wait.
+      foreach (last_slices[trial]) begin
+        key_k = key_of(1, last_slices[trial]);
+        ready_mode[0] = 2;
+        for (int i = 0; i < PORT_IN_FLIGHT; i++)
+          send_page(0, key_k, i % 16);
+        while (outstanding_on[0] != PORT_IN_FLIGHT)
+          wait_cycles(1);
+        wait_cycles(30 + 11 * trial);
+        invalidate(key_k);
+        waiting = 0;
+        foreach (pending[index])
+          if (index[33:32] == 2'd0 && pending[index].request[34:24] == 11'(key_k) && pending[index].accepted < cmd_written_at)
+            waiting++;
+        if (waiting != 0)
+          fail($sformatf("INVALIDATE_KEY of key %0d done while port 0 still held %0d of its %0d results from before the CMD write",
+                         key_k, waiting, PORT_IN_FLIGHT));
+        ready_mode[0] = 0;
+        wait_quiet();
       end
     endtask
 
