@@ -371,7 +371,7 @@ first form of the greedy dispatch):
   into the APB reset synchronizer (2 endpoints).
 * 80 pins are over their slew limit at SS, the worst 219.5 ps. Three are
   slice reset pins over the 90 ps that the slice views assume.
-* The mutants check catches 22 of 30 on the current RTL against a bar of 26.
+* The mutants check catches 23 of 30 on the current RTL against a bar of 26.
 
 Hold in both modes, port skew, the clock pin slew and the register skew
 (50.1 ps at SS) are met on T14.
