@@ -149,3 +149,41 @@ first not taken up by global placement at all (same result to the
 picosecond) and, once grouped, left global placement at about half as much
 wirelength again (HPWL 1.44e9 against 0.96e9) and was stopped. Neither went
 into the flow.
+
+Run T17
+-------
+
+T17 is the RTL of the four changes on the flow of this record's commit, in
+the working build folder (stage logs and reports):
+
+=========================== ============ ============= ==============================
+stage                       setup WNS    TNS           worst endpoints
+=========================== ============ ============= ==============================
+placement                   -11.9 ps     -18.9 ps      a scan output port
+tree                        -17.5 ps     -99.8 ps      lane inputs into ``rank_same``
+global route, unrepaired    -40.5 ps     n/r           a rank target into a ready bit
+after slew repair           -113.8 ps    n/r           lane inputs into ``rank_same``
+after timing repair         -89.4 ps     n/r           lane inputs into ``rank_same``
+end of the route stage      -108.6 ps    -18,329.8 ps  lane inputs into ``rank_same``
+=========================== ============ ============= ==============================
+
+The tree came out far better than T15's (-51.9 ps), and the loop no longer
+shows among the worst paths. The global route needed 24 extra passes to
+clear its overflow (T15: 10), and the lane inputs then came out slow. On the
+worst path the port's buffer drives 47.4 fF and the next buffer is reached
+only after 213.3 ps of wire::
+
+     380.0  917.0 v input external delay
+       5.6  922.5 v tp0_req_data[24] (in)
+      24.3  946.8 v wire20573/Y (BUFx16f_ASAP7_75t_SL)
+     213.3 1160.1 v rebuffer51696/Y (BUFx12f_ASAP7_75t_SL)
+     ...
+           1492.8   data arrival time
+    -108.6   slack (VIOLATED)
+
+At the tree the same class read -17.2 ps on the placement's estimate. We
+read this as the congestion passes detouring the lane input nets, now that
+the rank logic sits nearer the crowded west end, with the slew repair on the
+detoured wires making it worse (678 buffers on 342 nets, against 390 on 166
+for T15). The route was not looked at further in this run, and no closing
+step was run on T17.

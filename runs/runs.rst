@@ -92,6 +92,7 @@ top-grt-13 (T15)        top       global route -24.7    -468.3   +8.9      0    
 top-place-14 (T16)      top       placement    -32.0    -435.1   +34.7     not run  n/a    tree stopped
 top-place-15 (T17)      top       placement    -11.9    -18.9    +34.8     not run  n/a    column select change
 top-cts-12 (T17)        top       clock tree   -17.5    -99.8    +9.8      not run  n/a    6,599 hold buffers
+top-grt-14 (T17)        top       global route -108.6   -18329.8 +5.9      0        n/a    24 extra passes
 ======================= ========= ============ ======== ======== ========= ======== ====== ====================
 
 Hold is read at placement with ideal clocks and is only indicative.
@@ -125,6 +126,9 @@ top synth and floorplan (T15)   3 min
 top placement (T15)             18 min
 top tree (T15)                  32 min
 top route stage (T15)           34 min
+top placement (T17)             11 min
+top tree (T17)                  36 min
+top route stage (T17)           61 min, 24 extra passes
 =============================== ================
 
 

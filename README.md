@@ -10,7 +10,7 @@ The design is **not signed off**. The slice is signed off in both revisions: its
 
 The latest signed top is run T14 (greedy dispatch as first built, slice S11): closed, routed with no violation, patched and streamed to GDS. Its sign-off run passes 24 checks, among them hold in both modes, port skew, clock pin slew, IR drop (1.22% on VDD), DRC, LVS, routing, equivalence and gate-level simulation, and its own clock report and cell checks pass (register skew 50.1 ps at SS against 94.1 ps). It misses setup by 72.6 ps at SS in the dispatch decision loop, removal in the shift mode by 15.8 ps, 80 pins over their slew limit and the mutant score (24 of 30), and its `rtl` check was stopped by the kernel for want of memory (`runs/top-signoff.rst`, `signoff/pending`).
 
-The RTL of this commit takes the dispatch's open bits, credit counts and reservations off the decision loop (design specification, Dispatch; reviewed in the design review, Dispatch timing after the first routed top): on the module alone its worst register path fell from 718.3 to 639.9 ps and no longer passes a grant. Its first top, run T15, reads -24.7 ps after repair at global route against T14's -44.0 ps, with every worst path starting at a lane input; two of those input paths were then cut in the RTL, the rank logic was freed from the column selects so that it places nearer the lane pins, and run T17 takes this commit through the flow (`runs/dispatch-loop.rst`). RTL freeze was declared at commit 5f3b4de; every change since carries its reason in its commit.
+The RTL of this commit takes the dispatch's open bits, credit counts and reservations off the decision loop (design specification, Dispatch; reviewed in the design review, Dispatch timing after the first routed top): on the module alone its worst register path fell from 718.3 to 639.9 ps and no longer passes a grant. Its first top, run T15, reads -24.7 ps after repair at global route against T14's -44.0 ps, with every worst path starting at a lane input; two of those input paths were then cut in the RTL, and the rank logic was freed from the column selects so that it places nearer the lane pins. Run T17 (this RTL) placed at -11.9 ps and built its tree at -17.5 ps (T15: -51.9 ps), but its global route needed 24 extra passes and left the lane input nets detoured, at -108.6 ps after the route stage's repairs; no closing step was run (`runs/dispatch-loop.rst`). RTL freeze was declared at commit 5f3b4de; every change since carries its reason in its commit.
 
 ## Targets and results
 
@@ -81,4 +81,4 @@ Other targets: `make model` (Murphi model checks, about five minutes, outside CI
 - The top's first full sign-off run (T7) and its causes, the closed T8, and the patched T10 with their sign-off runs, own checks and flat timing, are in `runs/top-signoff.rst`. The top's closing step starts from its global route and routes the whole top once, with a 10 ps hold margin (2 h 55 min on 12 threads for T10). The patch stage that follows (`flow/patch.tcl`, specification section "Patch on the extracted top") swaps threshold voltage flavours on the extracted closed layout, so no cell or wire moves: it took T10 from -30.4 ps of setup and -10.8 ps of hold on the flow's extraction to +5.5 ps and +0.7 ps, and sign-off read +6.6 ps and -3.2 ps. Its capture clock step, which swaps the clock drivers above the last hold paths' registers one flavour faster, then took the flow's hold to +3.7 ps and sign-off's to -0.9 ps on one endpoint (T10p2).
 - The whole flow was rebuilt from an empty build folder on a new machine (run T10), and the slice came out as S9c again. Its stages took about 5 h from the empty folder to the top's GDS (the top's detailed route alone 2 h 55 min), and `make -j3 signoff` on that build folder took 73 minutes more for both sign-off runs and the own checks. `make signoff` has not yet run from a clean checkout in one go. Run T11 went from an empty build folder to the end of both sign-off runs by `make -j3 signoff`, started again after a power grid change during its tree and after each of two stops in the top's closing step (`runs/runs.rst`); the top's closing step took 3 h 41 min, its detailed route 2 h 49 min on 12 threads.
 - The top's detailed route spends most of its time in the west half of the spine, where cells ended at 55 to 78% of each 20 x 10 um bin while the middle of the spine stayed nearly empty. Placement trials judged at global route (`runs/top-floorplan.rst`) keep the units where the data flow puts them and pad every cell by a site on each side in global placement, which halves the spine's bins over 70%. The top's tree was rebuilt around its clock gates (`runs/top-clock-tree.rst`): register skew at the tree stage fell from 103.8 to 58.5 ps at SS.
-- Not done yet: the top closed at setup with the dispatch change (run T16 is in the flow), the removal miss in the shift mode and the 80 slow pins of T14, flat timing across the hierarchy, `make signoff` from a clean checkout in one run within 5 hours (T14's stages took about 7 h 20 min from placement to the end of its sign-off run, 3 h 34 min of it in the closing step and 56 min in the patch), the top's ECO revision and its sign-off, and release 1.0. T14 met hold, port skew, clock pin slew and register skew on its routed tree, so those classes are closed on the layout of the first greedy dispatch.
+- Not done yet: the top closed at setup with the dispatch change (T17's global route detours the lane inputs), the removal miss in the shift mode and the 80 slow pins of T14, flat timing across the hierarchy, `make signoff` from a clean checkout in one run within 5 hours (T14's stages took about 7 h 20 min from placement to the end of its sign-off run, 3 h 34 min of it in the closing step and 56 min in the patch), the top's ECO revision and its sign-off, and release 1.0. T14 met hold, port skew, clock pin slew and register skew on its routed tree, so those classes are closed on the layout of the first greedy dispatch.
