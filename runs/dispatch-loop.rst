@@ -181,9 +181,13 @@ only after 213.3 ps of wire::
            1492.8   data arrival time
     -108.6   slack (VIOLATED)
 
-At the tree the same class read -17.2 ps on the placement's estimate. We
-read this as the congestion passes detouring the lane input nets, now that
-the rank logic sits nearer the crowded west end, with the slew repair on the
-detoured wires making it worse (678 buffers on 342 nets, against 390 on 166
-for T15). The route was not looked at further in this run, and no closing
-step was run on T17.
+At the tree the same class read -17.2 ps on the placement's estimate. A
+query of the route stage's database puts the port's buffer at x = 0.8 um
+beside its pin and the next buffer, which timing repair inserted, at
+x = 146.4 um, so one 146 um wire carries the request into the spine. The
+path's gates after it lie between y = 153 and 193 um. The global route's 24
+extra passes (T15: 10) and the slew repair's 678 buffers on 342 nets
+(T15: 390 on 166) show a more crowded west end, now that the rank logic sits
+nearer it. No repair step bounds the length of an unbuffered wire, so a
+maximum wire length for the top's repairs is the next thing to try. No
+closing step was run on T17.
