@@ -10,7 +10,7 @@ The design is **not signed off**. The slice is signed off in both revisions: its
 
 The latest signed top is run T14 (greedy dispatch as first built, slice S11): closed, routed with no violation, patched and streamed to GDS. Its sign-off run passes 24 checks, among them hold in both modes, port skew, clock pin slew, IR drop (1.22% on VDD), DRC, LVS, routing, equivalence and gate-level simulation, and its own clock report and cell checks pass (register skew 50.1 ps at SS against 94.1 ps). It misses setup by 72.6 ps at SS in the dispatch decision loop, removal in the shift mode by 15.8 ps, 80 pins over their slew limit and the mutant score (24 of 30), and its `rtl` check was stopped by the kernel for want of memory (`runs/top-signoff.rst`, `signoff/pending`).
 
-The RTL of this commit takes the dispatch's open bits, credit counts and reservations off the decision loop (design specification, Dispatch; reviewed in the design review, Dispatch timing after the first routed top): on the module alone its worst register path fell from 718.3 to 639.9 ps and no longer passes a grant. Its first top, run T15, reads -24.7 ps after repair at global route against T14's -44.0 ps, with every worst path starting at a lane input; two of those input paths were then cut in the RTL, and the rank logic was freed from the column selects so that it places nearer the lane pins. Run T17 (this RTL) placed at -11.9 ps and built its tree at -17.5 ps (T15: -51.9 ps), but its global route needed 24 extra passes and left the lane input nets detoured, at -108.6 ps after the route stage's repairs; no closing step was run (`runs/dispatch-loop.rst`). RTL freeze was declared at commit 5f3b4de; every change since carries its reason in its commit.
+The RTL of this commit takes the dispatch's open bits, credit counts and reservations off the decision loop (design specification, Dispatch; reviewed in the design review, Dispatch timing after the first routed top): on the module alone its worst register path fell from 718.3 to 639.9 ps and no longer passes a grant. Its first top, run T15, reads -24.7 ps after repair at global route against T14's -44.0 ps, with every worst path starting at a lane input; two of those input paths were then cut in the RTL, and the rank logic was freed from the column selects so that it places nearer the lane pins. Run T17 (this RTL) placed at -11.9 ps and built its tree at -17.5 ps (T15: -51.9 ps), but its global route needed 24 extra passes (T15: 10) and its repairs left a 146 um unbuffered wire on a lane input, at -108.6 ps after the route stage; no closing step was run (`runs/dispatch-loop.rst`). RTL freeze was declared at commit 5f3b4de; every change since carries its reason in its commit.
 
 ## Targets and results
 
