@@ -695,3 +695,75 @@ in the plan before the RTL.
        651.6 ps with six (14,369 cells against 12,390), within the spread
        that small netlist changes give.
      - the next top run
+
+Per-port result offers
+----------------------
+
+With one registered offer per slice, a slice whose offer lost its port's
+arbitration delivered nothing in that cycle, even with results for idle ports
+in its buffer. From a clean start the random-key run never met this, but one
+lost S1 slot (a fill, a completion, a sweep slot or a command) shifted a
+slice's results by a cycle, results began to meet at the ports, and the four
+ports stayed near 3.4 hits per cycle for as long as the lanes kept offering.
+The cycle model showed the same fall (3.36 to 3.45 after one lost slot). The
+change gives each slice one registered offer per port, lets the four ports
+take from one slice in the same cycle, returns the credits of such takes one
+per cycle, and grows the receive buffer from 8 to 10 entries per slice.
+
+One reviewer who had no part in the change read only the requirements, the
+changed plan and the cycle model, and worked the cases below in the model.
+The review ran beside the writing of the RTL, and its findings were fixed in
+the plan and the tests before the RTL was laid out. The owed-credit scheme,
+the loop figures, random keys with lost slots and sweeps, three ports,
+stalled lanes, latency, ordering, the done rule and reset held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 40 8 30 19
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 1
+     - The Units table, the rules from the second review and the Size
+       section still gave 8 receive buffer entries. With 8 entries and sweeps
+       in every slice, the model gives 3.958 to 3.961 over 100,000 cycles.
+     - moderate
+     - All three give 10 entries, with the reason.
+     - ``test_result_buffer_of_ten_under_sweeps``
+   * - 2
+     - The Size section was not redone. Four offers per slice add flops and
+       a 10:1 select of the offered entry for every port.
+     - moderate
+     - Each offer is a one-hot entry index and a valid bit, and the data is
+       selected from the registered index, so the select after the port's
+       grant stays 8:1. ``res_xbar`` alone grows from 13,225 to 27,851
+       cells, and the Size section gives the top as synthesized in T22.
+     - run T22
+   * - 3
+     - The stated reason for 10 entries (results of two ports meeting) is
+       not what the model shows. After a lost slot 8 and 10 entries give the
+       same rate, and no test told them apart.
+     - minor
+     - The reason is sweeps in every slice. A model test over 100,000 cycles
+       requires at least 3.96 with 10 entries and less with 8.
+     - ``test_result_buffer_of_ten_under_sweeps``
+   * - 4
+     - The plan did not say what happens to the result credit of a slot that
+       leaves S4 without a result. If a parked miss kept it, ten parked
+       misses would leave the slice no credit for the completions that free
+       them.
+     - moderate
+     - The design returns it to the slice's own counter in that cycle (the
+       parked-without-result return in ``slice_io``). The plan now states
+       it.
+     - ``miss_merge``, ``counter_replay`` (more parked misses than walks)
+   * - 5
+     - Four ports with keys at random over two slices give 1.945 hits per
+       cycle against 2. The result path has no part in it (the same with
+       one offer and with 8 to 20 entries).
+     - minor
+     - Listed under Known limitations with its figure.
+     - none

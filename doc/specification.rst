@@ -68,8 +68,9 @@ Top units:
        most one request per port and per slice each cycle, the port bus
        registers, and the 4:1 select beside each column
    * - ``res_xbar``
-     - at the west end: an 8-entry receive buffer and one registered offer
-       per slice, one 8:1 round-robin arbiter per port, result credits, and
+     - at the west end: a 10-entry receive buffer per slice with one
+       registered offer per port, one 8:1 round-robin arbiter per port,
+       result credits, and
        the per-slice and per-epoch flags of results not yet accepted
        (``res_pending``)
    * - ``walk_port``
@@ -376,10 +377,18 @@ loop with the decision.
 Results
 ~~~~~~~
 
-Each slice keeps one registered offer in ``res_xbar``, the oldest entry of its
-receive buffer for a port with room, until that port takes it. Each port
-takes one offer per cycle, round robin over the slices offering to it, and at
-most one result credit per slice is returned each cycle.
+Each slice keeps one registered offer per port in ``res_xbar``, the oldest
+entry of its receive buffer for that port. Each port takes one offer per
+cycle, round robin over the slices offering to it, so a slice can give up to
+four results in one cycle, one to each port, and a result never waits behind
+a result for another port. The west end counts the results taken from each
+slice and sends ``res_credit`` in every cycle in which it owes the slice a
+credit, so credits owed for several results taken in one cycle go back one per
+cycle. An offer that is taken is replaced in the next cycle by the next
+oldest entry for the same port, or by the result arriving for that port.
+Each offer is a one-hot entry index and a valid bit, and the offered data
+is selected from the registered index, so only the port's 8:1 select follows
+its grant.
 
 Each port allows at most 13 translations in flight, counted from dispatch
 until its lane accepts the result, and holds a 13-entry result queue whose
@@ -419,9 +428,16 @@ cycle only if it holds at least one credit for every cycle of its loop.
   S1 (cycle 6 above). The result reaches the receive buffer in cycle 11 and
   leaves it in cycle 12, when ``res_credit`` is sent. The slice counts the
   credit in cycle 13 and can start a request on it in cycle 14. The receive
-  buffer holds 8 entries per slice (``RES_CREDITS``), exactly the loop, so
-  full hit rate needs ``res_credit`` no later than 2 cycles after the slice's
-  ``res_valid``.
+  buffer holds 10 entries per slice (``RES_CREDITS``), two more than the
+  loop. A result that waits at the west end for its port keeps its credit,
+  and credits owed for several results taken from a slice in one cycle go
+  back one per cycle. With random keys and sweeps running in every slice,
+  the cycle model gives 3.96 or more with 10 entries and falls below it
+  with 8 (test ``test_result_buffer_of_ten_under_sweeps``).
+* A slot that leaves S4 without a result (a miss that parks or merges, or a
+  replay that parks again) returns its result credit to the slice's own
+  counter in that cycle, so parked requests hold no result credit. Fills,
+  completions and replays take a credit at S1 like lookups.
 * Walk request hop, ``WALK_CREDITS`` = 2 entries per slice in ``walk_port``.
   A walk makes two reads, so this hop is far from limiting.
 * ``miss_buffer`` reservation, 4 cycles. A hit holds its reserved entry from
@@ -436,7 +452,7 @@ counters, and the walk return is registered at the pins.
 Note that the spare cycle of hit latency is not free. A repeater
 register on the request path adds one cycle to the request loop, which the
 spare input buffer entry covers once. A repeater register on the result path
-adds one cycle to the result loop and then needs a ninth receive buffer
+adds one cycle to the result loop and then needs an eleventh receive buffer
 entry per slice. Neither is planned.
 
 Throughput
@@ -619,7 +635,8 @@ A command is done on the APB side as follows:
      - the counter value is held in RDATA, which is loaded only by a
        READ_COUNTER that ends done
    * - unknown opcode
-     - at once, with no effect
+     - no effect, and done after the same handshake as any command, or
+       failed under the command rules
 
 Unaddressed slices acknowledge a broadcast in the next cycle. ``mgmt`` starts
 a command only once every slice has left reset and finished its SRAM clear,
@@ -673,9 +690,10 @@ came out of it and are part of the design.
    acknowledge. When each side copies the other in a joint reset, toggles
    that start unequal can keep swapping, and the edge left at release runs a
    command from staging registers that have no reset.
-#. **Result buffers of 8.** Each slice has 8 receive buffer entries and 8
-   result credits. That is the 8-cycle result loop, and fewer entries cap a
-   slice below one hit per cycle.
+#. **Result buffers of 10.** Each slice has 10 receive buffer entries and 10
+   result credits, the 8-cycle result loop and two for results that wait at
+   the west end for their port. Fewer than 8 cap a slice below one hit per
+   cycle.
 
 The models of the walk messages and of the slice pipeline check the miss path,
 generations, sweeps and done rules cycle by cycle. What they found and what
@@ -761,8 +779,9 @@ registered at the pins. They are decoded straight into the registers within
 the 5 ns input budget, and only the read data and ``apb_pslverr`` are
 registered. ``apb_pready`` is itself a register. It is low while the
 synchronized APB reset is asserted and rises one edge after it ends, so a
-transfer started in the first cycle after ``apb_presetn`` rises gets wait
-states (three were measured) and then completes normally.
+transfer started in the first cycle after ``apb_presetn`` rises gets one or
+two wait states, depending on where the release falls against ``apb_pclk``,
+and then completes normally.
 
 Clocks
 ~~~~~~
@@ -1640,16 +1659,13 @@ Known limitations
   way is replaced.
 * Requests that read the ways before the first completion of a failed walk
   can start a second walk of the same failing page. Nothing is cached by it.
-* A busy port can delay younger entries of other ports in the same slice's
-  receive buffer by up to about 7 cycles, because the slice's single offer
-  waits for that port.
 * A port with 13 translations in flight dispatches nothing, so a port with
   13 misses waiting on walks sends no hits until one completes.
-* With random keys and sweeps running, the cycle model of the dispatch and
-  result paths falls to 3.41 to 3.43 hits per cycle and does not recover
-  after the sweep ends. Results wait at the heads of the receive buffers and
-  ports sit at their in-flight limit. The cause is not yet isolated, and no
-  bench run covers it.
+* With the keys of all four ports spread at random over two slices, the
+  cycle model gives 1.945 to 1.953 hits per cycle against 2, with the input
+  buffer of a slice empty in about 3% of cycles while every port holds
+  requests for it. The first built dispatch gives 1.940, and the result path
+  has no part in it. The cause in the dispatch is not isolated.
 * A port whose lane takes results slowly drops its reservation at its
   in-flight limit, so in the cycle model such a port waited up to 1,152
   cycles for a slice that three streaming ports kept busy.

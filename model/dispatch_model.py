@@ -4,7 +4,7 @@ from dataclasses import dataclass
 
 PORTS = 4
 SLICES = 8
-RESULT_CREDITS = 8
+RESULT_CREDITS = 10
 SWEEP_PERIOD = 16
 
 # Rank positions swapped after each cycle of the rank order. Eight steps
@@ -28,6 +28,9 @@ class Design:
     reservation: str = "grants"  # formed from the "grants", from the registered "state", or "lagged" a cycle
     limit_lag: bool = False      # a result accepted by the lane frees its place a decision later
     entry_lag: int = 0           # cycles after its write before a request can be decided
+    result_buffer: int = 8                # receive buffer entries per slice at the west end
+    result_offers: str = "oldest"         # "oldest" result of a slice, or the oldest "per_port"
+    slice_takes: int = 1                  # results taken from one slice in a cycle
 
 
 # The one-pass dispatch that the greedy one replaced.
@@ -41,7 +44,15 @@ ONE_PASS = Design(places=5, ready_limit=5, ready_counts_offer=True, bus_cycles=1
 GREEDY = Design(places=7, ready_limit=6, ready_counts_offer=False, bus_cycles=2,
                 input_buffer=7, in_flight=13, greedy=True, reserve_on_loss=True,
                 rank_order="sequence", credit_spare=True, reservation="state",
-                limit_lag=True, entry_lag=1)
+                limit_lag=True, entry_lag=1, result_buffer=RESULT_CREDITS, result_offers="per_port",
+                slice_takes=PORTS)
+
+# The same with one offer per slice, its oldest result, and eight receive
+# buffer entries, as first built.
+GREEDY_SINGLE_OFFER = Design(places=7, ready_limit=6, ready_counts_offer=False, bus_cycles=2,
+                             input_buffer=7, in_flight=13, greedy=True, reserve_on_loss=True,
+                             rank_order="sequence", credit_spare=True, reservation="state",
+                             limit_lag=True, entry_lag=1)
 
 # The same with the ranks written straight from the lane pins.
 GREEDY_FROM_PINS = Design(places=6, ready_limit=5, ready_counts_offer=False, bus_cycles=2,
@@ -75,13 +86,18 @@ def round_robin(asking, pointer):
 class Engine:
     """Hits only. dest[p] is None for an idle lane, "random" for keys spread
     at random over the slices, a slice number, or a list of slices taken in
-    turn. lane_ready(port, cycle) stalls result acceptance when it is false."""
+    turn. lane_ready(port, cycle) stalls result acceptance when it is false.
+    The slices in sweep keep one S1 slot in 16 until sweep_end, and S1 takes
+    nothing at the (slice, cycle) pairs in lost_slots."""
 
-    def __init__(self, design, dest, seed=1, sweep=(), lane_ready=None):
+    def __init__(self, design, dest, seed=1, sweep=(), lane_ready=None,
+                 sweep_end=None, lost_slots=()):
         self.design = design
         self.dest = list(dest)
         self.rng = random.Random(seed)
         self.sweep = set(sweep)
+        self.sweep_end = sweep_end
+        self.lost_slots = set(lost_slots)
         self.lane_ready = lane_ready
         self.cycle = 0
         self.orders = rank_orders(1 << 62)
@@ -106,7 +122,8 @@ class Engine:
 
         # slices
         self.input_buffer = [deque() for _ in range(SLICES)]
-        self.result_credit = [RESULT_CREDITS] * SLICES
+        self.result_credit = [design.result_buffer] * SLICES
+        self.credit_owed = [0] * SLICES
         self.receive_buffer = [deque() for _ in range(SLICES)]
         self.due = {}
 
@@ -260,6 +277,9 @@ class Engine:
         # except in the sweep's slot.
         for s in range(SLICES):
             swept = s in self.sweep and cycle % SWEEP_PERIOD == 0
+            if self.sweep_end is not None and cycle >= self.sweep_end:
+                swept = False
+            swept = swept or (s, cycle) in self.lost_slots
             waiting = self.input_buffer[s]
             if waiting and waiting[0][0] <= cycle and self.result_credit[s] > 0 and not swept:
                 _, port, accepted = waiting.popleft()
@@ -270,21 +290,7 @@ class Engine:
             assert written <= design.input_buffer, "input buffer overflow"
             self.most_buffered = max(self.most_buffered, written)
 
-        # Each slice offers its oldest result, and each port takes one offer
-        # round robin over the slices.
-        offers = {}
-        for s in range(SLICES):
-            buffered = self.receive_buffer[s]
-            if buffered and buffered[0][0] <= cycle:
-                offers.setdefault(buffered[0][1], []).append(s)
-        for port, slices in offers.items():
-            pointer = self.result_pointer[port]
-            s = min(slices, key=lambda x: (x - pointer) % SLICES)
-            _, _, accepted = self.receive_buffer[s].popleft()
-            self.result_pointer[port] = (s + 1) % SLICES
-            self.result_queue[port].append((cycle, accepted))
-            assert len(self.result_queue[port]) <= design.in_flight
-            self.later(cycle + 2, lambda s=s: self.return_result_credit(s))
+        self.deliver_results(cycle)
 
         for port in range(PORTS):
             queue = self.result_queue[port]
@@ -316,6 +322,48 @@ class Engine:
             self.ready[port] = counted < design.ready_limit
 
         self.cycle += 1
+
+    # RESULTS
+    def offers(self, cycle):
+        """Slices offering to each port, as {port: [slice, ...]}."""
+        offers = {}
+        for s in range(SLICES):
+            ready = [entry for entry in self.receive_buffer[s] if entry[0] <= cycle]
+            if self.design.result_offers == "oldest":
+                ready = ready[:1]
+            seen = set()
+            for _, port, _ in ready:
+                if port not in seen:
+                    seen.add(port)
+                    offers.setdefault(port, []).append(s)
+        return offers
+
+    def deliver_results(self, cycle):
+        # Each port takes one offer a cycle, round robin over the slices, in
+        # a rotating port order, and a slice gives at most slice_takes.
+        offers = self.offers(cycle)
+        given = [0] * SLICES
+        for step in range(PORTS):
+            port = (cycle + step) % PORTS
+            slices = [s for s in offers.get(port, []) if given[s] < self.design.slice_takes]
+            if not slices:
+                continue
+            pointer = self.result_pointer[port]
+            s = min(slices, key=lambda x: (x - pointer) % SLICES)
+            buffered = self.receive_buffer[s]
+            entry = next(e for e in buffered if e[1] == port)
+            buffered.remove(entry)
+            given[s] += 1
+            self.result_pointer[port] = (s + 1) % SLICES
+            self.result_queue[port].append((cycle, entry[2]))
+            assert len(self.result_queue[port]) <= self.design.in_flight
+            self.credit_owed[s] += 1
+
+        # One result credit a cycle goes back to each slice.
+        for s in range(SLICES):
+            if self.credit_owed[s]:
+                self.credit_owed[s] -= 1
+                self.later(cycle + 2, lambda s=s: self.return_result_credit(s))
 
     def return_request_credit(self, slice_):
         self.request_credit[slice_] += 1

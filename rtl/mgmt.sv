@@ -232,6 +232,8 @@ module mgmt
   assign issue = (state == STATE_DECODE) & slice_command;
   assign slice_op = (command_op == CMD_WRITE_DESC) ? MGMT_WRITE_DESC : MGMT_INVALIDATE;
 
+  // Synthesis would merge the equal column stages into one bank that drives
+  // all eight slices, so each is kept.
   for (genvar column = 0; column < COLUMNS; column++) begin : g_column
     logic         column_clk;
     logic         column_valid;
@@ -240,7 +242,7 @@ module mgmt
     logic [127:0] column_desc;
     logic [1:0]   column_enable;
 
-    clock_gate u_gate_bus (
+    (* keep *) clock_gate u_gate_bus (
       .clk       (core_clk),
       .rst_n     (1'b1),
       .enable    (issue),
@@ -248,13 +250,13 @@ module mgmt
       .gated_clk (column_clk)
     );
 
-    always_ff @(posedge column_clk) begin
+    (* keep *) always_ff @(posedge column_clk) begin
       column_op <= slice_op;
       column_key <= command_arg[10:0];
       column_desc <= command_desc;
     end
 
-    always_ff @(posedge core_clk) begin
+    (* keep *) always_ff @(posedge core_clk) begin
       if (!rst_n) begin
         column_valid <= 1'b0;
         column_enable <= '0;

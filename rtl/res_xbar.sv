@@ -28,18 +28,17 @@ module res_xbar
   localparam int ENTRY_BITS = 80;        // epoch, port, result without reserved bits
   localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2;
 
-  // Each slice holds one registered offer, an entry for a port with space,
-  // which stays until it is taken or its port runs out of space. The next
-  // offer is then the oldest entry for a port with space. A port takes one
-  // offer a cycle, by round robin over the slices offering to it. The next
+  // Each slice holds one registered offer per port, its oldest entry for that
+  // port, so a result never waits behind a result for another port. A port
+  // takes one offer a cycle, by round robin over the slices offering to it,
+  // and a slice can give one result to every port in the same cycle. The next
   // offer is formed before this cycle's take is known, once for a taken offer
   // and once for a kept one, so only a 2:1 select follows the port arbiters.
-  logic [SLICES-1:0]     offer_valid;
-  logic [ENTRIES-1:0]    offer_entry [SLICES];      // one-hot
-  logic [PORTS-1:0]      offer_port [SLICES];       // one-hot
-  logic [ENTRY_BITS-1:0] offer_data [SLICES];
-  logic [SLICES-1:0]     slice_taken;
-  logic [2*SLICES-1:0]   buffered;                  // bit 2*slice+epoch, held in the buffer
+  logic                  offer_valid [SLICES][PORTS];
+  logic [ENTRIES-1:0]    offer_entry [SLICES][PORTS];     // one-hot
+  logic [ENTRY_BITS-1:0] offer_data [SLICES][PORTS];
+  logic                  slice_taken [SLICES][PORTS];
+  logic [2*SLICES-1:0]   buffered;                        // bit 2*slice+epoch, held in the buffer
 
   function automatic int pair(input int i, input int j);
     pair = i * ENTRIES - i * (i + 1) / 2 + j - i - 1;
@@ -65,23 +64,15 @@ module res_xbar
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     logic [ENTRIES-1:0]    entry_valid;
     logic [ENTRY_BITS-1:0] entry [ENTRIES];
-    logic [PORTS-1:0]      entry_port [ENTRIES];   // one-hot
+    logic [ENTRIES-1:0]    entry_for [PORTS];
     logic [ENTRIES-1:0]    write_entry;
     logic [ENTRIES-1:0]    read_entry;
-    logic [ENTRIES-1:0]    servable;                // its port has space
-    logic [ENTRIES-1:0]    keep_choice;
-    logic [ENTRIES-1:0]    taken_choice;
-    logic                  offer_servable;
-    logic [ENTRIES-1:0]    keep_entry;
-    logic [ENTRIES-1:0]    taken_entry;
-    logic [PORTS-1:0]      keep_port;
-    logic [PORTS-1:0]      taken_port;
-    logic [ENTRIES-1:0]    next_entry;
-    logic [PORTS-1:0]      next_port;
-    logic [PORTS-1:0]      arriving_port;
-    logic                  arriving_servable;
+    logic [PORTS-1:0]      arriving_for;
     logic [PAIRS-1:0]      ahead;
     logic [ENTRY_BITS-1:0] arriving;
+    logic [3:0]            owed;
+    logic [2:0]            taken_count;
+    logic                  credit;
 
     // Reserved result bits [95:77] are dropped here and driven as zero at the
     // port. Status bit 3 is never set by a slice, so it is not stored either.
@@ -92,7 +83,13 @@ module res_xbar
     assign slice_data = slice_res_data[s*98 +: 98];
     assign arriving = {slice_res_epoch[s], slice_data[97:96], slice_data[76:20], 1'b0, slice_data[18:0]};
     assign write_entry = {ENTRIES{slice_res_valid[s]}} & ~entry_valid & (entry_valid + ENTRIES'(1));
-    assign read_entry = {ENTRIES{slice_taken[s]}} & offer_entry[s];
+
+    always_comb begin
+      read_entry = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        read_entry = read_entry | ({ENTRIES{slice_taken[s][p]}} & offer_entry[s][p]);
+      end
+    end
 
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
@@ -143,61 +140,71 @@ module res_xbar
       end
     end
 
-    // NEXT OFFER
     always_comb begin
-      offer_servable = offer_valid[s] & |(offer_port[s] & port_result_space);
-      for (int i = 0; i < ENTRIES; i++) begin
-        entry_port[i] = '0;
-        entry_port[i][entry[i][78:77]] = 1'b1;
-        servable[i] = entry_valid[i] & |(entry_port[i] & port_result_space);
+      for (int p = 0; p < PORTS; p++) begin
+        arriving_for[p] = slice_res_valid[s] & (slice_data[97:96] == 2'(p));
+        for (int i = 0; i < ENTRIES; i++) begin
+          entry_for[p][i] = entry_valid[i] & (entry[i][78:77] == 2'(p));
+        end
       end
-      taken_choice = oldest(servable & ~offer_entry[s], ahead);
-      keep_choice = offer_servable ? offer_entry[s] : taken_choice;
+    end
 
-      arriving_port = '0;
-      arriving_port[slice_data[97:96]] = 1'b1;
-      arriving_servable = slice_res_valid[s] & |(arriving_port & port_result_space);
+    // NEXT OFFERS
+    // An offer is kept until its port takes it. A port with no offer has no
+    // entry in the buffer, so its next offer can only be an arriving result.
+    for (genvar p = 0; p < PORTS; p++) begin : g_offer
+      logic [ENTRIES-1:0] taken_choice;
+      logic [ENTRIES-1:0] taken_entry;
+      logic [ENTRIES-1:0] keep_entry;
+      logic [ENTRIES-1:0] next_entry;
 
-      keep_entry = keep_choice;
-      taken_entry = taken_choice;
-      keep_port = '0;
-      taken_port = '0;
-      for (int i = 0; i < ENTRIES; i++) begin
-        keep_port = keep_port | (keep_choice[i] ? entry_port[i] : '0);
-        taken_port = taken_port | (taken_choice[i] ? entry_port[i] : '0);
-      end
-      if (keep_choice == '0 && arriving_servable) begin
-        keep_entry = write_entry;
-        keep_port = arriving_port;
-      end
-      if (taken_choice == '0 && arriving_servable) begin
-        taken_entry = write_entry;
-        taken_port = arriving_port;
+      always_comb begin
+        taken_choice = oldest(entry_for[p] & ~offer_entry[s][p], ahead);
+        taken_entry = (taken_choice == '0) ? ({ENTRIES{arriving_for[p]}} & write_entry) : taken_choice;
+        keep_entry = offer_valid[s][p] ? offer_entry[s][p] : ({ENTRIES{arriving_for[p]}} & write_entry);
+        next_entry = slice_taken[s][p] ? taken_entry : keep_entry;
       end
 
-      next_entry = slice_taken[s] ? taken_entry : keep_entry;
-      next_port = slice_taken[s] ? taken_port : keep_port;
+      always_ff @(posedge core_clk) begin
+        if (!rst_n) begin
+          offer_valid[s][p] <= 1'b0;
+        end else begin
+          offer_valid[s][p] <= next_entry != '0;
+        end
+      end
+
+      always_ff @(posedge core_clk) begin
+        offer_entry[s][p] <= next_entry;
+      end
+
+      always_comb begin
+        offer_data[s][p] = '0;
+        for (int i = 0; i < ENTRIES; i++) begin
+          offer_data[s][p] = offer_data[s][p] | ({ENTRY_BITS{offer_entry[s][p][i]}} & entry[i]);
+        end
+      end
+    end
+
+    // RESULT CREDITS
+    // Credits for several results taken in one cycle go back one per cycle.
+    always_comb begin
+      taken_count = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        taken_count = taken_count + 3'(slice_taken[s][p]);
+      end
     end
 
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
-        offer_valid[s] <= 1'b0;
+        owed <= '0;
+        credit <= 1'b0;
       end else begin
-        offer_valid[s] <= slice_taken[s] ? (taken_entry != '0) : (keep_entry != '0);
+        owed <= owed + 4'(taken_count) - 4'(owed != '0 || taken_count != '0);
+        credit <= owed != '0 || taken_count != '0;
       end
     end
 
-    always_ff @(posedge core_clk) begin
-      offer_entry[s] <= next_entry;
-      offer_port[s] <= next_port;
-    end
-
-    always_comb begin
-      offer_data[s] = '0;
-      for (int i = 0; i < ENTRIES; i++) begin
-        offer_data[s] = offer_data[s] | ({ENTRY_BITS{offer_entry[s][i]}} & entry[i]);
-      end
-    end
+    assign slice_res_credit[s] = credit;
   end
 
   // PORT ARBITERS
@@ -219,22 +226,25 @@ module res_xbar
   endfunction
 
   always_comb begin
-    slice_taken = '0;
     for (int p = 0; p < PORTS; p++) begin
       for (int s = 0; s < SLICES; s++) begin
-        request[p][s] = offer_valid[s] & offer_port[s][p] & port_result_space[p];
+        request[p][s] = offer_valid[s][p] & port_result_space[p];
       end
       pick[p] = ((request[p] & after_last[p]) != '0) ? lowest(request[p] & after_last[p]) : lowest(request[p]);
-      slice_taken = slice_taken | pick[p];
 
       port_result_valid[p] = |pick[p];
       port_result_data[p*77 +: 77] = '0;
       port_result_epoch[p] = 1'b0;
       port_result_slice[p*3 +: 3] = '0;
       for (int s = 0; s < SLICES; s++) begin
-        port_result_data[p*77 +: 77] = port_result_data[p*77 +: 77] | ({77{pick[p][s]}} & offer_data[s][76:0]);
-        port_result_epoch[p] = port_result_epoch[p] | (pick[p][s] & offer_data[s][79]);
+        port_result_data[p*77 +: 77] = port_result_data[p*77 +: 77] | ({77{pick[p][s]}} & offer_data[s][p][76:0]);
+        port_result_epoch[p] = port_result_epoch[p] | (pick[p][s] & offer_data[s][p][79]);
         port_result_slice[p*3 +: 3] = port_result_slice[p*3 +: 3] | (pick[p][s] ? 3'(s) : 3'd0);
+      end
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        slice_taken[s][p] = pick[p][s];
       end
     end
   end
@@ -250,15 +260,6 @@ module res_xbar
           after_last[p] <= following(pick[p]);
         end
       end
-    end
-  end
-
-  // RESULT CREDITS
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      slice_res_credit <= '0;
-    end else begin
-      slice_res_credit <= slice_taken;
     end
   end
 

@@ -777,7 +777,7 @@ module slice_lookup
   assign result_valid = s4_produce;
   assign result_epoch = epoch;
 
-  assign stat_hit = s4_lookup & s4_hit & result_ok;
+  assign stat_hit = s4_lookup & s4_hit & result_ok & ~s4_replay;
   assign stat_miss = check_valid & ~s4_replay;
   assign stat_error = s4_produce & ~result_ok;
 

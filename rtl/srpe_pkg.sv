@@ -4,7 +4,7 @@ package srpe_pkg;
   // SIZES
   localparam int SLICES = 8;
   localparam int PORTS = 4;
-  localparam int RES_CREDITS = 8;          // result buffer per slice at the west end
+  localparam int RES_CREDITS = 10;         // result buffer per slice at the west end
   localparam int WALK_CREDITS = 2;         // walk request buffer per slice in walk_port
   localparam int DMA_WALK_CREDITS = 16;    // walk_port credits toward the DMA engine
 

@@ -7,7 +7,8 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
-from dispatch_model import GREEDY, GREEDY_FROM_GRANTS, GREEDY_FROM_PINS, ONE_PASS, PORTS, Engine, rank_orders  # noqa: E402
+from dispatch_model import (GREEDY, GREEDY_FROM_GRANTS, GREEDY_FROM_PINS, GREEDY_SINGLE_OFFER, ONE_PASS,  # noqa: E402
+                            PORTS, SLICES, Engine, rank_orders)
 
 WINDOW = 20000
 SWEPT = 15 / 16
@@ -69,6 +70,44 @@ def test_open_bits_without_grants_keep_the_random_key_rate(seed):
     built = Engine(GREEDY_FROM_GRANTS, ["random"] * PORTS, seed=seed).run(WINDOW)
     window = Engine(GREEDY, ["random"] * PORTS, seed=seed).run(WINDOW)
     assert window.rate >= built.rate - 0.002
+
+
+# RESULTS AFTER A LOST SLOT
+# One S1 slot lost in one slice shifts its results by a cycle, so results of
+# two slices start to meet at one port.
+@pytest.mark.parametrize("seed", [1, 2, 3])
+def test_random_keys_recover_after_a_lost_slot(seed):
+    engine = Engine(GREEDY, ["random"] * PORTS, seed=seed, lost_slots=[(3, 3000)])
+    while engine.cycle < 5000:
+        engine.step()
+    assert engine.run(WINDOW).rate >= 3.96
+
+
+def test_single_offer_per_slice_stays_low_after_a_lost_slot():
+    engine = Engine(GREEDY_SINGLE_OFFER, ["random"] * PORTS, seed=1, lost_slots=[(3, 3000)])
+    while engine.cycle < 5000:
+        engine.step()
+    assert engine.run(WINDOW).rate < 3.5
+
+
+def test_random_keys_during_and_after_sweeps_in_every_slice():
+    engine = Engine(GREEDY, ["random"] * PORTS, seed=4, sweep=range(SLICES), sweep_end=25000)
+    during = engine.run(WINDOW)
+    assert engine.cycle < 25000
+    while engine.cycle < 27000:
+        engine.step()
+    after = engine.run(WINDOW)
+    assert during.rate >= 3.96
+    assert after.rate >= 3.96
+
+
+# Sweeps in every slice are the case that needs the two entries beyond the
+# loop, and only a long window tells 8 entries from 10.
+@pytest.mark.parametrize("seed", [1, 2])
+def test_result_buffer_of_ten_under_sweeps(seed):
+    eight = dataclasses.replace(GREEDY, result_buffer=8)
+    assert Engine(GREEDY, ["random"] * PORTS, seed=seed, sweep=range(SLICES)).run(5 * WINDOW).rate >= 3.96
+    assert Engine(eight, ["random"] * PORTS, seed=seed, sweep=range(SLICES)).run(5 * WINDOW).rate < 3.96
 
 
 def test_keys_kept_apart_give_four_per_cycle():
