@@ -90,7 +90,8 @@ While ``apb_presetn`` is low (as seen by the engine, from the first
 transfer completes, and ``apb_prdata`` and ``apb_pslverr`` are 0.
 ``apb_pready`` rises one edge after the engine's synchronized reset ends. A
 transfer started in the first cycle after ``apb_presetn`` rises therefore gets
-wait states (three were measured) and then completes normally. This is the
+one or two wait states, depending on where the release falls against
+``apb_pclk``, and then completes normally. This is the
 only case with wait states.
 
 A command that the core is still running when the APB reset arrives runs to
@@ -316,7 +317,9 @@ reserved    other     ignored
 A walk ends with WALK_ERROR when either entry is not present or either return
 has ``walk_rsp_error`` set. A failed walk fills nothing, every request waiting
 on it completes with WALK_ERROR, and a later request to that page walks
-again. A good leaf return fills the cache, and later requests to the page hit
+again. A request for the page accepted up to 2 cycles after the cycle in
+which the failing return is valid on ``walk_rsp_*`` can still join the walk
+and complete with WALK_ERROR. A good leaf return fills the cache, and later requests to the page hit
 until the entry is evicted or the key is invalidated.
 
 The engine never reads a table entry again while its translation is cached,
@@ -330,7 +333,7 @@ Latency and throughput
 Latency is counted in ``core_clk`` cycles from the rising edge that accepts a
 request to the first rising edge at which its result is valid. A hit with
 nothing else in flight and ``tpN_res_ready`` high takes 12 cycles. The limit
-is 13.
+is 13. While a sweep pass runs in its slice, such a hit can take 13 cycles.
 
 Each slice takes one hit per cycle, and the four ports together give four
 hits per cycle when their keys spread over the slices, no two ports offer one
@@ -499,10 +502,16 @@ few cycles after the command or the SRP_RSP, and the exact cycle is free. A
 testbench must allow ``host_req_ready`` to follow a change of the credit
 from 0 within a few cycles.
 
+A taken request spends its credit when its tag is allocated, before its
+SRP_CMD starts, and waits there while the credit is 0. Against loads and
+deltas of the same few cycles the order is free.
+
 Each SRP_RSP that is not stale gives one completion with the request id of
 its entry, in the order in which the SRP_RSPs arrive, so requests complete in
 any order. ``iu_rsp_ready`` can be low while a completion waits for
-``host_cpl_ready``. The engine does not check request ids, so two
+``host_cpl_ready``. The first beat of an SRP_RSP is taken only once the
+previous one has been dropped or its completion accepted, so a second SRP_RSP
+for the same tag is stale. The engine does not check request ids, so two
 outstanding requests with one id complete separately.
 
 Registers
@@ -547,7 +556,7 @@ opcode command          ARG
 2      INVALIDATE_KEY   [10:0] key index
 3      LOAD_SRP_LIMIT   [15:0] request limit
 4      READ_COUNTER     [5:0] counter number
-5-15   none             completes at once with done and no effect
+5-15   none             no effect; ends done, or failed under the Command rules, like any command
 ====== ================ ============================================================
 
 Command sequence
@@ -600,9 +609,11 @@ Counter ``4s + k`` belongs to slice ``s``:
 ====== ======== =================================================================
 k      counter  counts
 ====== ======== =================================================================
-0      hits     OK results found in the cache, including from a fill met in flight
+0      hits     OK results of requests found in the cache at their first lookup,
+                including from a fill met in flight
 1      misses   requests that passed the checks and missed, once per request
-2      walks    walks started (directory reads sent), one per walk of two reads
+2      walks    walks started, counted when the directory read is issued inside the
+                engine, which can be before it leaves the walk port
 3      errors   results with a status other than OK, DISABLED included
 ====== ======== =================================================================
 
@@ -671,7 +682,8 @@ Invalidations and descriptor writes
   Which requests around the command fall on which side is free.
 * Walks of the old generation. They fill nothing, and every request waiting
   on them completes with KEY, even when the walk also failed. This can happen
-  after done.
+  after done. A walk read already queued for the walk port can still leave
+  after done. Its return fills nothing.
 * After done. No result granted under the old descriptor or an older
   generation is accepted at any port. A result of the key accepted after
   done is KEY or agrees with the new descriptor.

@@ -72,7 +72,7 @@ Other targets: `make model` (Murphi model checks, about five minutes, outside CI
 
 ## Status
 
-- RTL, testbench, reference model and Murphi models are complete at full size. The dispatch was changed at RTL freeze to the greedy decision in one cycle with a rank order over all 24 orders of the ports (design specification, Dispatch; design review, Plan change at RTL freeze), which raises the hit latency to 11 and the slice's input buffer to 7 entries. All twelve bench runs pass, and ten of the twelve model-checking counterexamples are replayed by name. RTL freeze is declared at commit 5f3b4de; later RTL changes need a reason from a report, review or failing test, and the one so far (registered enables for the host request and walk return pin register gates) names the top's sign-off timing report of T7.
+- RTL, testbench, reference model and Murphi models are complete at full size. The dispatch was changed at RTL freeze to the greedy decision in one cycle with a rank order over all 24 orders of the ports (design specification, Dispatch; design review, Plan change at RTL freeze), with the slice's input buffer at 7 entries and a hit latency of 12 cycles. All twelve bench runs pass, and ten of the twelve model-checking counterexamples are replayed by name. RTL freeze is declared at commit 5f3b4de; later RTL changes need a reason from a report, review or failing test, and the one so far (registered enables for the host request and walk return pin register gates) names the top's sign-off timing report of T7.
 - Mutants: 24 of 30 caught at the top (bar 26) on the RTL of this commit (`signoff run signoff/srpe.toml --only ...,mutants`, 1,508 s), after a series of first turns on a free slice in the `slice_share` run caught the one survivor that the dispatch change had added. Five survivors change nothing seen at the ports and the bench may not reach inside the design; the sixth needs 262,144 walks, about 50 s of simulation against 40 s for all runs. The attempts are in `runs/mutants.rst`, and the miss stands in `signoff/pending`. The slice passes its mutants check in its sign-off runs (S11, E3).
 - The slice is closed and signed off in both revisions (runs S11 and E3). The ECO stage repairs slews to the 100 ps limit and hold at 10 ps of uncertainty on the closed layout, routes the changed nets again and swaps flavours on the extracted result, in one go (`runs/slice-eco.rst`). Scan shift of both chains passes on both netlists.
 - The top's tree is built without the slice clock pins, which are then hung on its ungated part with buffers beside each pin until the slice's latest registers meet the top's mean arrival at SS. The top's scan chains are put in clock-leaf order after the tree, which cut the hold buffers from 13,976 to 7,995. See `runs/top-cts.rst`.
