@@ -60,16 +60,16 @@
     "plusargs": [
       "+test=workload",
       "+test=miss_merge",
-      "+test=invalidate_load",
+      "+test=invalidate_load +then=random_keys_sweep",
       "+test=descriptor_rewrite",
-      "+test=bounds",
+      "+test=bounds +then=random_keys_miss",
       "+test=lane_stall",
       "+test=reset_core +then=reset_apb",
       "+test=reset_joint",
       "+test=registers +then=srp",
       "+test=generation_wrap",
       "+test=random_keys",
-      "+test=slice_share"
+      "+test=slice_share +then=counter_replay"
     ]
   },
   "spec": "doc/specification.rst",

@@ -12,6 +12,7 @@ module srpe_tb;
   localparam logic [63:0] NEVER = 64'h7fff_ffff_ffff_ffff;
   localparam int LANE_STALL_LIMIT = 64;
   localparam int ENABLE_SLACK = 32;        // core cycles for a CTRL change to reach the slices
+  localparam int WALK_JOIN_CYCLES = 2;     // cycles after a failing walk return in which a request can still join the walk
   localparam int QUIET_EDGE = 4;           // first sampled edge after core_rst_n falls with every ready and valid low
   localparam int CLEAR_CYCLES = 256;
 
@@ -33,6 +34,13 @@ module srpe_tb;
   localparam int RANDOM_WINDOW = 20000;    // cycles counted with random keys
   localparam int SHARE_CYCLES = 2000;      // length of each burst on one slice
   localparam int SHARE_SETTLE = 100;       // cycles of a burst before its results are counted
+  localparam int DISTURB_AFTER = 500;      // cycles of random keys before the miss or the invalidation
+  localparam int MISS_SETTLE = 2000;       // cycles from the miss's result to the window
+  localparam int SWEEP_SETTLE = 9000;      // cycles from the invalidation's done to the window, past a sweep pass
+  localparam int DISTURB_SLICE = 3;        // slice of the ninth key, which misses or is invalidated
+  localparam int REPLAY_SLICE = 2;         // slice of the counter_replay key
+  localparam int REPLAY_WALKS = 14;        // pages sent ahead of page A, more than the slice's 8 walks
+  localparam int REPLAY_STRIDE = 2049;     // page step: own directory block and own cache set per page
 
   // APB MAP
   localparam logic [11:0] CTRL = 12'h000;
@@ -289,6 +297,7 @@ module srpe_tb;
   int block_fail_next [logic [38:0]];
   int reads_of_block [logic [38:0]];
   int held_blocks [logic [38:0]];          // reads of these blocks wait until released
+  int block_delay [logic [38:0]];          // cycles from a read of these blocks to its return, set by a test
   logic [63:0] read_times [logic [38:0]][$];
   logic [255:0] dir_return [128];
   logic [127:0] dir_return_ok;
@@ -535,12 +544,14 @@ module srpe_tb;
       logic can_on;
       logic can_off;
       logic [63:0] from;
+      logic [63:0] joined_from;
       int candidates;
       int key;
       outcome_t outcome;
       version_t entry;
       allowed.delete();
       from = (accepted > ENABLE_SLACK) ? accepted - ENABLE_SLACK : 0;
+      joined_from = (accepted > WALK_JOIN_CYCLES) ? accepted - WALK_JOIN_CYCLES : 0;
       enable_states(request[26:24], from, now, can_on, can_off);
       if (can_off)
         allowed.push_back('{status: DISABLED, default: '0});
@@ -561,8 +572,8 @@ module srpe_tb;
         outcome = translate(request, entry.descriptor);
         if (!(outcome.status == OK && entry.retired < now))
           allowed.push_back(outcome);
-        if (outcome.walked && (failed_between(outcome.dir_block, accepted, now)
-            || (outcome.leaf_known && failed_between(outcome.leaf_block, accepted, now))))
+        if (outcome.walked && (failed_between(outcome.dir_block, joined_from, now)
+            || (outcome.leaf_known && failed_between(outcome.leaf_block, joined_from, now))))
           allowed.push_back('{status: WALK_ERROR, default: '0});
       end
       if (candidates > 1)
@@ -944,7 +955,9 @@ module srpe_tb;
         walk_reads++;
         read_times[block].push_back(cycle);
         walk_queue.push_back('{address: address, tag: tag,
-                               due: held_blocks.exists(block) ? NEVER : cycle + 64'($urandom_range(walk_delay_max, walk_delay_min))});
+                               due: held_blocks.exists(block) ? NEVER
+                                    : (block_delay.exists(block) ? cycle + 64'(block_delay[block])
+                                       : cycle + 64'($urandom_range(walk_delay_max, walk_delay_min)))});
         credit_due.push_back(cycle + 64'($urandom_range(credit_delay_max, 1)));
       end
       if (dma_credit)
@@ -1892,6 +1905,207 @@ module srpe_tb;
         fail($sformatf("random keys gave %.3f hits per cycle, below %.2f", real'(window_hits) / real'(RANDOM_WINDOW),
                        PORT_RATE_MIN));
       $display("FIGURE port_hits_random_per_cycle %.3f", real'(window_hits) / real'(RANDOM_WINDOW));
+    endtask
+
+    // RANDOM KEYS AFTER A MISS OR A SWEEP
+    // The random keys workload on 16 cached pages, two of each slice's key. After DISTURB_AFTER
+    // cycles either port 0 sends one request to an uncached page of a ninth key, whose walk
+    // completes normally, or that ninth key, which no request uses, is invalidated, so that a
+    // sweep runs in its slice. Every other request stays a hit. Once the miss has completed, or the
+    // sweep has certainly ended, the four ports must again give at least PORT_RATE_MIN hits per
+    // cycle over RANDOM_WINDOW cycles (interface specification, Latency and throughput).
+    static task test_random_keys_after(input logic sweep);
+      int key_x;
+      int first_index;
+      int hits_before;
+      int window_hits;
+      int reads_before;
+      int port_before [4];
+      int port_hits [4];
+      int waited;
+      logic [127:0] request;
+      logic [15:0] miss_tag;
+      logic [63:0] accepted;
+      logic [63:0] opened;
+      logic [63:0] written;
+      logic [63:0] first_done;
+      logic [1:0] outcome;
+      real rate;
+      string what;
+
+      what = sweep ? "sweep" : "miss";
+      ctrl_write(32'h0000_ff01);
+      set_dma(1, 30, 10);
+      for (int s = 0; s < 8; s++)
+        add_key(key_of(1, s), 1'b1, 1'b1, 48'h0000_3000_0000 + 48'(s) * 48'h0100_0000, 2, 2, 1'b1);
+      key_x = key_of(2, DISTURB_SLICE);
+      add_key(key_x, 1'b1, 1'b1, 48'h0000_4000_0000, 2, 2, 1'b0);
+
+      // two pages of each key cached, one request at a time
+      reads_before = walk_reads;
+      for (int s = 0; s < 8; s++)
+        for (int page = 0; page < 2; page++) begin
+          send_page((2 * s + page) % 4, key_of(1, s), page);
+          wait_quiet();
+        end
+      if (walk_reads - reads_before != 32)
+        fail($sformatf("bench: %0d walk reads to cache 16 pages, expected 32", walk_reads - reads_before));
+      wait_cycles(20);
+      reads_before = walk_reads;
+      expect_hits_in_order(1'b1);
+      start_streams();
+      wait_cycles(DISTURB_AFTER);
+
+      if (!sweep) begin
+        // The miss's result comes back after hits of its slice accepted later, so the order check
+        // pauses until it is seen.
+        expect_hits_in_order(1'b0);
+        first_index = result_log.size();
+        request = page_request(0, key_x, 0);
+        miss_tag = request[15:0];
+        lane_queue[0].push_back(request);
+        for (waited = 0; waited < 2000 && results_for(0, miss_tag, first_index, accepted) == 0; waited++)
+          wait_cycles(1);
+        if (results_for(0, miss_tag, first_index, accepted) == 0)
+          fail("random_keys_miss: the miss of the ninth key returned no result in 2,000 cycles");
+        else
+          expect_status(0, miss_tag, OK, "random_keys_miss: the miss of the ninth key");
+        $display("random keys: the miss of key %0d, accepted at cycle %0d, completed at cycle %0d", key_x, accepted, cycle);
+        expect_hits_in_order(1'b1);
+        wait_cycles(MISS_SETTLE);
+      end else begin
+        invalidate(key_x);
+        $display("random keys: INVALIDATE_KEY of key %0d written at cycle %0d, done at cycle %0d", key_x, cmd_written_at,
+                 cmd_done_at);
+        first_done = cmd_done_at;
+        wait_cycles(SWEEP_SETTLE);
+      end
+
+      hits_before = ok_results();
+      port_before = results_on;
+      opened = cycle;
+      wait_cycles(RANDOM_WINDOW);
+      window_hits = ok_results() - hits_before;
+      for (int p = 0; p < 4; p++)
+        port_hits[p] = results_on[p] - port_before[p];
+      rate = real'(window_hits) / real'(RANDOM_WINDOW);
+
+      // Under the same load, a second invalidation of the key must not wait for the first sweep,
+      // which has ended long before (a pass ends within about 8,200 cycles under full load).
+      if (sweep) begin
+        start_invalidate(key_x);
+        written = cmd_written_at;
+        poll_command(outcome);
+        if (outcome == 2'b01)
+          retire_versions(key_x);
+        expect_done(outcome, $sformatf("random_keys_sweep: INVALIDATE_KEY of key %0d repeated", key_x));
+        if (cmd_done_at - written > 1000)
+          fail($sformatf("random_keys_sweep: a repeated INVALIDATE_KEY of key %0d took %0d cycles, so the sweep of the first had not ended %0d cycles after its done",
+                         key_x, cmd_done_at - written, written - first_done));
+      end
+      stop_streams();
+      wait_quiet();
+      expect_hits_in_order(1'b0);
+
+      if (walk_reads - reads_before != (sweep ? 0 : 2))
+        fail($sformatf("random_keys_%s: %0d walk reads under load, expected %0d", what, walk_reads - reads_before,
+                       sweep ? 0 : 2));
+      for (int s = 0; s < 8; s++)
+        check_counters(s);
+      $display("random keys after a %s: %0d hits in %0d cycles from cycle %0d, %.3f per cycle, ports %0d %0d %0d %0d", what,
+               window_hits, RANDOM_WINDOW, opened, rate, port_hits[0], port_hits[1], port_hits[2], port_hits[3]);
+      if (rate < PORT_RATE_MIN)
+        fail($sformatf("random keys after a %s gave %.3f hits per cycle, below %.2f", what, rate, PORT_RATE_MIN));
+    endtask
+
+    // COUNTERS OF A REPLAYED MISS
+    // One key of a large region in REPLAY_SLICE. Port 0 sends in consecutive cycles REPLAY_WALKS
+    // requests to pages with their own directory blocks, whose directory reads return 200 + 80 i
+    // cycles after they are sent, so the slice's walks free one by one in page order. Then two
+    // requests to page A follow. Both miss and wait without a walk; the first takes a walk as one
+    // frees and fills A at once (reads of A and every leaf return after one cycle), and the second
+    // is replayed after that fill and finds A in the cache. The interface specification
+    // (Counters): a request that misses counts once as a miss and not again when it is replayed,
+    // so hits rise by 0, misses by 16 and walks by 15, one per directory read.
+    static task test_counter_replay();
+      int key;
+      int page_a;
+      int first_index;
+      logic [31:0] root;
+      logic [31:0] count_before [4];
+      logic [31:0] count_after [4];
+      logic [38:0] dir_block [REPLAY_WALKS + 1];
+      logic [38:0] leaf_block [REPLAY_WALKS + 1];
+      logic [127:0] request;
+      logic [15:0] tags [REPLAY_WALKS + 2];
+      logic [63:0] accepted;
+      logic [63:0] taken [REPLAY_WALKS + 2];
+      int dir_before;
+      int reads_before;
+
+      ctrl_write(32'h0000_ff01);
+      set_dma(1, 1, 1);
+      key = key_of(1, REPLAY_SLICE);
+      page_a = REPLAY_STRIDE * REPLAY_WALKS;
+      add_key(key, 1'b1, 1'b1, 48'h0000_5000_0000, REPLAY_STRIDE * (REPLAY_WALKS + 1), 0, 1'b0, 0);
+      root = key_info[key].root;
+      for (int i = 0; i <= REPLAY_WALKS; i++) begin
+        map_page(root, REPLAY_STRIDE * i, random_frame());
+        dir_block[i] = dir_block_of(root, REPLAY_STRIDE * i);
+        leaf_block[i] = leaf_block_of(root, REPLAY_STRIDE * i);
+        if (i < REPLAY_WALKS)
+          block_delay[dir_block[i]] = 200 + 80 * i;
+      end
+      for (int i = 0; i < REPLAY_WALKS; i++)
+        for (int j = i + 1; j <= REPLAY_WALKS; j++)
+          if (dir_block[i] == dir_block[j] || leaf_block[i] == leaf_block[j])
+            fail($sformatf("bench: counter_replay pages %0d and %0d share a table block", i, j));
+
+      for (int k = 0; k < 4; k++)
+        read_counter(4 * REPLAY_SLICE + k, count_before[k]);
+      dir_before = dir_reads_on[REPLAY_SLICE];
+      reads_before = walk_reads;
+      first_index = result_log.size();
+      for (int i = 0; i < REPLAY_WALKS + 2; i++) begin
+        request = page_request(0, key, REPLAY_STRIDE * ((i < REPLAY_WALKS) ? i : REPLAY_WALKS), 0);
+        tags[i] = request[15:0];
+        lane_queue[0].push_back(request);
+      end
+      wait_quiet();
+      for (int k = 0; k < 4; k++)
+        read_counter(4 * REPLAY_SLICE + k, count_after[k]);
+
+      for (int i = 0; i < REPLAY_WALKS + 2; i++) begin
+        if (results_for(0, tags[i], first_index, accepted) != 1)
+          fail($sformatf("counter_replay: request %0d returned %0d results", i, results_for(0, tags[i], first_index, accepted)));
+        expect_status(0, tags[i], OK, $sformatf("counter_replay: request %0d", i));
+        taken[i] = NEVER;
+        for (int r = first_index; r < result_log.size(); r++)
+          if (result_log[r].request[15:0] == tags[i])
+            taken[i] = result_log[r].taken;
+      end
+      for (int i = 0; i <= REPLAY_WALKS; i++)
+        if (reads_of(dir_block[i]) != 1 || reads_of(leaf_block[i]) != 1)
+          fail($sformatf("counter_replay: page %0d had %0d directory and %0d leaf reads, expected one each%s", i,
+                         reads_of(dir_block[i]), reads_of(leaf_block[i]), (i == REPLAY_WALKS) ? " (page A)" : ""));
+      // The walk of A ends count_before page 7's directory returns, so the second request to A waits
+      // without a walk until count_after A is filled.
+      if (read_after(leaf_block[REPLAY_WALKS], 0) > read_after(dir_block[7], 0) + 64'(200 + 80 * 7))
+        fail("bench: counter_replay: the walk of page A ended count_after page 7's directory return");
+      $display("counter_replay: slice %0d hits %0d, misses %0d, walks %0d, errors %0d after 16 requests (%0d directory reads); A returned at cycles %0d and %0d, its leaf read at cycle %0d",
+               REPLAY_SLICE, count_after[0] - count_before[0], count_after[1] - count_before[1], count_after[2] - count_before[2], count_after[3] - count_before[3],
+               dir_reads_on[REPLAY_SLICE] - dir_before, taken[REPLAY_WALKS], taken[REPLAY_WALKS + 1],
+               read_after(leaf_block[REPLAY_WALKS], 0));
+      if (count_after[0] - count_before[0] != 0 || count_after[1] - count_before[1] != 16)
+        fail($sformatf("counter_replay: hits rose by %0d and misses by %0d, expected 0 and 16 (a replayed miss counts once, as a miss)",
+                       count_after[0] - count_before[0], count_after[1] - count_before[1]));
+      if (count_after[2] - count_before[2] != 32'(REPLAY_WALKS + 1) || dir_reads_on[REPLAY_SLICE] - dir_before != REPLAY_WALKS + 1)
+        fail($sformatf("counter_replay: the walk counter rose by %0d and the DMA engine saw %0d directory reads, expected %0d",
+                       count_after[2] - count_before[2], dir_reads_on[REPLAY_SLICE] - dir_before, REPLAY_WALKS + 1));
+      if (count_after[3] != count_before[3])
+        fail($sformatf("counter_replay: the error counter rose by %0d", count_after[3] - count_before[3]));
+      if (walk_reads - reads_before != 2 * (REPLAY_WALKS + 1))
+        fail($sformatf("counter_replay: %0d walk reads, expected %0d", walk_reads - reads_before, 2 * (REPLAY_WALKS + 1)));
     endtask
 
     // ONE SLICE SHARED BY SEVERAL PORTS
@@ -4182,6 +4396,7 @@ module srpe_tb;
       cold_permille = 0;
       credit_hold = 1'b0;
       held_blocks.delete();
+      block_delay.delete();
       block_fail_next.delete();
       kill_key = -1;
       kill_accept_at = NEVER;
@@ -4201,6 +4416,9 @@ module srpe_tb;
       case (name)
         "workload": test_workload();
         "random_keys": test_random_keys();
+        "random_keys_miss": test_random_keys_after(1'b0);
+        "random_keys_sweep": test_random_keys_after(1'b1);
+        "counter_replay": test_counter_replay();
         "slice_share": test_slice_share();
         "miss_merge": test_miss_merge();
         "invalidate_load": test_invalidate_load();
