@@ -148,19 +148,20 @@ module req_xbar
   logic [SLOTS*SLOTS-1:0] rank_same [RANK_PAIRS];   // bit SLOTS*f+e: slot f of the upper rank, slot e of the lower
 
   // CREDITS
-  // A slice's credit is taken a cycle late, from the slice that the port
-  // buses copy to, so the counter and the open bits load without the
-  // grants. A slice opens to the next decision only if a credit would be
-  // left after this one took it.
+  // A slice's credit is taken a cycle late, from the slices that the
+  // decision took, registered here, so the counter and the open bits load
+  // without the grants. A slice opens to the next decision only if a credit
+  // would be left after this one took it.
   logic [CREDIT_BITS-1:0] credit_count [SLICES];     // before the previous cycle's take
   logic [SLICES-1:0]      bus_slice [PORTS];         // slice taken by each port in the previous cycle
+  logic [SLICES-1:0]      taken_slices;              // slices taken by the previous decision
   logic [CREDIT_BITS-1:0] credit_now [SLICES];
   logic [SLICES-1:0]      credit_spare;
   logic [SLICES-1:0]      announced;
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      credit_now[s] = credit_count[s] - CREDIT_BITS'(bus_slice[0][s] | bus_slice[1][s] | bus_slice[2][s] | bus_slice[3][s]);
+      credit_now[s] = credit_count[s] - CREDIT_BITS'(taken_slices[s]);
       credit_spare[s] = (credit_now[s] > CREDIT_BITS'(1)) | ((credit_now[s] == CREDIT_BITS'(1)) & slice_req_credit[s]);
     end
   end
@@ -221,6 +222,28 @@ module req_xbar
 
     for (int k = 0; k < PORTS; k++) begin
       granted[k] = ~taken_case[k][NONE];
+    end
+  end
+
+  // The slices taken are kept here rather than read back from the ports'
+  // copies of the granted slots, which would cross to the pins and back
+  // within the cycle.
+  logic [SLICES-1:0] taken_next;
+
+  always_comb begin
+    taken_next = '0;
+    for (int k = 0; k < PORTS; k++) begin
+      for (int e = 0; e < SLOTS; e++) begin
+        taken_next = taken_next | ({SLICES{grant[k][e]}} & rank_target[k][e]);
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      taken_slices <= '0;
+    end else begin
+      taken_slices <= taken_next;
     end
   end
 
