@@ -63,7 +63,7 @@
       "+test=invalidate_load +then=random_keys_sweep",
       "+test=descriptor_rewrite",
       "+test=bounds +then=random_keys_miss",
-      "+test=lane_stall",
+      "+test=lane_stall +then=receive_buffer",
       "+test=reset_core +then=reset_apb",
       "+test=reset_joint",
       "+test=registers +then=srp",

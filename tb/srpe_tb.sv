@@ -41,6 +41,11 @@ module srpe_tb;
   localparam int REPLAY_SLICE = 2;         // slice of the counter_replay key
   localparam int REPLAY_WALKS = 14;        // pages sent ahead of page A, more than the slice's 8 walks
   localparam int REPLAY_STRIDE = 2049;     // page step: own directory block and own cache set per page
+  localparam int RES_ENTRIES = 10;         // receive buffer entries per slice at the west end
+  localparam int RESULT_LOOP = 8;          // cycles from a take at the west end to the next take its credit allows
+  localparam int BURST_WAITERS = 12;
+  localparam int BURST_PAGE = 16;          // first page past the hot ones, each burst page in its own leaf block
+  localparam int BURST_QUIET = 2000;       // cycles allowed for a burst to drain
 
   // APB MAP
   localparam logic [11:0] CTRL = 12'h000;
@@ -2106,6 +2111,203 @@ module srpe_tb;
         fail($sformatf("counter_replay: the error counter rose by %0d", count_after[3] - count_before[3]));
       if (walk_reads - reads_before != 2 * (REPLAY_WALKS + 1))
         fail($sformatf("counter_replay: %0d walk reads, expected %0d", walk_reads - reads_before, 2 * (REPLAY_WALKS + 1)));
+    endtask
+
+    // FULL RECEIVE BUFFER
+    // Twelve requests for one page park in a slice on a held leaf read, three for each port, and
+    // complete one a cycle once the leaf returns. A port takes one result a cycle, round robin over
+    // the slices offering to it, so hits from the seven other slices that reach the west end one a
+    // cycle in round-robin order hold the slice's oldest result for that port for seven cycles.
+    // Ports 0 and 1 take two hits and then their first waiter, whose credits bring the eleventh
+    // and twelfth waiters to the buffer while the ten before them still wait there. No document
+    // gives the latency from the leaf return to the first result, so the same twelve waiters are
+    // first released on another page of the key with nothing else in flight.
+    static function logic [63:0] taken_at(input int port, input logic [15:0] tag, input int first_index);
+      for (int i = first_index; i < result_log.size(); i++)
+        if (result_log[i].port == 2'(port) && result_log[i].request[15:0] == tag)
+          return result_log[i].taken;
+      return NEVER;
+    endfunction
+
+    // waiters in completion order, one a cycle
+    static task park_waiters(input int key, input int page, input int ports [BURST_WAITERS],
+                             output logic [15:0] tags [BURST_WAITERS], output logic [38:0] leaf);
+      logic [127:0] request;
+      int reads_before;
+      leaf = leaf_block_of(key_info[key].root, page);
+      held_blocks[leaf] = 1;
+      reads_before = reads_of(leaf);
+      for (int i = 0; i < BURST_WAITERS; i++)
+        for (int p = 0; p < 4; p++)
+          if (p == ports[i]) begin
+            request = page_request(p, key, page);
+            tags[i] = request[15:0];
+            lane_queue[p].push_back(request);
+          end else
+            lane_queue[p].push_back(IDLE_SLOT);
+      wait_read(leaf, reads_before, $sformatf("the leaf of page %0d of key %0d", page, key));
+      wait_cycles(30);
+    endtask
+
+    // Most receive buffer entries in use in one cycle, counting the one written. A waiter could be
+    // taken one cycle after it reaches the buffer, and waiters reach it one a cycle while the slice
+    // holds a credit. Credits for takes in one cycle go back one a cycle.
+    static function int deepest(input logic [63:0] first, input logic [63:0] taken [BURST_WAITERS]);
+      logic [63:0] ready [BURST_WAITERS];
+      logic [63:0] returned [BURST_WAITERS];
+      logic [63:0] order [$];
+      logic [63:0] last;
+      int depth;
+      int in_use;
+      foreach (taken[i])
+        order.push_back(taken[i]);
+      order.sort();
+      foreach (order[j])
+        returned[j] = (j > 0 && returned[j - 1] + 1 > order[j]) ? returned[j - 1] + 1 : order[j];
+      last = 0;
+      for (int i = 0; i < BURST_WAITERS; i++) begin
+        ready[i] = first + 64'(i);
+        if (i >= RES_ENTRIES && returned[i - RES_ENTRIES] + RESULT_LOOP > ready[i])
+          ready[i] = returned[i - RES_ENTRIES] + RESULT_LOOP;
+        if (i > 0 && ready[i - 1] + 1 > ready[i])
+          ready[i] = ready[i - 1] + 1;
+        if (taken[i] > last)
+          last = taken[i];
+      end
+      depth = 0;
+      for (logic [63:0] now = first; now <= last; now++) begin
+        in_use = 0;
+        foreach (taken[i])
+          if (ready[i] <= now + 1 && taken[i] >= now)
+            in_use++;
+        if (in_use > depth)
+          depth = in_use;
+      end
+      return depth;
+    endfunction
+
+    static task fill_receive_buffer(input int slice);
+      int key;
+      int waiter_ports [BURST_WAITERS] = '{0, 1, 0, 1, 0, 2, 3, 2, 3, 1, 2, 3};
+      int first_index;
+      int latency;
+      int depth;
+      int count [4];
+      int off_plan;
+      logic [38:0] leaf;
+      logic [127:0] request;
+      logic [127:0] slots [4][$];
+      logic [15:0] tags [BURST_WAITERS];
+      logic [15:0] prime_tags [4];
+      int hit_slices [4][9];
+      logic [15:0] hit_tags [4][9];
+      logic [63:0] hit_takes [4][9];
+      logic [63:0] taken [BURST_WAITERS];
+      logic [63:0] accepted;
+      logic [63:0] start;
+      logic [63:0] released;
+      logic [63:0] first_take;
+      logic [63:0] due;
+      string text;
+      key = key_of(1, slice);
+
+      // calibration with nothing else in flight
+      first_index = result_log.size();
+      park_waiters(key, BURST_PAGE, waiter_ports, tags, leaf);
+      released = cycle + 2;
+      release_block_at(leaf, released);
+      wait_quiet(BURST_QUIET);
+      for (int i = 0; i < BURST_WAITERS; i++) begin
+        taken[i] = taken_at(waiter_ports[i], tags[i], first_index);
+        if (taken[i] == NEVER)
+          return;
+      end
+      latency = int'(taken[0] - released);
+      for (int i = 1; i < BURST_WAITERS; i++)
+        if (taken[i] != taken[0] + 64'(i))
+          fail($sformatf("bench: waiter %0d of slice %0d came back at cycle %0d, not one a cycle after cycle %0d",
+                         i, slice, taken[i], taken[0]));
+
+      // burst page, last result of every port from the slice
+      first_index = result_log.size();
+      park_waiters(key, BURST_PAGE + 4, waiter_ports, tags, leaf);
+      for (int p = 0; p < 4; p++) begin
+        request = page_request(p, key, p);
+        prime_tags[p] = request[15:0];
+        lane_queue[p].push_back(request);
+      end
+      wait_cycles(40);
+      for (int p = 0; p < 4; p++)
+        if (results_for(p, prime_tags[p], first_index, accepted) != 1)
+          fail($sformatf("bench: the hit of slice %0d on port %0d did not come back in 40 cycles", slice, p));
+
+      // Port p takes a full round from cycle first_take + p + 3, ports 0 and 1 two hits before it.
+      // A request in queue place i is accepted at cycle start + 2 + i.
+      start = cycle;
+      released = start + 16;
+      first_take = released + 64'(latency);
+      for (int p = 0; p < 4; p++) begin
+        count[p] = 0;
+        if (p < 2)
+          for (int step = 1; step <= 2; step++) begin
+            hit_takes[p][count[p]] = first_take + 64'(p + step - 1);
+            hit_slices[p][count[p]] = (slice + step) % 8;
+            count[p]++;
+          end
+        for (int step = 1; step <= 7; step++) begin
+          hit_takes[p][count[p]] = first_take + 64'(p + 2 + step);
+          hit_slices[p][count[p]] = (slice + step) % 8;
+          count[p]++;
+        end
+        slots[p].delete();
+        for (int j = 0; j < count[p]; j++) begin
+          due = hit_takes[p][j] - HIT_LATENCY;
+          while (start + 2 + 64'(slots[p].size()) < due)
+            slots[p].push_back(IDLE_SLOT);
+          request = page_request(p, key_of(1, hit_slices[p][j]), $urandom_range(15, 0));
+          hit_tags[p][j] = request[15:0];
+          slots[p].push_back(request);
+        end
+      end
+      release_block_at(leaf, released);
+      for (int p = 0; p < 4; p++)
+        foreach (slots[p][i])
+          lane_queue[p].push_back(slots[p][i]);
+      wait_quiet(BURST_QUIET);
+
+      off_plan = 0;
+      text = "";
+      for (int p = 0; p < 4; p++)
+        for (int j = 0; j < count[p]; j++)
+          if (taken_at(p, hit_tags[p][j], first_index) != hit_takes[p][j]) begin
+            if (off_plan == 0)
+              text = $sformatf("port %0d hit %0d came back at cycle %0d, planned %0d", p, j,
+                               taken_at(p, hit_tags[p][j], first_index), hit_takes[p][j]);
+            off_plan++;
+          end
+      for (int i = 0; i < BURST_WAITERS; i++) begin
+        taken[i] = taken_at(waiter_ports[i], tags[i], first_index);
+        if (taken[i] == NEVER)
+          return;
+      end
+      depth = deepest(first_take, taken);
+      $display("receive buffer of slice %0d: %0d entries in use, waiters back from cycle %0d to %0d, %0d hits off plan",
+               slice, depth, taken[0], taken[BURST_WAITERS - 1], off_plan);
+      if (depth < RES_ENTRIES)
+        fail($sformatf("bench: the burst used %0d receive buffer entries of slice %0d, not %0d (%0d hits off plan%s%s)",
+                       depth, slice, RES_ENTRIES, off_plan, off_plan > 0 ? ", first " : "", text));
+    endtask
+
+    static task test_receive_buffer();
+      ctrl_write(32'h0000_ff01);
+      set_dma(5, 30, 10);
+      for (int s = 0; s < 8; s++)
+        add_key(key_of(1, s), 1'b1, 1'b1, 48'h0000_7000_0000 + 48'(s) * 48'h0100_0000, BURST_PAGE + 8, 16, 1'b0);
+      for (int s = 0; s < 8; s++)
+        warm(key_of(1, s));
+      wait_quiet();
+      for (int s = 0; s < 8; s++)
+        fill_receive_buffer(s);
     endtask
 
     // ONE SLICE SHARED BY SEVERAL PORTS
@@ -4419,6 +4621,7 @@ module srpe_tb;
         "random_keys_miss": test_random_keys_after(1'b0);
         "random_keys_sweep": test_random_keys_after(1'b1);
         "counter_replay": test_counter_replay();
+        "receive_buffer": test_receive_buffer();
         "slice_share": test_slice_share();
         "miss_merge": test_miss_merge();
         "invalidate_load": test_invalidate_load();
