@@ -35,6 +35,7 @@ module res_xbar
   // offer is formed before this cycle's take is known, once for a taken offer
   // and once for a kept one, so only a 2:1 select follows the port arbiters.
   logic                  offer_valid [SLICES][PORTS];
+  logic                  offer_valid_next [SLICES][PORTS];
   logic [ENTRIES-1:0]    offer_entry [SLICES][PORTS];     // one-hot
   logic [ENTRY_BITS-1:0] offer_data [SLICES][PORTS];
   logic                  slice_taken [SLICES][PORTS];
@@ -165,11 +166,13 @@ module res_xbar
         next_entry = slice_taken[s][p] ? taken_entry : keep_entry;
       end
 
+      assign offer_valid_next[s][p] = next_entry != '0;
+
       always_ff @(posedge core_clk) begin
         if (!rst_n) begin
           offer_valid[s][p] <= 1'b0;
         end else begin
-          offer_valid[s][p] <= next_entry != '0;
+          offer_valid[s][p] <= offer_valid_next[s][p];
         end
       end
 
@@ -208,10 +211,16 @@ module res_xbar
   end
 
   // PORT ARBITERS
-  // The round-robin pointer is kept as a mask of the slices after the last one taken.
+  // The round-robin pointer is kept as a mask of the slices after the last
+  // one taken, and the offers under that mask are registered beside the
+  // offers themselves, so each arbiter starts from registers alone.
   logic [SLICES-1:0] request [PORTS];
+  logic [SLICES-1:0] request_after [PORTS];     // offers of slices after the last one taken
+  logic [SLICES-1:0] after_request [PORTS];
   logic [SLICES-1:0] pick [PORTS];
   logic [SLICES-1:0] after_last [PORTS];
+  logic [SLICES-1:0] after_next [PORTS];
+  logic [SLICES-1:0] offer_next [PORTS];
 
   // Bits above the lowest set bit.
   function automatic logic [SLICES-1:0] following(input logic [SLICES-1:0] bits);
@@ -229,8 +238,11 @@ module res_xbar
     for (int p = 0; p < PORTS; p++) begin
       for (int s = 0; s < SLICES; s++) begin
         request[p][s] = offer_valid[s][p] & port_result_space[p];
+        offer_next[p][s] = offer_valid_next[s][p];
       end
-      pick[p] = ((request[p] & after_last[p]) != '0) ? lowest(request[p] & after_last[p]) : lowest(request[p]);
+      after_request[p] = request_after[p] & {SLICES{port_result_space[p]}};
+      pick[p] = (after_request[p] != '0) ? lowest(after_request[p]) : lowest(request[p]);
+      after_next[p] = (|pick[p]) ? following(pick[p]) : after_last[p];
 
       port_result_valid[p] = |pick[p];
       port_result_data[p*77 +: 77] = '0;
@@ -253,12 +265,12 @@ module res_xbar
     if (!rst_n) begin
       for (int p = 0; p < PORTS; p++) begin
         after_last[p] <= '0;
+        request_after[p] <= '0;
       end
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        if (|pick[p]) begin
-          after_last[p] <= following(pick[p]);
-        end
+        after_last[p] <= after_next[p];
+        request_after[p] <= offer_next[p] & after_next[p];
       end
     end
   end

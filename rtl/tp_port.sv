@@ -160,6 +160,9 @@ module tp_port
   // The output register is the head of the queue. A result goes straight into
   // it when nothing waits behind it, which keeps the hit latency. The lane's
   // ready reaches only valid bits, pointers, the count and clock enables.
+  // The free tail entry and the free output register load in every cycle,
+  // with or without a result, and only their valid bits follow the result,
+  // so the result crossbar's late grant meets no clock gate.
   logic [STAGE_BITS-1:0] out_stage;
   logic [HELD-1:0]       held_valid;
   logic [STAGE_BITS-1:0] held_stage [HELD];
@@ -172,13 +175,11 @@ module tp_port
   logic [STAGE_BITS-1:0] head_stage;
   logic [STAGE_BITS-1:0] new_stage;
   logic                  out_free;
-  logic                  out_load;
   logic                  out_clk;
 
   assign new_stage = {result_epoch, result_slice, result_data};
   assign held_more = |(held_valid & ~held_head);
   assign out_free = ~out_valid | tp_res_ready;
-  assign out_load = out_free & (held_any | result_valid);
   assign held_read = out_free & held_any;
   assign held_write = result_valid & (held_any | ~out_free);
 
@@ -213,7 +214,7 @@ module tp_port
     clock_gate u_held_gate (
       .clk       (core_clk),
       .rst_n     (rst_n),
-      .enable    (held_write & held_tail[i]),
+      .enable    (held_tail[i] & ~held_valid[i]),
       .scan_en   (scan_en),
       .gated_clk (held_clk)
     );
@@ -235,7 +236,7 @@ module tp_port
   clock_gate u_out_gate (
     .clk       (core_clk),
     .rst_n     (rst_n),
-    .enable    (out_load),
+    .enable    (out_free),
     .scan_en   (scan_en),
     .gated_clk (out_clk)
   );
