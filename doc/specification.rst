@@ -1493,13 +1493,24 @@ with repeaters every 95 um, SS, 5% OCV, ideal clocks, scan flops:
      - 363 ps
      - 230 ps
 
-The slice's input budget is 500 ps and its output budget 350 ps outside the
-slice. The request hop fits the input budget with x12-class repeaters, with
-42 ps to spare, but not with BUFx4. The return hop from the slice's
-output register takes about 266 ps of wire on M4, 217 ps on M6, plus about
-50 ps for the receive buffer's write select and 35 ps setup, so it fits
-350 ps on M6 and is marginal on M4 for column 3. The far-end slew with BUFx4
-every 95 um is about 90 ps, under the 100 ps of the ECO revision.
+This estimate placed the spine stages. The slice's own budgets are not
+taken from it. They are derived from the top's timing at the slice pins:
+``make pin-table`` times the top with the slice's view, and for every pin and
+every copy gives the time from the top's latest arrival to the capture at the
+slice's registers (an input) or from the launch at the slice's registers to
+the latest time the top's capture allows (an output). For each group of pins
+the least of these over the pins and the eight copies is the group's budget,
+and the slice constraints and both slice sign-off configurations get
+``941 - 28 - budget`` as the group's input or output delay
+(``scripts/slice_budgets.py``, which writes the constraint block from the
+pin table). A slice that meets these delays is then held to the time that
+the top leaves it at its worst copy, and flat timing of both slice revisions
+in the top checks the result. The pin table and the budgets in this commit
+come from the placement of run T23 on slice S22, timed with ideal clocks and
+each slice's clock pin set early by the view's insertion (237 ps), so that
+the slice's registers sit on the top's edge, as the tree stage aligns them
+(T23's tree put the eight slices' registers 1 to 14 ps after the top's
+mean). They are to be written again from the closed top.
 
 SRAM hold
 ~~~~~~~~~

@@ -41,18 +41,40 @@ puts "pin table: latest clock insertion of the view $insertion ps"
 
 # TOP TIMING
 # The top is timed as sign-off times it, with the parasitics read ahead of
-# the constraints, at SS in the functional mode.
+# the constraints, at SS in the functional mode. A top that is not yet
+# detailed-routed has no SPEF, and is timed on the estimate that its stage
+# gives: the global route's guides after the route stage, the placement
+# before. A placed top has no tree, so its clock stays ideal and each slice's
+# clock pin is set early by the view's insertion, which puts the slice's
+# registers on the top's edge, as the tree stage aligns them.
 source $::env(PIN_VARS)
-foreach lib [concat $::env(WC_NLDM_LIB_FILES) $::env(PIN_SLICE_LIB)] {
-  read_liberty $lib
+# The kit's list also names the slice's placement abstract, whose arcs leave
+# out the slice's own tree, so only the routed view is read for it.
+foreach lib $::env(WC_NLDM_LIB_FILES) {
+  if {![string match srpe_slice*.lib [file tail $lib]]} {
+    read_liberty $lib
+  }
 }
+read_liberty $::env(PIN_SLICE_LIB)
 read_db $::env(PIN_TOP_DB)
-read_spef $::env(PIN_TOP_SPEF)
-set ::clock_tree_built 1
+if {$::env(PIN_TOP_SPEF) ne ""} {
+  read_spef $::env(PIN_TOP_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -$::env(PIN_TOP_ESTIMATE)
+  puts "pin table: parasitics estimated from the $::env(PIN_TOP_ESTIMATE) of $::env(PIN_TOP_DB)"
+}
+set ideal_clock [expr {$::env(PIN_TOP_ESTIMATE) eq "placement" && $::env(PIN_TOP_SPEF) eq ""
+                        && [info exists ::env(PIN_TOP_IDEAL)]}]
+if {!$ideal_clock} {
+  set ::clock_tree_built 1
+}
 foreach sdc $::env(PIN_SDC) {
   read_sdc $sdc
 }
-set_propagated_clock [all_clocks]
+if {!$ideal_clock} {
+  set_propagated_clock [all_clocks]
+}
 
 set copies {}
 foreach cell [get_cells -filter "ref_name == srpe_slice" *] {
@@ -61,6 +83,12 @@ foreach cell [get_cells -filter "ref_name == srpe_slice" *] {
 set copies [lsort -dictionary $copies]
 if {[llength $copies] != 8} {
   error "the top holds [llength $copies] slice copies, not 8"
+}
+if {$ideal_clock} {
+  foreach copy $copies {
+    set_clock_latency [expr {-$insertion}] [get_pins $copy/core_clk]
+  }
+  puts "pin table: ideal clocks, slice clock pins at -$insertion ps"
 }
 
 # BUDGETS
@@ -105,7 +133,11 @@ foreach entry $pins {
         }
       }
       if {$slack eq "INF"} continue
-      set launch [get_property [get_pins $copy/$clock_pin] arrival_max_rise]
+      if {$ideal_clock} {
+        set launch [expr {-$insertion}]
+      } else {
+        set launch [get_property [get_pins $copy/$clock_pin] arrival_max_rise]
+      }
       set need [expr {$arrival - $launch - $insertion}]
     }
     set budget [expr {$need + $slack}]
