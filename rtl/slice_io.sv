@@ -85,7 +85,10 @@ module slice_io
     logic load;
     logic [129:0] entry;
 
-    assign load = req_valid & (write_pointer == POINTER_BITS'(i));
+    // The entry at the write pointer loads in every cycle, with or without a
+    // request, so the request valid from the pin meets no clock gate. A full
+    // buffer's write pointer names its oldest entry, which must hold.
+    assign load = (write_pointer == POINTER_BITS'(i)) & (buffer_count != COUNT_BITS'(INPUT_DEPTH));
 
     clock_gate u_gate (
       .clk       (core_clk),
