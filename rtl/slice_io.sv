@@ -64,6 +64,14 @@ module slice_io
     next_pointer = (pointer == POINTER_BITS'(INPUT_DEPTH - 1)) ? '0 : pointer + 1'b1;
   endfunction
 
+  // The request valid comes from the pin late in the cycle, so both counts
+  // are formed ahead and it only selects one.
+  logic [COUNT_BITS-1:0] count_if_request;
+  logic [COUNT_BITS-1:0] count_if_none;
+
+  assign count_if_none = buffer_count - COUNT_BITS'(in_take);
+  assign count_if_request = count_if_none + 1'b1;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -76,7 +84,7 @@ module slice_io
       if (in_take) begin
         read_pointer <= next_pointer(read_pointer);
       end
-      buffer_count <= buffer_count + COUNT_BITS'(req_valid) - COUNT_BITS'(in_take);
+      buffer_count <= req_valid ? count_if_request : count_if_none;
     end
   end
 

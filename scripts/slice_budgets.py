@@ -21,13 +21,16 @@ INPUT_MIN_PS = 20
 OUTPUT_MIN_PS = 0
 
 # GROUPS
-# name, direction, port patterns in SDC form
+# name, direction, port patterns in SDC form. The slice number is tied at the
+# top, so the table gives it no budget and it keeps the minimum input delay.
+STATIC = {"slice number"}
 GROUPS = [
     ("request bus", "input", ["req_valid", "req_data[*]"]),
     ("result credit", "input", ["res_credit"]),
     ("walk request credit", "input", ["walk_req_credit"]),
     ("scan inputs", "input", ["scan_in[*]"]),
-    ("reset and slice number", "input", ["rst_n", "slice_id[*]"]),
+    ("reset", "input", ["rst_n"]),
+    ("slice number", "input", ["slice_id[*]"]),
     ("walk returns", "input", ["walk_rsp_valid", "walk_rsp_tag[*]", "walk_rsp_error", "walk_rsp_data[*]"]),
     ("management bus", "input", ["mgmt_valid", "mgmt_op[*]", "mgmt_key[*]", "mgmt_desc[*]"]),
     ("enables", "input", ["cfg_enable"]),
@@ -66,6 +69,13 @@ def group_budgets(rows):
                 sys.exit(f"pin {row['pin']} is an {row['direction']}, not an {direction}")
             placed.add(row["pin"])
         timed = [row for row in members if row["budget_ps"]]
+        if name in STATIC:
+            if timed or not members or any(row["note"] != "constant in the functional mode" for row in members):
+                sys.exit(f"group {name} is not held constant by the top")
+            delay = INPUT_MIN_PS
+            budget = PERIOD_PS - SETUP_UNCERTAINTY_PS - delay
+            groups.append((name, direction, patterns, budget, delay, members[0]["pin"], "constant", len(members)))
+            continue
         if not timed:
             sys.exit(f"group {name} has no timed pin in the table")
         worst = min(timed, key=lambda row: float(row["budget_ps"]))
@@ -85,7 +95,10 @@ def sdc_block(source, groups):
              "# budget, so the slice keeps exactly the time that the top leaves it."]
     for name, direction, patterns, budget, delay, pin, copy, count in groups:
         ports = "[get_ports {" + " ".join(patterns) + "}]"
-        lines.append(f"# {name}: {budget} ps at {copy}/{pin}")
+        if copy == "constant":
+            lines.append(f"# {name}: tied at the top")
+        else:
+            lines.append(f"# {name}: {budget} ps at {copy}/{pin}")
         if direction == "input":
             lines.append(f"set_input_delay {{*}}$core -max {delay} {ports}")
             lines.append(f"set_input_delay {{*}}$core -min {INPUT_MIN_PS} {ports}")

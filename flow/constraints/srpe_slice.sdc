@@ -39,9 +39,12 @@ set_input_delay {*}$core -min 20 [get_ports {walk_req_credit}]
 # scan inputs: 154 ps at u_slice_0/scan_in[0]
 set_input_delay {*}$core -max 759 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 20 [get_ports {scan_in[*]}]
-# reset and slice number: 464 ps at u_slice_7/rst_n
-set_input_delay {*}$core -max 449 [get_ports {rst_n slice_id[*]}]
-set_input_delay {*}$core -min 20 [get_ports {rst_n slice_id[*]}]
+# reset: 464 ps at u_slice_7/rst_n
+set_input_delay {*}$core -max 449 [get_ports {rst_n}]
+set_input_delay {*}$core -min 20 [get_ports {rst_n}]
+# slice number: tied at the top
+set_input_delay {*}$core -max 20 [get_ports {slice_id[*]}]
+set_input_delay {*}$core -min 20 [get_ports {slice_id[*]}]
 # walk returns: 473 ps at u_slice_5/walk_rsp_data[77]
 set_input_delay {*}$core -max 440 [get_ports {walk_rsp_valid walk_rsp_tag[*] walk_rsp_error walk_rsp_data[*]}]
 set_input_delay {*}$core -min 20 [get_ports {walk_rsp_valid walk_rsp_tag[*] walk_rsp_error walk_rsp_data[*]}]
