@@ -64,27 +64,29 @@ module slice_io
     next_pointer = (pointer == POINTER_BITS'(INPUT_DEPTH - 1)) ? '0 : pointer + 1'b1;
   endfunction
 
-  // The request valid comes from the pin late in the cycle, so both counts
-  // are formed ahead and it only selects one.
-  logic [COUNT_BITS-1:0] count_if_request;
-  logic [COUNT_BITS-1:0] count_if_none;
+  // The request valid comes from the pin late in the cycle, so it is only
+  // registered there. The count and the write pointer take the request a
+  // cycle later, and until then the registered valid stands for it.
+  logic                    arrived;         // request written at the last edge, not yet counted
+  logic [POINTER_BITS-1:0] write_base;      // write pointer before that request
+  logic [COUNT_BITS-1:0]   held;            // valid entries
 
-  assign count_if_none = buffer_count - COUNT_BITS'(in_take);
-  assign count_if_request = count_if_none + 1'b1;
+  assign write_pointer = arrived ? next_pointer(write_base) : write_base;
+  assign held = buffer_count + COUNT_BITS'(arrived);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
+      arrived <= 1'b0;
+      write_base <= '0;
       read_pointer <= '0;
       buffer_count <= '0;
     end else begin
-      if (req_valid) begin
-        write_pointer <= next_pointer(write_pointer);
-      end
+      arrived <= req_valid;
+      write_base <= write_pointer;
       if (in_take) begin
         read_pointer <= next_pointer(read_pointer);
       end
-      buffer_count <= req_valid ? count_if_request : count_if_none;
+      buffer_count <= held - COUNT_BITS'(in_take);
     end
   end
 
@@ -96,7 +98,7 @@ module slice_io
     // The entry at the write pointer loads in every cycle, with or without a
     // request, so the request valid from the pin meets no clock gate. A full
     // buffer's write pointer names its oldest entry, which must hold.
-    assign load = (write_pointer == POINTER_BITS'(i)) & (buffer_count != COUNT_BITS'(INPUT_DEPTH));
+    assign load = (write_pointer == POINTER_BITS'(i)) & (held != COUNT_BITS'(INPUT_DEPTH));
 
     clock_gate u_gate (
       .clk       (core_clk),
@@ -113,7 +115,7 @@ module slice_io
     assign buffer[i*130 +: 130] = entry;
   end
 
-  assign in_valid = clear_done & (buffer_count != '0);
+  assign in_valid = clear_done & ((buffer_count != '0) | arrived);
   assign in_data = buffer[read_pointer*130 +: 130];
 
   // The whole depth is owed at reset and is announced one pulse a cycle once the SRAMs are clear
