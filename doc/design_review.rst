@@ -615,10 +615,10 @@ random-key rate unchanged, a lane taking every other result costs under
        heads of the receive buffers (15.6 on average against 4.0) and ports
        sit at their in-flight limit in 14% of cycles.
      - serious
-     - Open. The cause in the result path is not yet isolated. It does not
-       touch the random-key figure, which is measured without a sweep.
-     - ``tests/test_dispatch_model.py`` (no overflow while swept); a bench
-       run with sweeps is still to come
+     - Mended by the per-port result offers (see Per-port result offers
+       below): a slice whose single offer lost its port delivered nothing.
+     - ``random_keys_miss``, ``random_keys_sweep``;
+       ``tests/test_dispatch_model.py`` (lost slot, sweeps in every slice)
    * - 6
      - Not caused by the change. A port whose lane takes a result one cycle
        in 16 waits up to 1,152 cycles for a busy slice, because its

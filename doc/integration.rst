@@ -327,15 +327,14 @@ apart, and the lower row is mirrored so that each slice faces the spine.
 generated slice pin table beside these notes, with layer, position (the
 centre of the pin shape in the slice's own coordinates, which the mirror
 leaves unchanged in x), direction and the budget that the top's timing gives
-the pin. The committed table was written from the closed slice and the
-patched top of run T11, as its first line says. ``PIN_BUILD`` names another
-build folder and ``PIN_SOURCE`` the run for that line.
+the pin. ``PIN_BUILD`` names the build folder, ``PIN_TOP_STAGE`` the top's
+stage (the patched top by default) and ``PIN_SOURCE`` the run for the
+table's first line.
 
 The budgets come from the top's timing at SS in the functional mode, with
-the slice's SS view in place of each copy, as sign-off times the top. All times
-count from the clock edge at the slice's registers, which is taken as the
-latest clock insertion of the view (243.7 ps in T11's view). The slice
-constraints count from the mean of its registers, 3 ps earlier at SS.
+the slice's routed SS view in place of each copy, as sign-off times the top.
+All times count from the clock edge at the slice's registers, which is taken
+as the latest clock insertion of the view.
 
 * For an input, the budget is the time from the top's latest arrival at the
   pin to the capturing edge, less uncertainty.
@@ -348,14 +347,22 @@ constraints count from the mean of its registers, 3 ps earlier at SS.
   arc in the slice's view (unread inputs and tied outputs) have no budget,
   and the note column says which.
 
-In T11, 547 pins are timed, and 1 clock pin, 10 constant pins and 150 pins
-without an arc are not. The least slack is 1.0 ps at ``req_data[89]`` of
-``u_slice_3``. The request pins get 154.9 ps or more against the 413 ps that
-the slice's constraints allow for them, and the slice meets that only because
-its request paths need at most 168.7 ps. Of the timed pins, 278 get less than
-their constraints allow (413 ps for spine inputs, 613 ps for column inputs
-and 563 ps for outputs). A slice rebuilt to use its full constraint budget
-would therefore miss at the top.
+The slice's constraints take their port delays from this table:
+``scripts/slice_budgets.py`` gives each pin group the least budget of its
+pins and writes ``941 - 28 - budget`` as the group's input or output delay
+into the slice constraints and both slice sign-off configurations. The
+committed table and budgets come from the placement of run T23 on slice S22,
+timed with ideal clocks and each slice's clock pin set early by the view's
+insertion (237 ps), so that the slice's registers sit on the top's edge as
+the tree stage aligns them. 547 pins are timed, and 1 clock pin, 10 constant
+pins and 150 pins without an arc are not. The tightest groups are the
+request bus (138 ps, at ``req_data[20]`` of ``u_slice_3``), the scan inputs
+(154 ps) and the result bus (281 ps, at ``res_valid`` of ``u_slice_5``).
+S22, built to the earlier constraints, needs more than the table gives on
+52 pins (49 request pins, both scan inputs and ``rst_n``, the worst
+``rst_n`` of ``u_slice_7`` by 72.0 ps), which is why the slice is laid out
+again against the derived delays. The table is to be written again from the
+closed top.
 
 Known limitations
 -----------------
@@ -389,11 +396,8 @@ Other open items:
 * The slice views of T11 were timed with an ideal edge at the data pins. The
   current flow times them at a 90 ps edge and holds every slice data pin to
   it. Flat timing has not been run on a top of that flow.
-* With keys spread at random and sweeps running, the cycle model of the
-  dispatch falls to about 3.42 hits per cycle and does not recover after the
-  sweep (design specification, Known limitations).
 * The engine has 325,744 cells (T14) against a first estimate of about
-  209,000 and a corrected plan of about 328,000.
+  209,000 and a corrected plan of about 357,000.
 * The build of T11 holds no ECO revision, so ``make handoff-views`` stops on
   it there.
 * ``make signoff`` has not yet run from a clean checkout in one go.

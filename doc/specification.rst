@@ -424,6 +424,14 @@ cycle only if it holds at least one credit for every cycle of its loop.
   credit held back by the spare-credit rule of the dispatch, so the rule
   costs nothing at full rate. It holds one back only after a cycle in which
   the slice was not taken.
+
+  At the slice pins the request data goes straight into the entry at the
+  write pointer, which loads in every cycle unless the buffer is full, and
+  ``req_valid`` only loads a register. The count and the write pointer take
+  the request a cycle later, and until then the registered valid is added
+  to both, so the request can enter S1 in the next cycle and the loop keeps
+  its length. No clock gate or adder sits behind the pin, which is what the
+  request bus's budget of 138 ps needs (Spine hop).
 * Result loop, 8 cycles. The result credit is taken when the request enters
   S1 (cycle 6 above). The result reaches the receive buffer in cycle 11 and
   leaves it in cycle 12, when ``res_credit`` is sent. The slice counts the
@@ -1560,12 +1568,12 @@ within 10%.
      - 1 x 256x128, 2 x 256x64
    * - top
      - 17,000
-     - 98,000 (65,963 synthesized)
+     - 124,000 (87,799 synthesized)
      - 110,000 (synthesized cells)
      - none
    * - whole engine
      - about 209,000
-     - about 328,000 (8 slices and the top)
+     - about 357,000 (8 slices and the top)
      -
      - 24
 
@@ -1615,10 +1623,14 @@ Synthesized whole and flat, the top came to 54,680 cells before the change
 and 65,963 after it, about 8% under the sum of its units. From synthesis to
 the patched layout the top grew by a factor of 1.49 in run T11 (54,680 to
 81,448 cells, with scan flops, the tree, hold and slew repair), which puts
-the corrected top at about 98,000 closed cells. The slice grows from 23,870
-synthesized cells to 28,531 closed (S9c), most of it in hold buffers and the
-tree, and the seventh input buffer entry adds about 150. Nothing was padded
-or cut to reach either figure.
+the top of the greedy dispatch at about 98,000 closed cells, and T14 closed
+it at 93,144 (65,955 synthesized, a factor of 1.41). The per-port result
+offers then took ``res_xbar`` alone from 13,225 to 27,851 cells (Yosys and
+ABC, RVT cells, no scan), and the whole top to 87,799 synthesized cells in
+run T22, which at T14's factor puts the corrected top at about 124,000
+closed cells. The slice grows from 23,870 synthesized cells to 28,531 closed
+(S9c), most of it in hold buffers and the tree, and the seventh input buffer
+entry adds about 150. Nothing was padded or cut to reach either figure.
 
 SLVT cells stay at or under 32% of each level's cells and hold cells under
 8% of each level's cell area.

@@ -103,6 +103,17 @@ top-place-19 (T21)      top       placement    -2.1     -6.7     +34.9     not r
 top-cts-16 (T21)        top       clock tree   -1.2     -4.3     +9.7      not run  n/a    7,228 hold buffers
 top-grt-15 (T21)        top       global route -24.5    n/r      +3.0      0        n/a    9 extra passes, unrepaired
 top-grt-16 (T21)        top       global route -25.9    -193.6   +10.0     0        n/a    route stage, 30 min
+slice-place-5 (S22)     slice     placement    +95.5    0        +16.6     not run  n/a    24,855 cells (52.4%)
+slice-route-5 (S22)     slice     routed       +12.1    0        -0.8      n/r      0      result credits 10
+slice-close-4 (S22)     slice     closed       +14.5    0        +7.1      n/r      0      383 cells changed
+top-place-20 (T22)      top       placement    -75.7    -1711.2  +34.8     not run  n/a    105,387 cells, stopped
+top-place-21 (T23)      top       placement    -44.6    -720.5   +34.7     not run  n/a    105,271 cells
+top-cts-17 (T23)        top       clock tree   -167.4   n/r      n/r       not run  n/a    unrepaired, stopped
+slice-place-6 (S23)     slice     placement    -43.2    -357.7   +15.4     not run  n/a    derived budgets
+slice-cts-5 (S23)       slice     clock tree   -210.8   -2169.3  +4.0      not run  n/a    entry gates, stopped
+slice-place-7 (S24)     slice     placement    -32.1    -75.4    n/r       not run  n/a    entry gates fixed
+slice-cts-6 (S24)       slice     clock tree   -64.4    -279.3   +0.8      not run  n/a    request count, stopped
+slice-place-8 (S25)     slice     placement    -29.1    -98.3    n/r       not run  n/a    count select, stopped
 ======================= ========= ============ ======== ======== ========= ======== ====== ====================
 
 Hold is read at placement with ideal clocks and is only indicative.

@@ -160,9 +160,9 @@ if {[catch {
     figure srpe_slice.cells $slice_cells
     figure engine.slice_copies $copies
     figure engine.cells $total
-    # The corrected planned size, about 328,000 closed cells, within 10%.
-    if {$total < 295000 || $total > 361000} {
-      fail "the engine has $total placed cells, outside 295,000 to 361,000"
+    # The corrected planned size, about 357,000 closed cells, within 10%.
+    if {$total < 321000 || $total > 393000} {
+      fail "the engine has $total placed cells, outside 321,000 to 393,000"
     }
   }
 } message]} {

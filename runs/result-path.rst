@@ -1,0 +1,65 @@
+Result path after a lost slot
+=============================
+
+With random keys on every lane, the four ports gave 3.985 hits per cycle
+from a clean start but fell to about 3.4 after one miss or one sweep and
+stayed there while the lanes kept offering. ``res_xbar`` kept one registered
+offer per slice, the oldest entry of its receive buffer. When two slices
+offered to one port in the same cycle, the slice that lost delivered nothing,
+even with results for idle ports behind its offer. One lost S1 slot shifts a
+slice's results by a cycle, results begin to meet at a port, and the backlog
+never drains while every port receives one result per cycle.
+
+The fix gives each slice one offer per port, lets the four ports take from one
+slice in the same cycle, returns the credits of such takes one per cycle and
+grows the receive buffer from 8 to 10 entries per slice (design
+specification, Results and Credit loops; design review, Per-port result
+offers). The same change masks the slice's hit counter on replays, which
+counted a replayed request that found its page cached as a hit as well as a
+miss, and keeps the four column stages of the management broadcast apart.
+
+Bench runs
+----------
+
+The three new checks, on the RTL before the change and after it
+(``signoff run signoff/srpe.toml --only design,bench``):
+
+==================================== =================== ===================
+check                                before              after
+==================================== =================== ===================
+``random_keys_miss``, hits per cycle  3.388 (fails)       3.983
+``random_keys_sweep``, hits per cycle 3.387 (fails)       3.985
+``counter_replay``, hits and misses   +1 and +16 (fails)  +0 and +16
+``random_keys`` (FIGURE)              3.985               3.985
+hit latency (FIGURE)                  12                  12
+==================================== =================== ===================
+
+The cycle model gives 3.36 to 3.45 after one lost slot with one offer per
+slice, and 3.983 to 3.986 with one offer per port. With sweeps running in
+every slice, 10 entries give 3.983 and 8 entries 3.958 to 3.961 over 100,000
+cycles, so the two entries beyond the 8-cycle loop are kept.
+
+Size and placement
+------------------
+
+``res_xbar`` alone synthesizes to 27,851 cells against 13,225 (Yosys and
+ABC, RVT cells, no scan), most of it the 10:1 select of the offered entry for
+every port and slice. The whole top synthesized to 87,799 cells in run T22
+against 65,002 in T20.
+
+Run T22 placed 105,387 cells (T21: 79,037) at -75.7 ps, TNS -1,711.2 ps, with
+38 endpoints failing::
+
+    u_req_xbar.port_request_select[16]/QN -> u_req_xbar.rank_ready[3][0]/D   -75.7
+    28 u_req_xbar.port_request_select -> u_req_xbar.rank_ready
+     8 u_res_xbar.offer_valid -> g_port[1].u_tp_port
+     1 u_srp_rsp.flags -> scan_out[8]
+     1 u_req_xbar.rank_ready -> g_port[3].u_tp_port
+
+The 28 dispatch endpoints were not new logic. The credit counter took the
+slices that the port buses copy to, whose number comes from each port's copy
+of the granted slot near the lane pins, so the path ran from the grant
+register at the west end to the pins and back into every rank's ready bits
+in one cycle, with wire hops of 130 and 179 ps. T21's tighter west end had
+hidden it. The slices taken are now registered beside the decision. T22 was
+stopped after placement.

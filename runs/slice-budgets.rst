@@ -1,0 +1,56 @@
+Slice budgets from the top's timing
+===================================
+
+The slice constraints used to give every spine input 500 ps, every column
+input 300 ps and every output 350 ps outside the slice, from an estimate of
+the spine hop. The top's own timing left far less on some pins (T11's pin
+table: 154.9 ps from the top's arrival at ``req_data[2]`` of ``u_slice_3``
+to the slice's capture), so a slice that met its constraints could still
+miss at the top, and the ECO slice E1 did, by 44.4 ps on its reset input.
+
+The budgets now come from the pin table (``make pin-table``) of a top run.
+``scripts/slice_budgets.py`` takes the least budget of each pin group over
+its pins and the eight copies and writes ``941 - 28 - budget`` as the
+group's delay into the slice constraints and both slice sign-off
+configurations. The first table of this RTL was taken from run T23's
+placement, since its tree stage was still in its first setup repair after
+40 minutes. It is timed with ideal clocks and each slice's clock pin set
+early by the view's insertion (237 ps), because the tree stage aligns the
+slice's registers with the top's mean arrival (T23's tree: 1 to 14 ps
+after it). Its tightest groups:
+
+==================== ========== ============== ===================================
+group                budget ps  delay ps       worst pin
+==================== ========== ============== ===================================
+request bus          138        775 (was 500)  ``u_slice_3/req_data[20]``
+scan inputs          154        759 (was 500)  ``u_slice_0/scan_in[0]``
+walk request credit  401        512 (was 500)  ``u_slice_0/walk_req_credit``
+reset                464        449 (was 300)  ``u_slice_7/rst_n``
+request credit       267        646 (was 350)  ``u_slice_7/req_credit``
+result bus           281        632 (was 350)  ``u_slice_5/res_valid``
+==================== ========== ============== ===================================
+
+Slice S22, built to the old constraints, needs more than this table gives on
+52 pins, the worst ``rst_n`` of ``u_slice_7`` by 72.0 ps and 49 request
+pins by up to 47 ps.
+
+Slice runs against the derived delays
+-------------------------------------
+
+* S23: placement -43.2 ps, and the tree stage -210.8 ps, from ``req_valid``
+  into the clock gate of the input buffer entry at the write pointer, whose
+  clock is 147 ps ahead of the mean. The entry at the write pointer now
+  loads in every cycle unless the buffer is full.
+* S24: placement -32.1 ps and tree -64.4 ps, from ``req_valid`` through the
+  count's adder, an XOR and the reset gate (the capture clock 38 ps early).
+* S25: forming both counts ahead and selecting by ``req_valid`` did not
+  survive synthesis, which folded the select back into an XNOR (placement
+  -29.1 ps). The slice number, which is tied at the top and has no budget in
+  the table, had been put with ``rst_n`` (-19.6 ps in S24's tree), and now
+  keeps the minimum input delay.
+* S26: ``req_valid`` only loads a register at the pin. The count and the
+  write pointer take the request a cycle later, and the effective count and
+  pointer add the registered valid, so a request still enters S1 in the
+  cycle after it is written and the hit latency stays 12.
+
+S23 and S24 were stopped after their tree stages and S25 after placement.
