@@ -201,3 +201,34 @@ bursts to avoid it, and checks all 1,152 of its slice bursts by number, so a
 lost store fails the run. A search of the other tasks for a first wait
 inside a loop found eight, and none of them uses such a store after the
 loop.
+
+Per-port result offers
+----------------------
+
+The RTL with one result offer per port in each slice drew a new set of 30
+mutants and caught 24 (``signoff run signoff/srpe.toml --only
+lock,design,bench,coverage,mutants``, 2,268 s on 3 cores). One survivor was
+new: the clock gate of entry 8 of slice 7's receive buffer stuck open, so the
+entry takes every arriving result. A new result takes the lowest free entry,
+so entry 8 holds one only while eight others are valid, and no run filled a
+buffer that far (the cycle model saw at most six). The ``receive_buffer``
+check parks twelve waiters of each slice in turn on one held walk, three from
+each port, and releases it while every port takes a hit a cycle from the
+other seven slices, so each port's oldest waiter waits a full round-robin
+turn and the buffer reaches all ten entries. Every result is checked by
+tag. Entry 8 or 9 stuck open in any of the 16 slice and entry cases fails it
+(copies of ``res_xbar`` with the gate enable forced), and the RTL passes at
+ten entries in every slice for seeds 1 to 6.
+
+On the RTL of commit 0988e56 (with the registered slice request valid) the
+run drew 30 mutants again and caught 25 (2,095 s), one short of the bar of
+26:
+
+- 8: the counter select of bit 18, which needs a counter past 262,144
+  events, at least 524,288 cycles, as above.
+- 10 and 24: the error flag and the stale mark of a free walk entry.
+- 17 and 29: the descriptor SRAM enabled on idle cycles.
+
+The control group's survivor 90 sets a free result queue entry's gate of
+``tp_port`` open in every cycle, which the RTL already does for the tail
+entry and which loads only a free entry, so it changes nothing.

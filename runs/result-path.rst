@@ -63,3 +63,25 @@ register at the west end to the pins and back into every rank's ready bits
 in one cycle, with wire hops of 130 and 179 ps. T21's tighter west end had
 hidden it. The slices taken are now registered beside the decision. T22 was
 stopped after placement.
+
+Run T23 placed 105,271 cells at -44.6 ps (TNS -720.5 ps). Its worst path was
+``core_rst_n`` into ``u_mgmt`` through the test mode's reset bypass, which the
+functional mode holds off. The functional misses were ``u_mgmt``'s command
+decode (-31.8 ps), 15 ``walk_port`` request bits (-15.9 ps) and 90 endpoints
+from ``u_res_xbar.offer_valid`` into the result queue of ``g_port[0]``
+(-13.7 ps). Its tree stage read -167.4 ps before repair, into the clock gates
+of the ports' result queues, whose enables took the result crossbar's grant
+of the same cycle. The stage was still in its first setup repair after 40
+minutes and was stopped. The queue's free tail entry and free output
+register now load in every cycle, and the arbiters start from registered
+masked offers.
+
+Run T24 (those changes, on slice S26) placed 104,454 cells at -249.7 ps (TNS
+-9,376.8 ps, 426 endpoints), all from ``u_res_xbar.offer_valid``: into the
+registered masked offers (-249.7 ps), back into the offers (-209.0 ps), the
+owed credit counts and the result queues of ports 0 and 3. The worst path
+has seven logic levels, and the first three hops take 138, 148 and 117 ps
+on slow cells driving long wires, so the offer registers were placed far
+from their arbiters. Whether the registered masked offers or the placement
+itself caused it is not yet known. T24 was left to build its tree and route
+beside the slice runs, and its figures are in the table of runs.

@@ -114,6 +114,10 @@ slice-cts-5 (S23)       slice     clock tree   -210.8   -2169.3  +4.0      not r
 slice-place-7 (S24)     slice     placement    -32.1    -75.4    n/r       not run  n/a    entry gates fixed
 slice-cts-6 (S24)       slice     clock tree   -64.4    -279.3   +0.8      not run  n/a    request count, stopped
 slice-place-8 (S25)     slice     placement    -29.1    -98.3    n/r       not run  n/a    count select, stopped
+slice-place-9 (S26)     slice     placement    +0.2     0        +16.8     not run  n/a    registered req_valid
+slice-cts-7 (S26)       slice     clock tree   +0.7     0        +4.5      not run  n/a    derived budgets
+slice-grt-1 (S26)       slice     global route -1.1     -5.5     -17.7     n/r      n/a    route stage
+top-place-22 (T24)      top       placement    -249.7   -9376.8  +34.7     not run  n/a    104,454 cells
 ======================= ========= ============ ======== ======== ========= ======== ====== ====================
 
 Hold is read at placement with ideal clocks and is only indicative.
