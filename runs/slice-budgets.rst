@@ -54,3 +54,10 @@ Slice runs against the derived delays
   cycle after it is written and the hit latency stays 12.
 
 S23 and S24 were stopped after their tree stages and S25 after placement.
+S26 met the derived delays at placement (+0.2 ps), at its tree (+0.7 ps,
+hold +4.5 ps) and after global route (-1.1 ps, TNS -5.5 ps, before the
+closing step's hold repair: -17.7 ps at FF). Its detailed route ran beside
+the top's T24 and a CI run, took 8,497 and 980 violations after its first two
+passes and was stopped in its third, at 570, to leave the machine to the CI
+run. Its closing step, both slice sign-off runs and the ECO revision against
+the derived delays are still to be run.

@@ -8,7 +8,7 @@ The spine's cell utilization per 5 um bin on the same layout is in `runs/srpe_sp
 
 The design is **not signed off**. The RTL of this commit gives each slice one result offer per port at the west end, with ten receive buffer entries per slice, stops counting a replayed request as a hit, and keeps the management broadcast's four column stages apart (design review, Per-port result offers; `runs/result-path.rst`). The slice's port budgets are now derived from the top's timing at the slice pins (design specification, Spine hop; `doc/slice_pins.csv`). Neither level has been signed off on this RTL and these budgets yet:
 
-- Slice: run S26 (this RTL, derived budgets) meets its constraints at placement (+0.2 ps) and at its tree (+0.7 ps, hold +4.5 ps) and reads -1.1 ps after global route; its detailed route, closing step, sign-off runs and ECO revision had not finished when this was written (`runs/slice-budgets.rst`).
+- Slice: run S26 (this RTL, derived budgets) meets its constraints at placement (+0.2 ps) and at its tree (+0.7 ps, hold +4.5 ps) and reads -1.1 ps after global route; its detailed route was stopped in its third pass, and its closing step, sign-off runs and ECO revision are still to be run (`runs/slice-budgets.rst`).
 - Top: run T23 placed at -44.6 ps; its tree stage read -167.4 ps before repair, into clock gates of the ports' result queues, which the RTL no longer gates by the result crossbar's grant. Run T24 on that RTL placed at -249.7 ps, all from the result crossbar's offer registers placed far from their arbiters, with its cause not yet isolated (`runs/result-path.rst`). No top of this RTL has been routed or closed.
 - The last signed layouts are of earlier RTL: slice S11 and its ECO E3 gave SIGNOFF PASS (28 and 29 checks, recorded in `runs/signoff.csv`) against the earlier slice budgets, and the top T14 (first form of the greedy dispatch) passes 24 checks and misses setup by 72.6 ps at SS in its dispatch loop, removal in the shift mode by 15.8 ps, 80 pins over their slew limit and its `rtl` check (`runs/top-signoff.rst`, `signoff/pending`).
 
