@@ -83,5 +83,5 @@ owed credit counts and the result queues of ports 0 and 3. The worst path
 has seven logic levels, and the first three hops take 138, 148 and 117 ps
 on slow cells driving long wires, so the offer registers were placed far
 from their arbiters. Whether the registered masked offers or the placement
-itself caused it is not yet known. T24 was left to build its tree and route
-beside the slice runs, and its figures are in the table of runs.
+itself caused it is not yet known. T24 was stopped after placement, while
+its tree stage waited for the slice's routed views.
