@@ -164,6 +164,12 @@ top tree (T20)                  24 min
 top placement (T21)             20 min
 top tree (T21)                  20 min
 top route stage (T21)           30 min, 9 extra passes
+slice to closed layout (S22)    2 h 02 min, beside other runs
+top synth and placement (T22)   45 min, beside the slice
+top synth and placement (T23)   56 min, beside the slice
+top tree (T23)                  stopped after 57 min in setup repair
+slice synth to tree (S26)       7 min
+slice route stage (S26)         15 min
 =============================== ================
 
 
