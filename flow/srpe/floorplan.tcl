@@ -83,6 +83,41 @@ foreach row [$block getRows] {
 odb::dbBlockage_create $block 0 $north_bottom $north_east $north_top
 puts "north channel: $cut_rows rows cut back"
 
+# CHANNELS AND EDGE STRIPS
+# T24's global placement pushed cells of the crowded spine down the channels
+# and into the strips along the rows' outer edges, up to 140 um from the cells
+# they serve, and its worst path (-249.7 ps) crossed that distance twice.
+# Soft blockages keep global placement out of each channel beyond a short
+# reach from the spine and out of the edge strips. They are soft because hard
+# ones stranded the repair buffers of the APB wires in the channel that brings
+# them from the north edge (DPL-0036), and that channel keeps its mouth for
+# the APB port buffers.
+set spine_top [expr {$spine_bottom + $spine}]
+set outer_boxes {}
+for {set column 0} {$column < 4} {incr column} {
+  set x [expr {$west_strip + $column * ($slice_width + $channel)}]
+  lappend outer_boxes [list $x 0 [expr {$x + $slice_width}] $edge_strip]
+  lappend outer_boxes [list $x [expr {$height - $edge_strip}] [expr {$x + $slice_width}] $height]
+  if {$column == 3} {
+    continue
+  }
+  set x [expr {$x + $slice_width}]
+  set top_end $height
+  if {$column == 1} {
+    set top_end [expr {$height - $apb_mouth}]
+  }
+  lappend outer_boxes [list $x 0 [expr {$x + $channel}] [expr {$spine_bottom - $channel_reach}]]
+  lappend outer_boxes [list $x [expr {$spine_top + $channel_reach}] [expr {$x + $channel}] $top_end]
+}
+set blocked 0.0
+foreach box $outer_boxes {
+  lassign $box x1 y1 x2 y2
+  set blockage [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+  $blockage setSoft
+  set blocked [expr {$blocked + ($x2 - $x1) * ($y2 - $y1)}]
+}
+puts [format "channels and edge strips: %d blockages, %.0f um2" [llength $outer_boxes] $blocked]
+
 # TAPS
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
