@@ -81,7 +81,35 @@ Run T24 (those changes, on slice S26) placed 104,454 cells at -249.7 ps (TNS
 registered masked offers (-249.7 ps), back into the offers (-209.0 ps), the
 owed credit counts and the result queues of ports 0 and 3. The worst path
 has seven logic levels, and the first three hops take 138, 148 and 117 ps
-on slow cells driving long wires, so the offer registers were placed far
-from their arbiters. Whether the registered masked offers or the placement
-itself caused it is not yet known. T24 was stopped after placement, while
-its tree stage waited for the slice's routed views.
+on slow cells driving long wires. T24 was stopped after placement.
+
+The cause was the placement, not the RTL. The cells of that path lay in
+the channels and in the 4 um strip below the lower row, far from the spine
+that holds the rest of ``res_xbar``::
+
+    u_res_xbar.offer_valid[5][3]   (266.9, 2.4)    edge strip
+    _081214_                       (310.5, 50.8)   channel, columns 2 and 3
+    place49042, _103223_           (212.9, 52.6)   channel, columns 1 and 2
+    u_res_xbar.request_after[0][5] (266.1, 170.9)  spine
+
+About 15,400 cells (1,600 um2) of T24's top stood outside the spine and
+the east and west strips, 731 of them from ``res_xbar``. The placement
+target of 0.60 with two sites of padding could not hold the spine's cells
+inside it, so the placer spread them into every open row, and the channels
+and edge strips were open. Soft blockages now keep global placement out of
+each channel beyond 20 um from the spine and out of the edge strips (the
+APB channel keeps its 20 um mouth, and hard blockages there had stranded
+three repair buffers of the APB wires, DPL-0036). The padded cells then take
+65% of the open area, so the target density went to 0.70.
+
+Run T25 is T24's synthesized netlist placed on that floorplan:
+
+=====  ============  ==========  ==========  =======================================
+run    cells         setup WNS   setup TNS   worst group
+=====  ============  ==========  ==========  =======================================
+T24    104,454       -249.7 ps   -9,376.8    ``res_xbar`` offers, 426 endpoints
+T25    102,762       -5.2 ps     -49.4       dispatch loop (``rank_ready``), 16
+=====  ============  ==========  ==========  =======================================
+
+The registered masked offers stay. No ``res_xbar`` endpoint fails in T25's
+placement.

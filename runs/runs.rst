@@ -119,6 +119,7 @@ slice-cts-7 (S26)       slice     clock tree   +0.7     0        +4.5      not r
 slice-grt-1 (S26)       slice     global route -1.1     -5.5     -17.7     n/r      n/a    route stage
 slice-route-6 (S26)     slice     detailed     n/r      n/r      n/r       n/r      570    stopped, 3rd DR pass
 top-place-22 (T24)      top       placement    -249.7   -9376.8  +34.7     not run  n/a    104,454 cells, stopped
+top-place-23 (T25)      top       placement    -5.2     -49.4    +34.7     not run  n/a    102,762 cells, channels blocked
 ======================= ========= ============ ======== ======== ========= ======== ====== ====================
 
 Hold is read at placement with ideal clocks and is only indicative.
