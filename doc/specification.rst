@@ -1313,13 +1313,20 @@ the edits in one session stopped with EST-0104. In order:
   margin of 15 ps. A hold margin of 25 ps (run T8) took the top's hold
   buffers over 8% of its cell area, so hold keeps 10 ps and the patch below
   takes up what extraction adds where it can.
+* In the slice only, a BUFx2 ahead of each register pin that hold repair left
+  under 0 ps at FF and that has more than 30 ps of setup at SS (one costs
+  about 23 ps there). Hold repair had left 26 entries
+  of one input buffer bank of S26 at up to -11.2 ps with 25 to 50 ps of setup,
+  because the bank's gated branch has long wires and reaches its registers
+  41 ps after the mean at FF and 21 ps before it at SS.
 * Legalization with every cell that the repairs left unchanged locked, so
-  only new and resized cells move. The slice keeps its global route and
-  updates it for the changed nets. At the top, whose incremental global route
-  stopped on a slice pin during repair (GRT-0703), the whole top is routed
-  globally again. Up to 50 global-route cells one track over capacity are
-  left to the detailed router, whose tracks the global route derates, and
-  more stop the step (T11 ended with 11, all at the east edge).
+  only new and resized cells move. Each level is then routed globally again,
+  because the incremental global route stopped on a slice pin during repair
+  at the top (GRT-0703) and on the delay cells' nets in the slice
+  (GRT-0229). At the top, up to 50 global-route cells one track over
+  capacity are left to the detailed router, whose tracks the global route
+  derates, and more stop the step (T11 ended with 11, all at the east edge).
+  The slice allows none.
 * Detailed routing of every signal net again from the global route, then
   antenna repair, fill and extraction.
 
@@ -1463,7 +1470,11 @@ simulated with the project's own models of the same pins.
      - the chain's clock
 
 Minimum input delays are 20 ps on core ports and 0 on APB, minimum output
-delays 0, all counted from the mean clock arrival at the registers. Every top
+delays 0, all counted from the mean clock arrival at the registers. The
+slice's inputs have a minimum delay of 20 ps in the functional mode. In the
+shift mode its spine inputs (request bus, result credit and walk request
+credit) keep 20 ps, because the top drives them from its own ``core_clk``
+registers in both modes, and its scan and column inputs take 0. Every top
 port is registered next to its pin. The APB inputs are the exception (see
 Registers), and a few SRP inputs pass some gates before their first register
 (see Known limitations).

@@ -75,6 +75,35 @@ if {[catch {repair_timing -hold -hold_margin $close_hold_margin -max_buffer_perc
   puts "hold repair stopped: $message"
 }
 repair_timing -setup -repair_tns 100 -setup_margin $close_setup_margin -skip_buffering
+
+# HOLD ENDPOINTS LEFT
+# Hold repair left 26 input buffer entries of slice S26 under 0 ps at FF
+# (down to -11.2 ps) although each had 25 to 50 ps of setup at SS. Where the
+# level names a delay cell, each register pin still under 0 ps whose setup at
+# SS exceeds close_delay_setup gets one ahead of it.
+set delay_count 0
+if {[info exists close_delay_cell]} {
+  set units [$block getDbUnitsPerMicron]
+  set late_pins {}
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    if {![get_property $endpoint is_port]} {
+      lappend late_pins [get_full_name $endpoint]
+    }
+  }
+  foreach pin $late_pins {
+    set setup_path [lindex [find_timing_paths -to [get_pins $pin] -path_delay max -corner slow] 0]
+    if {$setup_path eq "" || [get_property $setup_path slack] <= $close_delay_setup} {
+      continue
+    }
+    lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+    insert_buffer -buffer_cell $close_delay_cell -load_pins [get_pins $pin] \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name close_delay_$delay_count -net_name close_delay_net_$delay_count
+    incr delay_count
+  }
+  puts "delay cells ahead of capturing pins: $delay_count"
+}
 timing_line "repaired"
 
 # Cells that the repairs left as they were keep their places, so only new and

@@ -56,8 +56,46 @@ Slice runs against the derived delays
 S23 and S24 were stopped after their tree stages and S25 after placement.
 S26 met the derived delays at placement (+0.2 ps), at its tree (+0.7 ps,
 hold +4.5 ps) and after global route (-1.1 ps, TNS -5.5 ps, before the
-closing step's hold repair: -17.7 ps at FF). Its detailed route ran beside
-the top's T24 and a CI run, took 8,497 and 980 violations after its first two
-passes and was stopped in its third, at 570, to leave the machine to the CI
-run. Its closing step, both slice sign-off runs and the ECO revision against
-the derived delays are still to be run.
+closing step's hold repair: -17.7 ps at FF). Its first detailed route was
+stopped in its third pass beside the top's T24 and a CI run. Run again
+alone, it routed clean in five passes and read -2.7 ps at SS and -11.2 ps
+of hold at FF on the extracted layout.
+
+Closing S26
+-----------
+
+The first closing step left hold at -33.2 ps at FF, all from the request
+bus into the entries of input buffer bank 2::
+
+    req_data[128] -> u_slice_io.g_buffer[2].entry[128]/D   hold -33.2 ps (FF, min 0)
+                                                           setup +15.1 ps at bank 0 (SS)
+
+Two things met there. The closing step took every input at the shift
+mode's minimum delay of 0 ps, and bank 2's gated branch has long wires, so
+its registers see the edge 41 ps after the mean at FF but 21 ps before it at
+SS. With the request bus's derived budget of 138 ps there was no window left
+between setup and hold. The top drives the spine inputs from its own
+``core_clk`` registers in both modes, so the shift constraints now keep
+their functional minimum delay of 20 ps there, and the closing step takes
+only the scan and column inputs at 0 ps. That left 26 entries of bank 2 at
+up to -11.2 ps, which hold repair did not take although each had 25 to 50 ps
+of setup at SS. The closing step now puts one BUFx2 ahead of each register
+pin that hold repair leaves under 0 ps, where its setup at SS exceeds 30 ps.
+In a trial on the routed layout 20 such cells took hold from -11.2 to
+-3.3 ps and left setup unchanged. Inside the closing step the slice's
+incremental global route then stopped on the new nets (GRT-0229), so the
+slice is now routed globally again after legalization, as the top is.
+
+=============================================== ======================= =========== ========== ===========
+closing step                                    reached                 setup, SS   hold, FF   delay cells
+=============================================== ======================= =========== ========== ===========
+all inputs at 0 ps in shift mode                closed                  +1.1 ps     -33.2 ps   none
+spine inputs at 20 ps                           repair, then stopped    +0.5 ps     -11.3 ps   none
+delay cells, up to three a pin, incremental GR  repair, then GRT-0229   -6.6 ps     -7.5 ps    21
+delay cells, one a pin, global route again      closed                  +0.9 ps     -9.0 ps    14
+=============================================== ======================= =========== ========== ===========
+
+The last row is the committed flow. Its hold figure is the flow's own, with
+scan inputs at 0 ps, and its worst path runs from ``scan_in[0]`` into the
+scan input of a bank 2 entry, the first register of chain 0, through three
+hold buffers.

@@ -32,9 +32,13 @@ set_output_delay {*}$core -max 5000 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # SPINE PORTS
+# The top drives these pins from its own core_clk registers in both modes, so
+# they keep the functional minimum delay. At no minimum delay the request bus
+# left no window between its setup budget and hold at the input buffer
+# entries (S26: -33.2 ps of hold at FF with +15.1 ps of setup at SS).
 set spine_inputs [get_ports {req_valid req_data[*] res_credit walk_req_credit}]
 set_input_delay {*}$core -max 5000 $spine_inputs
-set_input_delay {*}$core -min 0 $spine_inputs
+set_input_delay {*}$core -min 20 $spine_inputs
 
 set spine_outputs [get_ports {req_credit res_valid res_data[*] res_epoch
   walk_req_valid walk_req_data[*] mgmt_ack mgmt_ready stat_pulse[*]}]

@@ -1,16 +1,20 @@
 # REPAIR
-# Every input is held at no minimum delay in shift mode, so hold repair takes
-# them all at that.
-set close_hold_inputs {req_* res_credit walk_* rst_n slice_id* mgmt_* cfg_enable scan_in*}
+# Inputs held at no minimum delay in shift mode are repaired at that. The spine
+# inputs keep the functional 20 ps there.
+set close_hold_inputs {walk_rsp_* rst_n slice_id* mgmt_* cfg_enable scan_in*}
 set close_removal_inputs {}
 set close_removal_buffers 0
 set close_removal_buffer BUFx2_ASAP7_75t_R
 set close_estimates global_routing ;# for the nets that the repairs change
-set close_incremental_route 1
+# Incremental global routing stopped on the delay cells' nets (GRT-0229), so
+# the slice is routed globally again after legalization, as the top is.
+set close_incremental_route 0
 set close_slew_margin 10        ;# percent, on extracted wires
 set close_hold_buffer_percent 5 ;# of the instances
 set close_setup_margin 0        ;# ps
 set close_hold_margin 10        ;# ps, as in the route stage
+set close_delay_cell BUFx2_ASAP7_75t_R ;# for hold endpoints that repair leaves
+set close_delay_setup 30        ;# ps of setup at SS that a pin needs for one, which costs about 23
 
 # CLOCK NETS
 # Clock wires are mostly resistance, so their slews differ little between
