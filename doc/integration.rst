@@ -361,8 +361,17 @@ request bus (138 ps, at ``req_data[20]`` of ``u_slice_3``), the scan inputs
 S22, built to the earlier constraints, needs more than the table gives on
 52 pins (49 request pins, both scan inputs and ``rst_n``, the worst
 ``rst_n`` of ``u_slice_7`` by 72.0 ps), which is why the slice is laid out
-again against the derived delays. The table is to be written again from the
-closed top.
+again against the derived delays.
+
+The table is to be written again from the closed top. A table written from
+the tree of run T25 with the closed slice S26 in place (propagated clocks,
+placement estimates, not committed) gives less than the committed one to
+four groups: the request bus 113 ps (at ``req_data[70]`` of
+``u_slice_7``), the request credit 87 ps (``u_slice_3``), the result bus
+188 ps and the walk returns 399 ps. There S26 needs more than the top gives
+on 25 pins, 24 request pins of ``u_slice_7`` by up to 20.9 ps and the
+request credit of ``u_slice_3`` by 14.2 ps, while the top itself still
+misses setup by 15.5 ps before routing.
 
 Known limitations
 -----------------

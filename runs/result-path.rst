@@ -113,3 +113,22 @@ T25    102,762       -5.2 ps     -49.4       dispatch loop (``rank_ready``), 16
 
 The registered masked offers stay. No ``res_xbar`` endpoint fails in T25's
 placement.
+
+T25's tree stage read -105.3 ps before repair (1,276 endpoints, the worst
+a scan input of ``u_srp_rsp``) and ended at -15.5 ps (TNS -229.4 ps) with
+hold at +9.7 ps after 3,065 hold buffers. The eight slices' registers came
+within 20.2 ps of the top's mean arrival (533.7 ps). Its global route did
+not converge: it was still in its 22nd extra congestion pass after 70
+minutes, against 9 passes and 10 minutes for T21 at 79,037 cells and a
+placement density of 0.60, and it was stopped. A separate global route of
+the tree database, with congestion allowed after five passes, was meant
+to map the overflow but had not finished after 40 minutes and was stopped
+too. The pictures of T25's tree (``runs/srpe_top_t25_tree.png`` and
+``runs/srpe_spine_density_t25_tree.png``, drawn by ``make top-picture
+PICTURE_DB=build/srpe/cts.odb``) show the channels nearly empty, the spine
+at 50 to 80% in most 5 um bins and 90 to 100% in the west end's first
+columns and in the east strip, against 40 to 70% in T21's placement. The
+spine now holds about 102,800 cells at a target density of 0.70. Where the
+overflow lies, and whether a longer reach into the channels at a lower
+density relieves it without sending cells far from their logic, is the next
+question for this top.

@@ -120,6 +120,10 @@ slice-grt-1 (S26)       slice     global route -1.1     -5.5     -17.7     n/r  
 slice-route-6 (S26)     slice     detailed     n/r      n/r      n/r       n/r      570    stopped, 3rd DR pass
 top-place-22 (T24)      top       placement    -249.7   -9376.8  +34.7     not run  n/a    104,454 cells, stopped
 top-place-23 (T25)      top       placement    -5.2     -49.4    +34.7     not run  n/a    102,762 cells, channels blocked
+top-cts-18 (T25)        top       clock tree   -15.5    -229.4   +9.7      not run  n/a    3,065 hold buffers
+top-grt-17 (T25)        top       global route n/r      n/r      n/r       n/r      n/a    22 extra passes, stopped
+slice-route-7 (S26)     slice     routed       -2.7     -2.7     -11.2     n/r      0      final stage
+slice-close-5 (S26)     slice     closed       +0.9     0        -9.0      n/r      0      14 delay cells
 ======================= ========= ============ ======== ======== ========= ======== ====== ====================
 
 Hold is read at placement with ideal clocks and is only indicative.
@@ -171,6 +175,11 @@ top synth and placement (T23)   56 min, beside the slice
 top tree (T23)                  stopped after 57 min in setup repair
 slice synth to tree (S26)       7 min
 slice route stage (S26)         15 min
+top floorplan and place (T25)   27 min, beside the slice
+top tree (T25)                  53 min, beside the slice
+top route stage (T25)           stopped after 1 h 45 min (18 min pin access, 22 extra passes)
+slice final stage (S26)         57 min, beside the top
+slice closing step (S26)        44 min, beside a top global route
 =============================== ================
 
 

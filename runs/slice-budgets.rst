@@ -99,3 +99,46 @@ The last row is the committed flow. Its hold figure is the flow's own, with
 scan inputs at 0 ps, and its worst path runs from ``scan_in[0]`` into the
 scan input of a bank 2 entry, the first register of chain 0, through three
 hold buffers.
+
+Sign-off of S26
+---------------
+
+``signoff run signoff/srpe_slice.toml -j 3 --record`` on the closed S26
+passed every check but ``slack``, which passed 29 of 36 items::
+
+    FAIL  slack        29 of 36 items passed, 517 s
+          fail setup/func/SS: -0.000244 ns, req_data[22] to u_slice_io.g_buffer[3].entry[22]/D; 1 of 11606 endpoints
+          fail hold/func/SS:  -0.007842 ns, req_data[95] to u_slice_io.g_buffer[3].entry[95]/D; 4 of 11606 endpoints
+          fail hold/func/FF:  -0.00492 ns,  req_data[5] to u_slice_io.g_buffer[2].entry[5]/D; 20 of 11606 endpoints
+          fail hold/shift/FF: -0.009514 ns, scan_in[0] to u_slice_io.g_buffer[2].entry[129]/SI; 21 of 11606 endpoints
+
+Hold at TT misses by 0.9 ps on one endpoint in each mode, and the shift
+mode's SS hold equals the functional one. The hold miss at SS comes from
+bank 3, whose registers take the edge at 266.5 ps on the late path, against
+219.3 ps at the register that the constraints take as the mean on the early
+path. Bank 2 is 41 ps late at FF. Both banks' gated branches end in long
+wires across the request pins (clkbuf_0 of each gate drives 16 buffers and
+25 to 29 fF).
+
+The closing step only delays gates whose registers are early, and its delay
+cells stop where setup runs out. Bringing late gated banks onto the mean in
+the tree, and a table written again from a routed top, are the next steps
+for the slice. Its ECO revision was started on this layout.
+
+Against the tree of run T25, written with this slice in place (propagated
+clocks, placement estimates, not committed), the pin table gives less than
+the committed budgets to four groups, and S26 needs more than T25 gives on
+25 pins:
+
+==================== ============ ============ ====================================
+group                T23 place    T25 tree     worst pin in T25
+==================== ============ ============ ====================================
+request bus          138 ps       113 ps       ``u_slice_7/req_data[70]``
+request credit       267 ps       87 ps        ``u_slice_3/req_credit``
+result bus           281 ps       188 ps       ``u_slice_4/res_data[97]``
+walk returns         473 ps       399 ps       ``u_slice_1/walk_rsp_data[91]``
+==================== ============ ============ ====================================
+
+The worst pins there are ``req_data[99]`` of ``u_slice_7`` (-20.9 ps) and
+the request credit of ``u_slice_3`` (-14.2 ps). T25's own setup was at
+-15.5 ps before routing.
