@@ -124,6 +124,8 @@ top-cts-18 (T25)        top       clock tree   -15.5    -229.4   +9.7      not r
 top-grt-17 (T25)        top       global route n/r      n/r      n/r       n/r      n/a    22 extra passes, stopped
 slice-route-7 (S26)     slice     routed       -2.7     -2.7     -11.2     n/r      0      final stage
 slice-close-5 (S26)     slice     closed       +0.9     0        -9.0      n/r      0      14 delay cells
+slice sign-off (S26)    slice     sign-off     -0.2     -0.2     -9.5      n/r      n/r    slack failed, see record
+slice-eco-3 (S26 ECO)   slice     ECO repair   -28.0    -561.3   -2.7      n/r      799    71 delay cells, stopped
 ======================= ========= ============ ======== ======== ========= ======== ====== ====================
 
 Hold is read at placement with ideal clocks and is only indicative.

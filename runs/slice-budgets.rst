@@ -104,7 +104,14 @@ Sign-off of S26
 ---------------
 
 ``signoff run signoff/srpe_slice.toml -j 3 --record`` on the closed S26
-passed every check but ``slack``, which passed 29 of 36 items::
+failed ``slack``, which passed 29 of 36 items. Twenty-one other checks had
+passed when this record was written (lock, placement, grid, size,
+structure, design, lvs, electrical, parasitics, corners, equiv, crossings,
+macros, routing, power, ir, bench, coverage, drc, rtl and gatesim), and
+mutants, clocks, sdc and the rest had not reported. The run read the
+configuration from before its shift-mode port entry for the spine inputs,
+so its sdc check will find the shift constraints' 20 ps there; the early
+check passes with the entry (22 of 22 items)::
 
     FAIL  slack        29 of 36 items passed, 517 s
           fail setup/func/SS: -0.000244 ns, req_data[22] to u_slice_io.g_buffer[3].entry[22]/D; 1 of 11606 endpoints
@@ -123,7 +130,16 @@ wires across the request pins (clkbuf_0 of each gate drives 16 buffers and
 The closing step only delays gates whose registers are early, and its delay
 cells stop where setup runs out. Bringing late gated banks onto the mean in
 the tree, and a table written again from a routed top, are the next steps
-for the slice. Its ECO revision was started on this layout.
+for the slice.
+
+The ECO revision was started on this layout. Its repair step, with the ECO's
+10 ps hold uncertainty, left hold endpoints that took 71 delay cells, and read::
+
+    repaired: setup WNS -28.0 ps, TNS -561.3 ps (slow), hold WNS -2.3 ps (slow), -2.7 ps (fast)
+
+Its detailed route had 6,103 and 799 violations after two passes and was
+stopped in its third, so its threshold voltage swaps, its views and its
+sign-off run were not reached.
 
 Against the tree of run T25, written with this slice in place (propagated
 clocks, placement estimates, not committed), the pin table gives less than
