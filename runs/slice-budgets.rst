@@ -108,10 +108,10 @@ failed ``slack``, which passed 29 of 36 items. Twenty-one other checks had
 passed when this record was written (lock, placement, grid, size,
 structure, design, lvs, electrical, parasitics, corners, equiv, crossings,
 macros, routing, power, ir, bench, coverage, drc, rtl and gatesim), and
-mutants, clocks, sdc and the rest had not reported. The run read the
-configuration from before its shift-mode port entry for the spine inputs,
-so its sdc check will find the shift constraints' 20 ps there; the early
-check passes with the entry (22 of 22 items)::
+so did clocks. The run read the configuration from before its shift-mode
+port entry for the spine inputs, so its sdc check failed on the shift
+constraints' 20 ps there (128 pins); the early check passes with the entry
+(22 of 22 items). The run ended before its mutants check reported::
 
     FAIL  slack        29 of 36 items passed, 517 s
           fail setup/func/SS: -0.000244 ns, req_data[22] to u_slice_io.g_buffer[3].entry[22]/D; 1 of 11606 endpoints
