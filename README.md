@@ -8,7 +8,7 @@ The spine's cell utilization per 5 um bin on the same layout is in `runs/srpe_sp
 
 The design is **not signed off**. The RTL of this commit gives each slice one result offer per port at the west end, with ten receive buffer entries per slice, stops counting a replayed request as a hit, and keeps the management broadcast's four column stages apart (design review, Per-port result offers; `runs/result-path.rst`). The slice's port budgets are now derived from the top's timing at the slice pins (design specification, Spine hop; `doc/slice_pins.csv`). Neither level has been signed off on this RTL and these budgets yet:
 
-- Slice: run S26 (this RTL, derived budgets) is closed at +0.9 ps of setup and -9.0 ps of hold at FF in the flow, with 0 routing violations. Its sign-off run fails `slack`: setup -0.2 ps at SS on one endpoint, and hold down to -4.9 ps at FF (20 endpoints) and -7.8 ps at SS (4) in the functional mode and -9.5 ps at FF in the shift mode (21), all from the request bus and the first scan input into two input buffer banks whose gated clock branches see the edge 40 to 47 ps after the mean (`runs/slice-budgets.rst`, `signoff/pending`). Twenty-one of its other checks had passed when this commit was written (among them lvs, drc, equiv, electrical, ir, bench, coverage and gatesim), clocks passed too, and its sdc check failed on the shift mode's 20 ps minimum delay at the spine inputs because the run read the configuration from before its shift-mode entry for them, with which the early check passes. The run ended before its mutants check reported.
+- Slice: run S26 (this RTL, derived budgets) is closed at +0.9 ps of setup and -9.0 ps of hold at FF in the flow, with 0 routing violations. Its sign-off run fails `slack`: setup -0.2 ps at SS on one endpoint, and hold down to -4.9 ps at FF (20 endpoints) and -7.8 ps at SS (4) in the functional mode and -9.5 ps at FF in the shift mode (21), all from the request bus and the first scan input into two input buffer banks whose gated clock branches see the edge 40 to 47 ps after the mean (`runs/slice-budgets.rst`, `signoff/pending`). Twenty-two of its other checks passed (among them lvs, drc, equiv, electrical, clocks, ir, bench, coverage and gatesim). Its sdc check failed on the shift mode's 20 ps minimum delay at the spine inputs because the run read the configuration from before its shift-mode entry for them, with which the early check passes. The run ended before its mutants check reported.
 - Top: run T24 placed at -249.7 ps because the global placer had spread result crossbar cells into the channels and edge strips; with soft blockages there, T25 (same netlist) placed at -5.2 ps and its tree read -15.5 ps (hold +9.7 ps), but its global route had not converged after 22 extra passes and was stopped (`runs/result-path.rst`). No top of this RTL has been routed or closed.
 - The last signed layouts are of earlier RTL: slice S11 and its ECO E3 gave SIGNOFF PASS (28 and 29 checks, recorded in `runs/signoff.csv`) against the earlier slice budgets, and the top T14 (first form of the greedy dispatch) passes 24 checks and misses setup by 72.6 ps at SS in its dispatch loop, removal in the shift mode by 15.8 ps, 80 pins over their slew limit and its `rtl` check (`runs/top-signoff.rst`, `signoff/pending`).
 
