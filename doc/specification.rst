@@ -1313,12 +1313,16 @@ the edits in one session stopped with EST-0104. In order:
   margin of 15 ps. A hold margin of 25 ps (run T8) took the top's hold
   buffers over 8% of its cell area, so hold keeps 10 ps and the patch below
   takes up what extraction adds where it can.
-* In the slice only, a BUFx2 ahead of each register pin that hold repair left
-  under 0 ps at FF and that has more than 30 ps of setup at SS (one costs
-  about 23 ps there). Hold repair had left 26 entries
-  of one input buffer bank of S26 at up to -11.2 ps with 25 to 50 ps of setup,
-  because the bank's gated branch has long wires and reaches its registers
-  41 ps after the mean at FF and 21 ps before it at SS.
+* In the slice only, a delay cell ahead of each register pin that hold repair
+  left under 0 ps at FF: the slowest of BUFx2 in RVT, LVT and SLVT that keeps
+  the pin's setup at SS above 0 ps, or none. Hold repair had left 16 entries
+  of one input buffer bank of S26 at up to -4.9 ps with 22 to 32 ps of
+  setup, less than the RVT cell's 23 ps, because the bank's gated branch has
+  long wires and reaches some of its registers 25 ps after the mean.
+* In the slice only, the scan inputs have no maximum delay in the repairs.
+  They reach only scan data pins, which the functional mode leaves untimed
+  and shift mode times against 10 ns, and their functional budget had held
+  hold repair 9 ps short on the first scan input (11.7 ps of setup left).
 * Legalization with every cell that the repairs left unchanged locked, so
   only new and resized cells move. Each level is then routed globally again,
   because the incremental global route stopped on a slice pin during repair

@@ -17,6 +17,14 @@ set_propagated_clock [all_clocks]
 # Shift mode gives these inputs no minimum delay, and hold repair takes them
 # at that.
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports -filter "direction == input" $close_hold_inputs]
+# Scan inputs reach only scan data pins, which the functional mode leaves
+# untimed and shift mode times against its 10 ns period. Their functional
+# budget held S26's scan_in[0] path at 11.7 ps of setup here, so hold repair
+# stopped 9 ps short. Where the level names them, they have no maximum
+# delay in the repairs.
+if {[info exists close_scan_inputs]} {
+  set_input_delay {*}[at_mean_arrival core_clk] -max 0 [get_ports $close_scan_inputs]
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 set_dont_use $::env(DONT_USE_CELLS)
 set_wire_rc -clock -layer M5
@@ -77,12 +85,13 @@ if {[catch {repair_timing -hold -hold_margin $close_hold_margin -max_buffer_perc
 repair_timing -setup -repair_tns 100 -setup_margin $close_setup_margin -skip_buffering
 
 # HOLD ENDPOINTS LEFT
-# Hold repair left 26 input buffer entries of slice S26 under 0 ps at FF
-# (down to -11.2 ps) although each had 25 to 50 ps of setup at SS. Where the
-# level names a delay cell, each register pin still under 0 ps whose setup at
-# SS exceeds close_delay_setup gets one ahead of it.
+# Hold repair left 16 input buffer entries of slice S26 under 0 ps at FF (down
+# to -4.9 ps) with 22 to 32 ps of setup at SS, less than one RVT buffer costs
+# there. Where the level names delay cells, slowest first, each register pin
+# still under 0 ps gets one ahead of it: the slowest that keeps the pin's
+# setup at SS above close_setup_margin, or none.
 set delay_count 0
-if {[info exists close_delay_cell]} {
+if {[info exists close_delay_cells]} {
   set units [$block getDbUnitsPerMicron]
   set late_pins {}
   foreach path [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
@@ -91,15 +100,31 @@ if {[info exists close_delay_cell]} {
       lappend late_pins [get_full_name $endpoint]
     }
   }
+  set fastest [lindex $close_delay_cells end]
   foreach pin $late_pins {
     set setup_path [lindex [find_timing_paths -to [get_pins $pin] -path_delay max -corner slow] 0]
-    if {$setup_path eq "" || [get_property $setup_path slack] <= $close_delay_setup} {
+    if {$setup_path eq "" || [get_property $setup_path slack] <= $close_setup_margin} {
       continue
     }
     lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
-    insert_buffer -buffer_cell $close_delay_cell -load_pins [get_pins $pin] \
+    # With a single load, insert_buffer names the buffer itself.
+    set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $fastest -load_pins [get_pins $pin] \
       -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-      -buffer_name close_delay_$delay_count -net_name close_delay_net_$delay_count
+      -buffer_name close_delay_$delay_count -net_name close_delay_net_$delay_count]]
+    set name [$inst getName]
+    set kept ""
+    foreach cell $close_delay_cells {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+      set setup_path [lindex [find_timing_paths -to [get_pins $pin] -path_delay max -corner slow] 0]
+      if {[get_property $setup_path slack] > $close_setup_margin} {
+        set kept $cell
+        break
+      }
+    }
+    if {$kept eq ""} {
+      remove_buffers $name
+      continue
+    }
     incr delay_count
   }
   puts "delay cells ahead of capturing pins: $delay_count"
