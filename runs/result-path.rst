@@ -132,3 +132,59 @@ spine now holds about 102,800 cells at a target density of 0.70. Where the
 overflow lies, and whether a longer reach into the channels at a lower
 density relieves it without sending cells far from their logic, is the next
 question for this top.
+
+T25's overflow
+--------------
+
+A global route of T25's tree database with no extra congestion passes
+(``global_route -congestion_iterations 0 -allow_congestion``, same layer
+adjustments, 2 minutes) maps the overflow that the route stage was working
+on::
+
+    Layer     Resource   Demand    Usage (%)   Max H / Max V / Total Overflow
+    M2          877344   406273     46.31%      8 /  1 / 28596
+    M3         1674697   589237     35.18%      0 /  3 /   598
+    M4         1571706   792057     50.39%     15 /  0 / 19150
+    M5         1516063   371082     24.48%      0 /  4 /   225
+    M6         1128950   504923     44.73%      8 /  0 /  8996
+    M7         1112104    97179      8.74%      0 /  2 /    10
+    Total      7880864  2760751     35.03%     31 / 10 / 57575
+
+The overflow is horizontal (M2, M4, M6), while M5 and M7 stay under a
+quarter used. Of the overflow in its congestion report, 16,000 lies in the
+spine, almost all between x = 160 and 320 um, and 9,400 in cells of no
+capacity, where the first pattern route crossed a slice: the APB wires
+between the APB channel and repair buffers that the legalizer had left in
+the channel between columns 2 and 3 beyond its soft blockage, and one
+``apb_pclk`` wire (``net275``) that ran along slice 2's pin edge with its
+non-default rule (3,800 in 19 cells).
+
+Counting the signal nets whose pins lie on both sides of a vertical line
+gives the demand across the spine::
+
+    x (um)        100     150     200     250     300     350
+    nets        2,348   2,233   2,668   2,974   2,723   1,534
+
+At x = 250 um about 3,200 horizontal tracks remain in the spine's 74 um
+once the router's own reductions for each layer are applied, so the nets that must cross there take more
+than nine tenths of them before any local wiring. Most of them are driven
+by unnamed logic of the result crossbar, whose per-port offers from the
+eight slices' buffers converge on four port arbiters, and ``res_xbar``'s
+named cells lie between x = 160 and 360 um. CUGR (``global_route
+-use_cugr``) on the same database reported 66,153 nets with overflow after
+pattern routing and 67,070 after maze routing (total wire overflow 153,316).
+More congestion passes cannot clear this.
+
+Run T26 (not committed) tried to keep the crossbars and transport ports at
+the spine's west end, as the plan draws them, by a placement region and
+group that took their registers and the logic feeding them. That logic
+came to 62,047 cells, 13,606 um2 with padding, about three fifths of the
+top, and the region needed the spine up to x = 263 um. Global placement
+stopped on it at 120% utilization of the region (GPL-0301), which it read
+as 19,436 um2 with 10,977 um2 fixed. The region does not
+change the demand across the spine's middle, so it was not pursued.
+
+The top of this RTL therefore needs fewer wires along the spine's middle
+before it can route. The offers carry 80 bits for each of 32 slice and
+port pairs into the port arbiters. That is a change to the result crossbar
+and its placement, and it was not made here.

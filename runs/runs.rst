@@ -126,6 +126,8 @@ slice-route-7 (S26)     slice     routed       -2.7     -2.7     -11.2     n/r  
 slice-close-5 (S26)     slice     closed       +0.9     0        -9.0      n/r      0      14 delay cells
 slice sign-off (S26)    slice     sign-off     -0.2     -0.2     -9.5      n/r      n/r    slack failed, see record
 slice-eco-3 (S26 ECO)   slice     ECO repair   -28.0    -561.3   -2.7      n/r      799    71 delay cells, stopped
+top-grt-18 (T25)        top       global route n/r      n/r      n/r       57,575   n/a    no extra passes, map only
+top-place-24 (T26)      top       placement    n/r      n/r      n/r       not run  n/a    west end region, GPL-0301
 ======================= ========= ============ ======== ======== ========= ======== ====== ====================
 
 Hold is read at placement with ideal clocks and is only indicative.
@@ -182,6 +184,7 @@ top tree (T25)                  53 min, beside the slice
 top route stage (T25)           stopped after 1 h 45 min (18 min pin access, 22 extra passes)
 slice final stage (S26)         57 min, beside the top
 slice closing step (S26)        44 min, beside a top global route
+top global route map (T25)      2 min, no extra passes (CUGR: 2 min)
 =============================== ================
 
 
