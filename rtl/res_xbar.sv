@@ -25,6 +25,7 @@ module res_xbar
 );
 
   localparam int ENTRIES = RES_CREDITS;
+  localparam int COLUMNS = SLICES / 2;
   localparam int ENTRY_BITS = 80;        // epoch, port, result without reserved bits
   localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2;
 
@@ -245,20 +246,37 @@ module res_xbar
       after_next[p] = (|pick[p]) ? following(pick[p]) : after_last[p];
 
       port_result_valid[p] = |pick[p];
-      port_result_data[p*77 +: 77] = '0;
-      port_result_epoch[p] = 1'b0;
-      port_result_slice[p*3 +: 3] = '0;
-      for (int s = 0; s < SLICES; s++) begin
-        port_result_data[p*77 +: 77] = port_result_data[p*77 +: 77] | ({77{pick[p][s]}} & offer_data[s][p][76:0]);
-        port_result_epoch[p] = port_result_epoch[p] | (pick[p][s] & offer_data[s][p][79]);
-        port_result_slice[p*3 +: 3] = port_result_slice[p*3 +: 3] | (pick[p][s] ? 3'(s) : 3'd0);
-      end
     end
     for (int s = 0; s < SLICES; s++) begin
       for (int p = 0; p < PORTS; p++) begin
         slice_taken[s][p] = pick[p][s];
       end
     end
+  end
+
+  // RESULT GATHERING
+  // Slices s and s + 4 stand in column s of the floorplan. Each port's result
+  // is gathered from the east column to the west one, and the partial result
+  // after each column is kept through synthesis, so one result bus per port
+  // crosses each column boundary of the spine. Left to synthesis, the partial
+  // results crossed the middle of the spine up to four times, on about 1,400
+  // nets.
+  for (genvar p = 0; p < PORTS; p++) begin : g_gather
+    (* keep *) logic [COLUMNS-1:0][80:0] gathered;   // epoch, slice, result
+
+    always_comb begin
+      for (int column = COLUMNS - 1; column >= 0; column--) begin
+        gathered[column] = (column == COLUMNS - 1) ? '0 : gathered[column + 1];
+        for (int s = column; s < SLICES; s += COLUMNS) begin
+          gathered[column] = gathered[column] | {pick[p][s] & offer_data[s][p][79], pick[p][s] ? 3'(s) : 3'd0,
+                                                 {77{pick[p][s]}} & offer_data[s][p][76:0]};
+        end
+      end
+    end
+
+    assign port_result_epoch[p] = gathered[0][80];
+    assign port_result_slice[p*3 +: 3] = gathered[0][79:77];
+    assign port_result_data[p*77 +: 77] = gathered[0][76:0];
   end
 
   always_ff @(posedge core_clk) begin
