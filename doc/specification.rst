@@ -1319,10 +1319,6 @@ the edits in one session stopped with EST-0104. In order:
   of one input buffer bank of S26 at up to -4.9 ps with 22 to 32 ps of
   setup, less than the RVT cell's 23 ps, because the bank's gated branch has
   long wires and reaches some of its registers 25 ps after the mean.
-* In the slice only, the scan inputs have no maximum delay in the repairs.
-  They reach only scan data pins, which the functional mode leaves untimed
-  and shift mode times against 10 ns, and their functional budget had held
-  hold repair 9 ps short on the first scan input (11.7 ps of setup left).
 * Legalization with every cell that the repairs left unchanged locked, so
   only new and resized cells move. Each level is then routed globally again,
   because the incremental global route stopped on a slice pin during repair

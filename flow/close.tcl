@@ -17,14 +17,6 @@ set_propagated_clock [all_clocks]
 # Shift mode gives these inputs no minimum delay, and hold repair takes them
 # at that.
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports -filter "direction == input" $close_hold_inputs]
-# Scan inputs reach only scan data pins, which the functional mode leaves
-# untimed and shift mode times against its 10 ns period. Their functional
-# budget held S26's scan_in[0] path at 11.7 ps of setup here, so hold repair
-# stopped 9 ps short. Where the level names them, they have no maximum
-# delay in the repairs.
-if {[info exists close_scan_inputs]} {
-  set_input_delay {*}[at_mean_arrival core_clk] -max 0 [get_ports $close_scan_inputs]
-}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 set_dont_use $::env(DONT_USE_CELLS)
 set_wire_rc -clock -layer M5

@@ -14,7 +14,6 @@ set close_hold_buffer_percent 5 ;# of the instances
 set close_setup_margin 0        ;# ps
 set close_hold_margin 10        ;# ps, as in the route stage
 set close_delay_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL} ;# for hold endpoints that repair leaves
-set close_scan_inputs {scan_in*}
 
 # CLOCK NETS
 # Clock wires are mostly resistance, so their slews differ little between
