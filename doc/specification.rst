@@ -1110,16 +1110,24 @@ detailed router's count of violations in the west half.
 Spine placement
 ~~~~~~~~~~~~~~~
 
-The top's cells come to about 14,000 um2 after the tree and repair, against
-about 32,000 um2 of spine, so the spine has room for every unit. What
+The top's cells come to about 17,400 um2 at placement (T28), against about
+32,000 um2 of spine, so the spine has room for every unit. What
 matters is where each unit sits along the data flow, and how densely:
 
 * West end. The four ``tp_port`` units sit beside their own lanes' pins,
-  with the dispatch decision, the port bus registers and ``res_xbar``
-  beside them. The receive buffers stay at the west end with the port
-  arbiters, because a slice's offer is taken by an arbiter and replaced in
-  the same cycle, so buffer, offer and arbiters close one loop. Only the
-  write from the slice's result register crosses the spine.
+  with the dispatch decision beside them. The placer puts the port bus
+  registers about 160 to 200 um from the west edge, between the lanes and
+  the four column selects that they feed (run T28).
+* Result crossbar. Since the per-port offers, the placer puts each slice's
+  receive buffer and offer selects along the spine beside the slice's
+  column (80 to 400 um from the west edge in T25 and T28). Each port's
+  result is then gathered from the east column to the west one, and
+  ``res_xbar`` keeps the partial result after each column through
+  synthesis, so one 81-bit bus per port crosses each column boundary.
+  Gathered in slice order, the partial results crossed the middle of the
+  spine up to four times, and 2,974 signal nets crossed it at x = 250 um
+  against about 3,200 horizontal tracks (T25). In column order 1,916 did
+  (T28).
 * Columns. Each column's registered 4:1 select sits against its slice's
   request pins (19 to 36 um from the slice's west edge), and the
   management broadcast stage against the management pins (0 to 19 um).
@@ -1129,21 +1137,27 @@ matters is where each unit sits along the data flow, and how densely:
   arbiter and credit counter serve the walk pins.
 * East end. ``srp_cmd`` and ``srp_rsp`` sit beside the host and IU pins.
 
-The west end holds about 56% of the top's cell area (``tp_port``,
-``req_xbar`` and ``res_xbar``), so it is the dense part whatever the
-target density. At the stock target of 60% its bins filled to 55 to 78%
+Before the per-port offers, the west end held about 56% of the top's cell
+area (``tp_port``, ``req_xbar`` and ``res_xbar``), so it was the dense part
+whatever the target density. At the stock target of 60% its bins filled to 55 to 78%
 at placement and up to 95% after the tree and hold repair (run T11), the
 detailed router started from about 45,000 violations there and took
 2 h 49 min on 12 threads. A lower target density spreads the west end
 along the spine and pulls its tightly coupled units apart: at 40% the
 offers of ``res_xbar`` moved away from the port queues and the global
-route missed setup by 17 ps on those paths. The placer therefore keeps
-the 60% target and pads every cell by one site on each side in global
-placement only. The padding makes each unit's area about a tenth larger,
-so its densest bins spread into the unit's own surroundings rather than
-along the spine. The later legalizations drop the padding, because the tree
-and hold buffers would otherwise not fit where the west end is densest, and
-the bins are judged again after the tree and hold repair.
+route missed setup by 17 ps on those paths. Global placement pads every
+cell on each side, which spreads a unit's densest bins into its own
+surroundings rather than along the spine. The later legalizations drop the
+padding, because the tree and hold buffers would otherwise not fit where
+the spine is densest, and the bins are judged again after the tree and hold
+repair.
+
+With the per-port offers the top grew to about 102,000 placed cells, and
+at the 60% target the placer spread them into the channels and the edge
+strips, up to 140 um from the logic they serve (T24, -249.7 ps). Soft
+blockages now keep global placement out of each channel beyond 20 um from
+the spine and out of the edge strips, and with two sites of padding the
+cells take 65% of the open area, so the target is 70%.
 
 Clock trees
 -----------
