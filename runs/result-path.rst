@@ -188,3 +188,44 @@ The top of this RTL therefore needs fewer wires along the spine's middle
 before it can route. The offers carry 80 bits for each of 32 slice and
 port pairs into the port arbiters. That is a change to the result crossbar
 and its placement, and it was not made here.
+
+Gathering the results by column
+-------------------------------
+
+Tracing each net that crosses x = 250 um back to the first register ahead of
+it and forward to the first register after it sorts T25's 2,974 nets:
+
+================================================== ======== ======== ========
+driving registers, then the registers they reach    T25 tree T27 place T28 place
+================================================== ======== ======== ========
+``res_xbar`` offer index, then port result queues    965      644      250
+``res_xbar`` masked offers, then port result queues  419      338      266
+port bus select, then slice request pins             285      not read 285
+walk return column stages, then slice pins           235      not read 224
+all signal nets across x = 250 um                    2,974    2,779    1,916
+================================================== ======== ======== ========
+
+The first two rows are the port arbiters' 8:1 select, the AND of each
+slice's offered data with its grant and the OR over the slices, on its way
+from the receive buffers beside the columns to the port result queues at
+the west end. The RTL ORed the slices in slice order, and slices s and
+s + 4 stand in column s, so the running result went east and west along
+the spine up to four times. T27 gathers them from the east column to the
+west one, which synthesis partly rebalanced. T28 also keeps the partial
+result after each column through synthesis (``(* keep *)``), so one 81-bit
+bus per port crosses each column boundary. Placement and a global route
+with no extra passes:
+
+=====  ========  ==========  ==========  ==============  ========================
+run    cells     setup WNS   setup TNS   GR overflow     overflow where
+=====  ========  ==========  ==========  ==============  ========================
+T25    102,762   -5.2 ps     -49.4 ps    57,575 (tree)   spine x = 160 to 320 um
+T27    102,317   -2.9 ps     -7.2 ps     33,337          not mapped
+T28    102,063   -2.0 ps     -2.0 ps     18,518          spine x = 80 to 220 um
+=====  ========  ==========  ==========  ==============  ========================
+
+T25's figure is of its tree database, the others of placement. T28
+synthesized to 89,046 cells (T25: 87,829), and the bench passes 16 of 16
+with the same figures. T28's remaining overflow lies in the lower half of
+the spine between x = 80 and 220 um, where the port bus registers and the
+dispatch ranking sit, and along the upper row's pin edge near x = 220 um.

@@ -128,9 +128,15 @@ slice sign-off (S26)    slice     sign-off     -0.2     -0.2     -9.5      n/r  
 slice-eco-3 (S26 ECO)   slice     ECO repair   -28.0    -561.3   -2.7      n/r      799    71 delay cells, stopped
 top-grt-18 (T25)        top       global route n/r      n/r      n/r       57,575   n/a    no extra passes, map only
 top-place-24 (T26)      top       placement    n/r      n/r      n/r       not run  n/a    west end region, GPL-0301
+top-place-25 (T27)      top       placement    -2.9     -7.2     +34.6     33,337   n/a    column order, 102,317 cells
+top-place-26 (T28)      top       placement    -2.0     -2.0     +34.7     18,518   n/a    kept column partials
 ======================= ========= ============ ======== ======== ========= ======== ====== ====================
 
 Hold is read at placement with ideal clocks and is only indicative.
+
+The overflow of top-grt-18 (T25), T27 and T28 is the total of a global
+route with no extra congestion passes, which maps where the route stage's
+passes would start.
 
 Stage times of this session's runs, from their logs and stamps, on a machine
 shared with other runs (4 threads a stage, 8 for the slice's detailed
@@ -185,6 +191,8 @@ top route stage (T25)           stopped after 1 h 45 min (18 min pin access, 22 
 slice final stage (S26)         57 min, beside the top
 slice closing step (S26)        44 min, beside a top global route
 top global route map (T25)      2 min, no extra passes (CUGR: 2 min)
+top synth and placement (T27)   about 30 min, beside the slice
+top synth and placement (T28)   41 min, beside the slice and its sign-off
 =============================== ================
 
 
