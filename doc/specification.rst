@@ -1328,8 +1328,9 @@ the edits in one session stopped with EST-0104. In order:
   buffers over 8% of its cell area, so hold keeps 10 ps and the patch below
   takes up what extraction adds where it can.
 * In the slice only, a delay cell ahead of each register pin that hold repair
-  left under 0 ps at FF: the slowest of BUFx2 in RVT, LVT and SLVT that keeps
-  the pin's setup at SS above 0 ps, or none. Hold repair had left 16 entries
+  left under 0 ps at FF and has setup to spare at SS: the slowest of BUFx2 in
+  RVT, LVT and SLVT that keeps the pin's setup at SS above 0 ps on the global
+  route's estimate, or the SLVT one where none does. Hold repair had left 16 entries
   of one input buffer bank of S26 at up to -4.9 ps with 22 to 32 ps of
   setup, less than the RVT cell's 23 ps, because the bank's gated branch has
   long wires and reaches some of its registers 25 ps after the mean.

@@ -81,7 +81,7 @@ repair_timing -setup -repair_tns 100 -setup_margin $close_setup_margin -skip_buf
 # to -4.9 ps) with 22 to 32 ps of setup at SS, less than one RVT buffer costs
 # there. Where the level names delay cells, slowest first, each register pin
 # still under 0 ps gets one ahead of it: the slowest that keeps the pin's
-# setup at SS above close_setup_margin, or none.
+# setup at SS above close_setup_margin.
 set delay_count 0
 if {[info exists close_delay_cells]} {
   set units [$block getDbUnitsPerMicron]
@@ -93,6 +93,7 @@ if {[info exists close_delay_cells]} {
     }
   }
   set fastest [lindex $close_delay_cells end]
+  set short_count 0
   foreach pin $late_pins {
     set setup_path [lindex [find_timing_paths -to [get_pins $pin] -path_delay max -corner slow] 0]
     if {$setup_path eq "" || [get_property $setup_path slack] <= $close_setup_margin} {
@@ -103,7 +104,6 @@ if {[info exists close_delay_cells]} {
     set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $fastest -load_pins [get_pins $pin] \
       -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
       -buffer_name close_delay_$delay_count -net_name close_delay_net_$delay_count]]
-    set name [$inst getName]
     set kept ""
     foreach cell $close_delay_cells {
       $inst swapMaster [[ord::get_db] findMaster $cell]
@@ -113,13 +113,14 @@ if {[info exists close_delay_cells]} {
         break
       }
     }
+    # Taking the cell out again with remove_buffers stopped a trial of this
+    # step (GRT-0013), so the fastest cell stays where none keeps the margin.
     if {$kept eq ""} {
-      remove_buffers $name
-      continue
+      incr short_count
     }
     incr delay_count
   }
-  puts "delay cells ahead of capturing pins: $delay_count"
+  puts "delay cells ahead of capturing pins: $delay_count, $short_count of them under the setup margin"
 }
 timing_line "repaired"
 
