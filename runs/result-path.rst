@@ -229,3 +229,22 @@ synthesized to 89,046 cells (T25: 87,829), and the bench passes 16 of 16
 with the same figures. T28's remaining overflow lies in the lower half of
 the spine between x = 80 and 220 um, where the port bus registers and the
 dispatch ranking sit, and along the upper row's pin edge near x = 220 um.
+
+T28's tree read -2.5 ps of setup (TNS -2.7 ps) and +9.5 ps of hold after
+8,359 hold buffers, with the eight slices' registers 538.1 to 558.4 ps
+against the top's mean of 541.8 ps. A global route of the tree database
+with ten extra congestion passes and a report every second pass (``-congestion_report_iter_step 2``,
+not part of the flow) left 1,223 cells over capacity (1,476 in all) in
+its last report before this record was written. They lie almost all in one band across the whole height
+of the spine between x = 160 and 200 um, where the placer put the port bus
+registers and the dispatch ranking (``req_xbar``, orange in
+``runs/srpe_top_t28_tree.png``), between the lanes at the west end and the
+four column selects that the buses feed, so the buses leave that band in
+both directions::
+
+    y \ x (um)   160   180   200
+    140           54    58     0
+    150          107   124     0
+    170           76   123     0
+    190           78   101     0
+    210           36    75     6

@@ -126,10 +126,16 @@ slice-route-7 (S26)     slice     routed       -2.7     -2.7     -11.2     n/r  
 slice-close-5 (S26)     slice     closed       +0.9     0        -9.0      n/r      0      14 delay cells
 slice sign-off (S26)    slice     sign-off     -0.2     -0.2     -9.5      n/r      n/r    slack failed, see record
 slice-eco-3 (S26 ECO)   slice     ECO repair   -28.0    -561.3   -2.7      n/r      799    71 delay cells, stopped
+slice-close-6 (S26)     slice     closed       -0.7     -0.7     -2.1      n/r      0      graded cells, scan free
+slice sign-off (S26)    slice     sign-off     -48.0    n/r      -2.5      n/r      0      scan_in[0] setup
+slice-eco-4 (S26 ECO)   slice     ECO repair   -49.3    -707.2   -1.4      n/r      599    stopped, base replaced
+slice-close-7 (S26)     slice     closed       -8.7     -8.7     -2.4      n/r      0      graded cells, 22
+slice sign-off (S26)    slice     sign-off     -7.3     n/r      -3.8      n/r      0      slack open, see record
 top-grt-18 (T25)        top       global route n/r      n/r      n/r       57,575   n/a    no extra passes, map only
 top-place-24 (T26)      top       placement    n/r      n/r      n/r       not run  n/a    west end region, GPL-0301
 top-place-25 (T27)      top       placement    -2.9     -7.2     +34.6     33,337   n/a    column order, 102,317 cells
 top-place-26 (T28)      top       placement    -2.0     -2.0     +34.7     18,518   n/a    kept column partials
+top-cts-19 (T28)        top       clock tree   -2.5     -2.7     +9.5      not run  n/a    8,359 hold buffers
 ======================= ========= ============ ======== ======== ========= ======== ====== ====================
 
 Hold is read at placement with ideal clocks and is only indicative.
@@ -193,6 +199,9 @@ slice closing step (S26)        44 min, beside a top global route
 top global route map (T25)      2 min, no extra passes (CUGR: 2 min)
 top synth and placement (T27)   about 30 min, beside the slice
 top synth and placement (T28)   41 min, beside the slice and its sign-off
+top tree (T28)                  36 min, beside the slice
+slice closing step (S26)        about 55 min, beside the top
+slice sign-off run (S26)        about 45 min with -j 3, beside the top
 =============================== ================
 
 

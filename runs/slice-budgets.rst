@@ -141,6 +141,71 @@ Its detailed route had 6,103 and 799 violations after two passes and was
 stopped in its third, so its threshold voltage swaps, its views and its
 sign-off run were not reached.
 
+Closing S26 again
+-----------------
+
+Probes of the closed S26 placed the hold misses in input buffer bank 2's
+gated branch. Its root buffer drives 16 leaf buffers, and the far ones see
+up to 90 ps of input slew at SS, so the bank's registers reach from 7 ps
+before to 26 ps after the mean of all registers (bank 3: from 8 ps before
+to 10 ps after). Three changes to the closing step were tried on S26's
+routed layout:
+
+* Cutting each such fan in two, with a second root buffer of the same size
+  for the far half (not committed). On the global route's estimate the far
+  half then saw the edge 49 ps before the mean, setup fell to -27.1 ps on
+  bank 2's entries, and repair stopped on an unrelated net (RSZ-0074).
+* The threshold voltage patch that the top uses, on the closed layout
+  (not committed). It swapped 115 cells and left the flow's hold at
+  -9.0 ps, on ``scan_in[0]`` into entry 129 of bank 2, whose three hold
+  buffers are RVT already.
+* Graded delay cells. Hold repair had left 16 entries of bank 2 at up to
+  -4.9 ps with 22 to 32 ps of setup at SS, less than the RVT buffer's
+  23 ps, so each such pin now gets the slowest BUFx2 of RVT, LVT and SLVT
+  that keeps its setup above 0 ps on the estimate.
+
+With the graded cells, a run that also freed the scan inputs of their
+functional budget in the repairs closed at -0.7 ps of setup and -2.1 ps of
+hold in the flow. Its sign-off read -48.0 ps of setup at SS in the
+functional mode, on ``scan_in[0]`` into entry 129's scan input, since
+sign-off times that path in the functional mode too, so the scan inputs
+keep their budget. The committed closing step (22 delay cells, 0 routing
+violations) reads -8.7 ps of setup and -2.4 ps of hold in the flow, and
+``signoff run signoff/srpe_slice.toml -j 3 --record`` gives::
+
+    OPEN  slack        31 of 36 items passed
+          fail setup/func/SS: -0.007295 ns, scan_in[0] to u_slice_io.g_buffer[2].entry[129]/SI; 1 of 11606 endpoints
+          fail hold/func/SS:  -0.003762 ns, req_data[95] to u_slice_io.g_buffer[3].entry[95]/D; 2 of 11606 endpoints
+          fail hold/func/FF:  -0.00202 ns,  req_data[16] to u_slice_io.g_buffer[2].entry[16]/D; 11 of 11606 endpoints
+
+The shift mode's hold equals the functional one, and the scan path's shift
+hold at FF, -9.5 ps before, now passes. Every other check passed.
+
+============================== ============ ============ ========== =========== ==========
+closing step of S26             flow setup   flow hold    sign-off   sign-off    sign-off
+                                SS           FF           setup SS   hold FF     hold SS
+============================== ============ ============ ========== =========== ==========
+one RVT cell a pin (before)     +0.9 ps      -9.0 ps      -0.2 ps    -4.9 ps     -7.8 ps
+graded cells, scan inputs free  -0.7 ps      -2.1 ps      -48.0 ps   -1.4 ps     -2.5 ps
+graded cells (committed)        -8.7 ps      -2.4 ps      -7.3 ps    -2.0 ps     -3.8 ps
+============================== ============ ============ ========== =========== ==========
+
+Entry 129 of bank 2 is chain 0's first register, fed from ``scan_in[0]``
+with a functional budget of 759 ps and a shift minimum of 0 ps, and it
+sees the edge about 25 ps after the mean. A delay cell there costs about
+twice as much setup at SS as it gives hold at FF, and so does an earlier
+clock, so no delay satisfies both: the committed step trades the shift
+hold miss (-9.5 ps) for a setup miss (-7.3 ps). The hold misses left on
+the request bus are 1 to 4 ps. The skew of bank 2's branch, or a chain
+that does not start on that bank, is what remains for the slice.
+
+The ECO revision was started on the run with free scan inputs and stopped
+when its base was replaced. Its repair read -49.3 ps of setup at SS (TNS
+-707.2 ps) and -1.4 ps of hold at SS. A trial of the closing step that kept
+10 ps of setup beyond the margin for each delay cell stopped when a cell
+that fitted under no margin was taken out again (GRT-0013 in
+``remove_buffers``), so such a cell now stays.
+
 Against the tree of run T25, written with this slice in place (propagated
 clocks, placement estimates, not committed), the pin table gives less than
 the committed budgets to four groups, and S26 needs more than T25 gives on

@@ -6,10 +6,10 @@ Buller-SRPE is the SRP initiator and memory-key translation engine of a dual-por
 
 The spine's cell utilization per 5 um bin on the same layout is in `runs/srpe_spine_density.png`.
 
-The design is **not signed off**. The RTL of this commit gives each slice one result offer per port at the west end, with ten receive buffer entries per slice, stops counting a replayed request as a hit, and keeps the management broadcast's four column stages apart (design review, Per-port result offers; `runs/result-path.rst`). The slice's port budgets are now derived from the top's timing at the slice pins (design specification, Spine hop; `doc/slice_pins.csv`). Neither level has been signed off on this RTL and these budgets yet:
+The design is **not signed off**. The RTL of this commit gives each slice one result offer per port at the west end, with ten receive buffer entries per slice, gathers each port's result from the east column to the west, stops counting a replayed request as a hit, and keeps the management broadcast's four column stages apart (design review, Per-port result offers; `runs/result-path.rst`). The slice's port budgets are now derived from the top's timing at the slice pins (design specification, Spine hop; `doc/slice_pins.csv`). Neither level has been signed off on this RTL and these budgets yet:
 
-- Slice: run S26 (this RTL, derived budgets) is closed at +0.9 ps of setup and -9.0 ps of hold at FF in the flow, with 0 routing violations. Its sign-off run fails `slack`: setup -0.2 ps at SS on one endpoint, and hold down to -4.9 ps at FF (20 endpoints) and -7.8 ps at SS (4) in the functional mode and -9.5 ps at FF in the shift mode (21), all from the request bus and the first scan input into two input buffer banks whose gated clock branches see the edge 40 to 47 ps after the mean (`runs/slice-budgets.rst`, `signoff/pending`). Twenty-two of its other checks passed (among them lvs, drc, equiv, electrical, clocks, ir, bench, coverage and gatesim). Its sdc check failed on the shift mode's 20 ps minimum delay at the spine inputs because the run read the configuration from before its shift-mode entry for them, with which the early check passes. The run ended before its mutants check reported.
-- Top: run T24 placed at -249.7 ps because the global placer had spread result crossbar cells into the channels and edge strips; with soft blockages there, T25 (same netlist) placed at -5.2 ps and its tree read -15.5 ps (hold +9.7 ps), but its global route had not converged after 22 extra passes and was stopped (`runs/result-path.rst`). No top of this RTL has been routed or closed.
+- Slice: run S26 (this RTL, derived budgets), closed with graded hold delay cells, reads -8.7 ps of setup and -2.4 ps of hold at FF in the flow, with 0 routing violations. Its sign-off run leaves `slack` open: setup -7.3 ps at SS on one endpoint (`scan_in[0]` into the scan input of chain 0's first register, where the functional budget and the shift mode's 0 ps minimum leave no window), and hold -2.0 ps at FF (11 endpoints) and -3.8 ps at SS (2) from the request bus into input buffer bank 2 and 3 entries, behind a gated clock branch that reaches some registers about 25 ps after the mean. Every other check passed, among them lvs, drc, equiv, electrical, clocks, sdc, ir, bench, coverage, gatesim and rtl (`runs/slice-budgets.rst`, `signoff/pending`). No ECO revision of this slice has been completed.
+- Top: run T28 (this RTL) placed at -2.0 ps and its tree read -2.5 ps of setup and +9.5 ps of hold with 8,359 hold buffers. Gathering the port results by column took the signal nets across the spine's middle from 2,974 (T25) to 1,916, and the overflow of a global route with no extra passes from 57,575 on T25's tree to 18,518 on T28's placement (`runs/result-path.rst`, pictures `runs/srpe_top_t28_tree.png` and `runs/srpe_spine_density_t28_tree.png`). Its route stage had not converged after 24 extra congestion passes (about an hour) when this commit was made, and a separate global route of its tree still left 1,476 of overflow, almost all in one band across the spine at x = 160 to 200 um where the port bus registers sit. No top of this RTL has been closed or signed off, and flat timing has not been run on it.
 - The last signed layouts are of earlier RTL: slice S11 and its ECO E3 gave SIGNOFF PASS (28 and 29 checks, recorded in `runs/signoff.csv`) against the earlier slice budgets, and the top T14 (first form of the greedy dispatch) passes 24 checks and misses setup by 72.6 ps at SS in its dispatch loop, removal in the shift mode by 15.8 ps, 80 pins over their slew limit and its `rtl` check (`runs/top-signoff.rst`, `signoff/pending`).
 
 ## Targets and results
@@ -21,9 +21,9 @@ The design is **not signed off**. The RTL of this commit gives each slice one re
 | the same after one miss, and after one sweep, 20,000 cycles | at least 3.96 | 3.983 after a miss, 3.985 after a sweep (RTL before the per-port result offers: 3.388 and 3.387) | same run, `+test=random_keys_miss` and `+test=random_keys_sweep` |
 | hits per cycle per slice | at least 0.99 | 1.000 | same run |
 | hit latency, port to port | at most 13 cycles | 12 | same run |
-| core setup at 941 ps, slice | met | S26 (this RTL, derived budgets): -0.2 ps at SS on 1 endpoint; earlier RTL and budgets: +12.2 ps at SS (S11), +9.6 ps (ECO E3) | slice sign-off runs of S26, S11 and E3 (`runs/slice-budgets.rst`) |
+| core setup at 941 ps, slice | met | S26 (this RTL, derived budgets): -7.3 ps at SS on 1 endpoint, the first scan input into chain 0; earlier RTL and budgets: +12.2 ps at SS (S11), +9.6 ps (ECO E3) | slice sign-off runs of S26, S11 and E3 (`runs/slice-budgets.rst`) |
 | slice port budgets | from the top's timing at the slice pins, the least per pin group | request bus 138 ps (delay 775 ps), result bus 281 ps, reset 464 ps, management bus 478 ps, walk returns 473 ps; a table from T25's tree (not committed) gives less to four groups, the request bus 113 ps and the request credit 87 ps | `make pin-table` on the placement of T23 with ideal clocks, `scripts/slice_budgets.py`; `doc/slice_pins.csv` |
-| core hold, slice | met at SS and FF | S26: -4.9 ps at FF and -7.8 ps at SS in the functional mode, -9.5 ps at FF in the shift mode, all into two input buffer banks; earlier RTL and budgets: +6.9 ps, worst of both modes (S11; ECO E3 with 10 ps uncertainty: +2.5 ps) | slice sign-off runs of S26, S11 and E3 |
+| core hold, slice | met at SS and FF | S26: -2.0 ps at FF (11 endpoints) and -3.8 ps at SS (2) in both modes, all into two input buffer banks (first closing step: -4.9, -7.8 and -9.5 ps in the shift mode); earlier RTL and budgets: +6.9 ps, worst of both modes (S11; ECO E3 with 10 ps uncertainty: +2.5 ps) | slice sign-off runs of S26, S11 and E3 |
 | core setup at 941 ps, top | met | T14 (earlier RTL): -72.6 ps at SS, 261 endpoints, the dispatch loop (T11: +1.0 ps before the greedy dispatch) | top sign-off run (T14), `runs/top-signoff.rst` |
 | core hold, top | met at SS and FF | met in both modes; removal in shift -15.8 ps at SS (2 endpoints) | top sign-off run (T14) |
 | core setup, flat across the hierarchy | met | -72.6 ps at SS (the top's dispatch loop); functional hold +1.1 ps at FF; shift hold -12.1 ps at SS and -10.9 ps at FF (the top's own removal miss) | `make flat-timing` on the sign-off runs of T14 and slice S11, port budgets from the top's own mean clock arrival |
@@ -36,9 +36,9 @@ The design is **not signed off**. The RTL of this commit gives each slice one re
 | top clock | | 506.9 ps mean insertion, 50.1 ps skew at SS (limit 94.1 ps), 38.2 ps at FF (patched, T14) | `make clock-report` on T14 |
 | scan shift, every chain | passes | slice 2 chains (S11 and E3), top 17 chains, 65,871 bits (patched, T11) | `make scan-shift` |
 | slice cells (estimate) | about 24,000 | 24,242 synthesized, 29,075 closed (S11) | `make cell-checks` on S11 |
-| top cells | first estimate 17,000; corrected plan about 124,000 closed; locked ceiling 110,000 planned, 165,000 synthesized | 87,829 synthesized, 102,762 placed (T14's RTL: 65,955 synthesized, 93,144 patched) | top synthesis and placement of run T25, `make cell-checks` on T14 |
+| top cells | first estimate 17,000; corrected plan about 124,000 closed; locked ceiling 110,000 planned, 165,000 synthesized | 89,046 synthesized, 102,063 placed (T14's RTL: 65,955 synthesized, 93,144 patched) | top synthesis and placement of run T28, `make cell-checks` on T14 |
 | engine cells | first estimate about 209,000; corrected plan about 357,000 (within 10%) | 325,744 (patched top of T14 and 8 closed slices, before the per-port result offers) | `make cell-checks` on T14 |
-| spine routing | no overflow at global route | T25 (this RTL, 102,762 placed cells): not converged after 22 extra passes, stopped; earlier RTL: no overflow after 9 passes (T21; T20 without the north strip: stopped after 39; T14: 11) | top global route (T25, T21), `runs/result-path.rst`, `runs/dispatch-loop.rst` |
+| spine routing | no overflow at global route | T28 (this RTL, results gathered by column): not converged after 24 extra passes, 1,476 of overflow left in a separate route of its tree (T25: not converged after 22, stopped); earlier RTL: no overflow after 9 passes (T21; T20 without the north strip: stopped after 39; T14: 11) | top global route (T28, T25, T21), `runs/result-path.rst`, `runs/dispatch-loop.rst` |
 | testbench coverage | 90% of lines and branches | top 99.6% and 98.4%, slice 99.4% and 98.3% | sign-off coverage check |
 
 Every figure names its run. The T14 figures come from its stages run one by one in the working build folder with the flow of commit 586e109 (its patch, sign-off run and own checks with the scripts of commit 12e698a). The T11 figures come from the flow of commit 1b5d27a, run by `make -j3 signoff` from an empty build folder in a checkout outside the working tree, where sign-off's lock check had no locked limits to compare; the scan shift figure comes from the same netlists with the clock gate models of the next commit, since the run's own scan shift stopped on a clock gate flavour that the patch had swapped in (`runs/runs.rst`). Open items and their figures are listed in `signoff/pending` and `runs/runs.rst`.
