@@ -248,3 +248,17 @@ both directions::
     170           76   123     0
     190           78   101     0
     210           36    75     6
+
+T28's route stage (the flow's global route, after 20 minutes of pin access)
+was stopped in its 30th extra congestion pass, 1 h 46 min after it began.
+A trial placement of T28's netlist with the global router's congestion
+estimate in global placement (``-routability_use_grt``, not committed)
+stopped with a floating point exception (signal 8) in the timing-driven
+step of global placement.
+
+The top of this RTL therefore still needs the band around the port bus
+registers relieved before its global route converges. The bus registers
+sit where their wire length is least, between the lanes and the four column
+selects, so the 520 bus wires leave that band in both directions beside the
+registers' own pins and the dispatch ranking's inputs. That is the next
+question for this top.

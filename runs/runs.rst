@@ -136,6 +136,7 @@ top-place-24 (T26)      top       placement    n/r      n/r      n/r       not r
 top-place-25 (T27)      top       placement    -2.9     -7.2     +34.6     33,337   n/a    column order, 102,317 cells
 top-place-26 (T28)      top       placement    -2.0     -2.0     +34.7     18,518   n/a    kept column partials
 top-cts-19 (T28)        top       clock tree   -2.5     -2.7     +9.5      not run  n/a    8,359 hold buffers
+top-grt-19 (T28)        top       global route n/r      n/r      n/r       n/r      n/a    30 extra passes, stopped
 ======================= ========= ============ ======== ======== ========= ======== ====== ====================
 
 Hold is read at placement with ideal clocks and is only indicative.
@@ -202,6 +203,7 @@ top synth and placement (T28)   41 min, beside the slice and its sign-off
 top tree (T28)                  36 min, beside the slice
 slice closing step (S26)        about 55 min, beside the top
 slice sign-off run (S26)        about 45 min with -j 3, beside the top
+top route stage (T28)           stopped after 1 h 46 min (20 min pin access, 30 extra passes)
 =============================== ================
 
 
