@@ -370,8 +370,10 @@ four groups: the request bus 113 ps (at ``req_data[70]`` of
 ``u_slice_7``), the request credit 87 ps (``u_slice_3``), the result bus
 188 ps and the walk returns 399 ps. There S26 needs more than the top gives
 on 25 pins, 24 request pins of ``u_slice_7`` by up to 20.9 ps and the
-request credit of ``u_slice_3`` by 14.2 ps, while the top itself still
-misses setup by 15.5 ps before routing.
+request credit of ``u_slice_3`` by 14.2 ps, while that top itself missed
+setup by 15.5 ps before routing. The top of run T28, whose port results are
+gathered by column, reads -2.5 ps at its tree and has not been routed, and
+no table has been written from it.
 
 Known limitations
 -----------------
@@ -391,7 +393,7 @@ first form of the greedy dispatch):
   slice reset pins over the 90 ps that the slice views assume, driven by one
   column reset register that synthesis had merged from four. The RTL now
   keeps the four apart.
-* The mutants check catches 24 of 30 on the current RTL against a bar of 26.
+* The mutants check catches 25 of 30 on the current RTL against a bar of 26.
 
 Hold in both modes, port skew, the clock pin slew and the register skew
 (50.1 ps at SS) are met on T14.

@@ -232,3 +232,12 @@ run drew 30 mutants again and caught 25 (2,095 s), one short of the bar of
 The control group's survivor 90 sets a free result queue entry's gate of
 ``tp_port`` open in every cycle, which the RTL already does for the tail
 entry and which loads only a free entry, so it changes nothing.
+
+On the RTL that gathers the port results by column (commit d2c92a7),
+``signoff run signoff/srpe.toml --only lock,design,bench,coverage,mutants``
+caught 25 of 30 (bar 26, 2 others proved equivalent, 2,289 s beside other
+runs). The survivors are the walk error flag of an idle walk, a stale mark
+on a free walk, the descriptor SRAM's chip enable at two places, and the
+select of one counter inverted in ``u_mgmt``'s counter read, which was not
+analysed further. Two control mutants, in a result queue entry gate of
+``tp_port`` and in the page walker's return match, survived as well.

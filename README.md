@@ -76,7 +76,7 @@ Other targets: `make model` (Murphi model checks, about five minutes, outside CI
 
 - RTL, testbench, reference model and Murphi models are complete at full size. Dispatch is the greedy decision in one cycle with a rank order over all 24 orders of the ports, behind a registered lane entry, so a hit takes 12 cycles (design specification, Dispatch and Hit pipeline). Results leave the west end through one offer per port in each slice (design specification, Results). RTL freeze was declared at commit 5f3b4de, and every change since gives its reason in its commit. All twelve bench runs pass, and ten of the twelve model-checking counterexamples are replayed by name.
 - With keys spread at random the ports give 3.985 hits per cycle in the bench (`+test=random_keys`, 20,000 cycles), against 3.26 for the one-pass dispatch before it, and 3.983 and 3.985 over 20,000 cycles after one miss and after one sweep (`+test=random_keys_miss`, `+test=random_keys_sweep`). Two and three ports sending everything to one slice share it equally (`+test=slice_share`).
-- Mutants: 25 of 30 caught at the top (bar 26) on the RTL of commit 0988e56 (`signoff run signoff/srpe.toml --only ...,mutants`, 2,095 s). Four survivors change nothing seen at the ports and the bench may not reach inside the design; the fifth needs a counter past 262,144 events, about 50 s of simulation against 51 s for all runs. The attempts are in `runs/mutants.rst`, and the miss stands in `signoff/pending`.
+- Mutants: 25 of 30 caught at the top (bar 26) on the RTL of commit d2c92a7, results gathered by column (`signoff run signoff/srpe.toml --only lock,design,bench,coverage,mutants`, 2,289 s), as on the RTL of commit 0988e56 before it. Four survivors change nothing seen at the ports and the bench may not reach inside the design; the fifth is a counter select in the register read (on 0988e56 one that needs a counter past 262,144 events, about 50 s of simulation against 51 s for all runs). The attempts are in `runs/mutants.rst`, and the miss stands in `signoff/pending`.
 - The top's tree is built without the slice clock pins, which are then hung on its ungated part with buffers beside each pin until the slice's latest registers meet the top's mean arrival at SS, and the top's scan chains are put in clock-leaf order after the tree (`runs/top-cts.rst`, `runs/top-clock-tree.rst`). The top's closing step starts from its global route and routes the whole top once, and the patch stage then swaps threshold voltage flavours on the extracted closed layout (design specification, Closing step and Patch on the extracted top).
 - The slice's ECO stage repairs slews to the 100 ps limit and hold at 10 ps of uncertainty on the closed layout, routes the changed nets again and swaps flavours on the extracted result (`runs/slice-eco.rst`).
 - Run times on this machine: slice from synthesis to its closed layout about 1 h 10 min; top from synthesis to the end of its route stage about 1 h 40 min to 2 h, and its closing step about 3.5 h on 12 threads (T14: 3 h 34 min, 2 h 43 min of it in detailed routing), the patch 34 min and its sign-off run about an hour (`runs/runs.rst`).
