@@ -103,14 +103,14 @@ reservations into a ready bit, and no longer passes a grant.
 Run T15 took this RTL through the top's flow of commit 12e698a on slice S11
 (the stages' own logs and reports):
 
-======================= ============ ============= =========================
-stage                   setup WNS    TNS           worst endpoints
-======================= ============ ============= =========================
-placement               -15.7 ps     -42.9 ps      a scan output port
-tree                    -51.9 ps     -3,680.0 ps   lane inputs into ready bits
-global route, unrepaired -73.0 ps    n/r           ``u_res_xbar`` offers
-global route, repaired  -24.7 ps     -468.3 ps     lane inputs into ready bits
-======================= ============ ============= =========================
+======================== ========= =========== ===========================
+stage                    setup WNS TNS         worst endpoints
+======================== ========= =========== ===========================
+placement                -15.7 ps  -42.9 ps    a scan output port
+tree                     -51.9 ps  -3,680.0 ps lane inputs into ready bits
+global route, unrepaired -73.0 ps  n/r         ``u_res_xbar`` offers
+global route, repaired   -24.7 ps  -468.3 ps   lane inputs into ready bits
+======================== ========= =========== ===========================
 
 T14 read -50.9 ps at its tree and -44.0 ps (TNS -1,799.1 ps) after the same
 repair. Every one of the 20 worst paths of T15's repaired global route starts

@@ -24,15 +24,15 @@ Bench runs
 The three new checks, on the RTL before the change and after it
 (``signoff run signoff/srpe.toml --only design,bench``):
 
-==================================== =================== ===================
-check                                before              after
-==================================== =================== ===================
+===================================== =================== ===================
+check                                 before              after
+===================================== =================== ===================
 ``random_keys_miss``, hits per cycle  3.388 (fails)       3.983
 ``random_keys_sweep``, hits per cycle 3.387 (fails)       3.985
 ``counter_replay``, hits and misses   +1 and +16 (fails)  +0 and +16
 ``random_keys`` (FIGURE)              3.985               3.985
 hit latency (FIGURE)                  12                  12
-==================================== =================== ===================
+===================================== =================== ===================
 
 The cycle model gives 3.36 to 3.45 after one lost slot with one offer per
 slice, and 3.983 to 3.986 with one offer per port. With sweeps running in
@@ -195,15 +195,15 @@ Gathering the results by column
 Tracing each net that crosses x = 250 um back to the first register ahead of
 it and forward to the first register after it sorts T25's 2,974 nets:
 
-================================================== ======== ======== ========
+=================================================== ======== ========= =========
 driving registers, then the registers they reach    T25 tree T27 place T28 place
-================================================== ======== ======== ========
-``res_xbar`` offer index, then port result queues    965      644      250
-``res_xbar`` masked offers, then port result queues  419      338      266
-port bus select, then slice request pins             285      not read 285
-walk return column stages, then slice pins           235      not read 224
-all signal nets across x = 250 um                    2,974    2,779    1,916
-================================================== ======== ======== ========
+=================================================== ======== ========= =========
+``res_xbar`` offer index, then port result queues   965      644       250
+``res_xbar`` masked offers, then port result queues 419      338       266
+port bus select, then slice request pins            285      not read  285
+walk return column stages, then slice pins          235      not read  224
+all signal nets across x = 250 um                   2,974    2,779     1,916
+=================================================== ======== ========= =========
 
 The first two rows are the port arbiters' 8:1 select, the AND of each
 slice's offered data with its grant and the OR over the slices, on its way

@@ -63,21 +63,21 @@ Routed slice (S8)
 The route of S8 ended with no violation. Its layout is
 ``runs/srpe_slice_final.png``.
 
-=========================== ========= ========= ========= ==================
-figure                      S7 (flow) S8 (flow) S8 sign-off note
-=========================== ========= ========= ========= ==================
-setup WNS, SS               +106.4 ps +102.6 ps +17.2 ps  func
-hold WNS, FF                +2.7 ps   +3.6 ps   +6.2 ps   func
-hold WNS, shift             not read  not read  -5.3 ps   SS, 5 endpoints
-routing violations          1         0         0
-placed cells                          27,986
-cell area                             4,176 um2           54.7% utilization
-clock latency, SS                               235 ps    mean at registers
-clock skew, SS                                  39.7 ps
-clock pin slew, TT                              44.5 ps   limit 60
-static IR drop                                  0.53%     limit 1.5%
-power, workload at TT                           37.6 mW   32.0 mW in SRAMs
-=========================== ========= ========= ========= ==================
+===================== ========= ========= =========== =================
+figure                S7 (flow) S8 (flow) S8 sign-off note
+===================== ========= ========= =========== =================
+setup WNS, SS         +106.4 ps +102.6 ps +17.2 ps    func
+hold WNS, FF          +2.7 ps   +3.6 ps   +6.2 ps     func
+hold WNS, shift       not read  not read  -5.3 ps     SS, 5 endpoints
+routing violations    1         0         0
+placed cells                    27,986
+cell area                       4,176 um2             54.7% utilization
+clock latency, SS                         235 ps      mean at registers
+clock skew, SS                            39.7 ps
+clock pin slew, TT                        44.5 ps     limit 60
+static IR drop                            0.53%       limit 1.5%
+power, workload at TT                     37.6 mW     32.0 mW in SRAMs
+===================== ========= ========= =========== =================
 
 The sign-off run (``signoff run signoff/srpe_slice.toml``, build of this
 commit's flow) failed on five checks:
