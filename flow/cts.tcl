@@ -30,20 +30,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# BLOCK CLOCK PINS
-# A hardened block's registers see the edge only after the block's own tree.
-# Its clock pin is taken off the net too and fed later by a branch of its own.
-set clock_net [[$block findBTerm core_clk] getNet]
-set block_clocks {}
-foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend block_clocks $iterm
-  }
-}
-foreach iterm $block_clocks {
-  $iterm disconnect
-}
-
 # CLOCK TREE
 # Clock wires are estimated on M5, where the tree is routed, instead of the
 # platform's average of all layers.
@@ -96,118 +82,6 @@ foreach iterm $sram_clocks {
   puts [format "SRAM clock %s/clk on %s, %.1f um from its driver" $sram [$best getName] [expr {double($distance) / $dbu}]]
 }
 repair_clock_nets
-
-# HARDENED BLOCKS
-# A block's registers see the edge its own insertion delay after its clock pin,
-# the max_clock_tree_path arc of its Liberty view. Each block pin hangs on the
-# ungated tree at a net that reaches it early enough, through a buffer beside
-# the pin, and buffers are added there until the block's latest registers see
-# the edge with the mean of the top's registers at the slow corner. Tapping
-# the tree rather than the port keeps the path to the tap common to both sides.
-proc clock_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
-# With a single load, insert_buffer names the buffer itself, so it is renamed.
-proc hang_buffer {net loads location name} {
-  global clock_pin_buffer dbu
-  lassign $location found x y
-  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $clock_pin_buffer -net [$net getName] -load_pins $loads \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name]]
-  $buffer rename $name
-  return $buffer
-}
-
-if {[llength $block_clocks]} {
-  set insertion {}
-  foreach lib $::env(ADDITIONAL_LIBS) {
-    set view [file join [file dirname $lib] views [file tail $lib]]
-    if {![file exists $view]} continue
-    set channel [open $view]
-    set text [read $channel]
-    close $channel
-    if {[regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
-      dict set insertion [file rootname [file tail $lib]] $value
-    }
-  }
-
-  unset_timing_derate
-  estimate_parasitics -placement
-  set register_latency [clock_arrival [all_registers -clock core_clk -edge_triggered -clock_pins]]
-
-  # Points of the ungated tree, the driver and the loads of each net, with
-  # their arrivals
-  set taps {}
-  set pending [list $clock_net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      lappend taps [list $net [$iterm getAvgXY] [clock_arrival $pin]]
-      if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      }
-    }
-  }
-
-  # A tap is worth its lead over the pin's target less about 0.6 ps a micron
-  # of wire to the pin. That estimate came out up to 50 ps short, so the tap
-  # with the least lead above clock_tap_lead is taken, or the nearest below.
-  set hung {}
-  foreach iterm $block_clocks {
-    set inst [$iterm getInst]
-    set pin [$inst getName]/[[$iterm getMTerm] getName]
-    set delay [dict get $insertion [[$inst getMaster] getName]]
-    set target [expr {$register_latency - $delay - $clock_pin_delay}]
-    lassign [$iterm getAvgXY] found x y
-    set best ""
-    foreach tap $taps {
-      lassign $tap net location arrival
-      lassign $location found tx ty
-      set lead [expr {$target - $arrival - 0.6 * (abs($tx - $x) + abs($ty - $y)) / $dbu}]
-      set score [expr {$lead < $clock_tap_lead ? 1000 + $clock_tap_lead - $lead : $lead - $clock_tap_lead}]
-      if {$best eq "" || $score < $best_score} {
-        set best $net
-        set best_score $score
-        set best_lead $lead
-      }
-    }
-    # Made in the database directly, since the estimated parasitics are not
-    # yet in step with it.
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_pin_buffer] [$inst getName]_clock_buffer]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set branch [odb::dbNet_create $block [$inst getName]_clock]
-    $branch setSigType CLOCK
-    [$buffer findITerm A] connect $best
-    [$buffer findITerm Y] connect $branch
-    $iterm connect $branch
-    dict set hung [$inst getName] [list $pin $delay]
-    puts [format "%s clock pin on %s, %.1f ps ahead of its target" [$inst getName] [$best getName] $best_lead]
-  }
-  estimate_parasitics -placement
-  repair_clock_nets
-  dict for {name item} $hung {
-    lassign $item pin delay
-    set buffer [$block findInst ${name}_clock_buffer]
-    set stage 0
-    while {[clock_arrival [get_pins $pin]] + $delay < $register_latency - $clock_pin_delay / 2} {
-      set input [$buffer findITerm A]
-      set buffer [hang_buffer [$input getNet] [list [$buffer getName]/A] [$input getAvgXY] ${name}_clock_delay_$stage]
-      incr stage
-    }
-    puts [format "%s registers at %.1f ps after %d delay buffers, the top's at %.1f ps" $name \
-      [expr {[clock_arrival [get_pins $pin]] + $delay}] $stage $register_latency]
-  }
-}
 
 # SCAN ORDER
 # The chains were stitched at placement, before the tree existed, so chain
@@ -312,6 +186,17 @@ if {$scan_reorder} {
 }
 
 # LEGALIZATION
+detailed_placement
+
+# GATED BRANCHES
+set_propagated_clock [all_clocks]
+unset_timing_derate
+set register_pins {}
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  dict set register_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $pin
+}
+source flow/gated_branches.tcl
 detailed_placement
 
 # REPAIR

@@ -83,7 +83,7 @@ case $stage in
     outputs="$build/place.odb"
     ;;
   cts)
-    inputs="$build/place.odb $objects/vars.tcl $macros $views $sdc flow/corners.tcl $tree flow/scan.tcl flow/$level/settings.tcl flow/$level/settings_route.tcl"
+    inputs="$build/place.odb $objects/vars.tcl $macros $views $sdc flow/corners.tcl $tree flow/gated_branches.tcl flow/scan.tcl flow/$level/settings.tcl flow/$level/settings_route.tcl"
     outputs="$build/cts.odb"
     ;;
   route)

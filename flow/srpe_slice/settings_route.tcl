@@ -6,6 +6,10 @@ set clock_pin_buffer BUFx4_ASAP7_75t_L
 set sram_clock_depth 1         ;# buffer stages from the clock port
 set clock_cluster_size 16
 set clock_cluster_diameter 30   ;# um
+set clock_balance_window 15     ;# ps, a gate's registers from the mean at SS
+set clock_balance_buffer_delay 30 ;# ps, first guess for one pin buffer at SS
+set clock_balance_stage_delay 25 ;# ps, first guess for one tree stage at SS
+set clock_balance_rounds 6
 set hold_buffer_percent 15       ;# of the instances, most hold repair may add
 set hold_margin 10              ;# ps, for flat timing and the ECO's hold uncertainty of 10 ps
 set shift_hold_inputs {scan_in[*]} ;# held at no minimum input delay in hold repair
