@@ -109,6 +109,12 @@ for {set column 0} {$column < 4} {incr column} {
   lappend outer_boxes [list $x 0 [expr {$x + $channel}] [expr {$spine_bottom - $channel_reach}]]
   lappend outer_boxes [list $x [expr {$spine_top + $channel_reach}] [expr {$x + $channel}] $top_end]
 }
+# The west strip beside the rows is kept free too. T28's placer filled it
+# with lane logic, whose wires then met the west pins' wires in the strip's
+# 10 um where it joins the spine, and left about 90 of vertical overflow
+# there that extra congestion passes did not remove.
+lappend outer_boxes [list 0 $edge_strip $west_strip $spine_bottom]
+lappend outer_boxes [list 0 $spine_top $west_strip [expr {$height - $edge_strip}]]
 set blocked 0.0
 foreach box $outer_boxes {
   lassign $box x1 y1 x2 y2

@@ -28,7 +28,11 @@ set scan_reorder 1                ;# chains put in leaf order after the tree
 # GLOBAL ROUTING
 # Above M3 the top has no cell pins to reach, and the router already takes the
 # straps out of each layer, so M4 to M7 keep nine tenths of their tracks.
-set layer_adjustment {M2 0.5 M3 0.3 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
+# Every east-west wire of the spine runs on M2, M4 or M6, and across the
+# request crossbar about 2,600 nets cross each vertical line against about
+# 3,000 tracks. With half of M2 the global route of T28 did not converge
+# there, so M2 keeps seven tenths.
+set layer_adjustment {M2 0.3 M3 0.3 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 # Without a share of critical nets, the congestion passes sent T13's slowest
 # nets on detours (a 60 um net came out at 867 ps). Resistance-aware layer
 # assignment puts the long ones above M5.
