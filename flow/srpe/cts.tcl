@@ -65,11 +65,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_max_diameter $clock_cluster_diameter -macro_clustering_size $clock_gate_cluster_size \
   -macro_clustering_max_diameter $clock_gate_cluster_diameter -repair_clock_nets
 
-# LEAF DRIVERS
-# A net whose register pins are over clock_leaf_slew at SS has its driver
-# sized up one step, which keeps routed wires under 60 ps at TT. A driver
-# already at the largest size is wire-bound, and the tree builder placed some
-# of them over 50 um from their registers, so it moves to their centre.
+# REGISTER PINS
 set_propagated_clock [all_clocks]
 unset_timing_derate
 estimate_parasitics -placement
@@ -78,42 +74,6 @@ foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   dict set register_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $pin
 }
-set resized 0
-set centred 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set inst [$driver getInst]
-  set step [lsearch $clock_buffers [[$inst getMaster] getName]]
-  if {$step < 0} continue
-  set slow 0
-  set points {}
-  foreach iterm [$net getITerms] {
-    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    if {![dict exists $register_pins $name]} continue
-    lappend points [lrange [$iterm getAvgXY] 1 2]
-    if {[get_property [dict get $register_pins $name] slew_max] > $clock_leaf_slew} { set slow 1 }
-  }
-  if {!$slow} continue
-  if {$step < [llength $clock_buffers] - 1} {
-    $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$step + 1}]]]
-    incr resized
-  } else {
-    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-    $inst setLocation [expr {int($x)}] [expr {int($y)}]
-    # The tree builder's dummy loads go along with it.
-    foreach iterm [$net getITerms] {
-      set load [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match clkload* [$load getName]]} {
-        $load setLocation [expr {int($x)}] [expr {int($y)}]
-      }
-    }
-    incr centred
-  }
-}
-puts "leaf drivers for slew: $resized sized up, $centred moved to their registers"
 
 # STRAY REGISTERS
 # The tree builder hangs a few registers on inner nets of the tree, where
@@ -183,6 +143,52 @@ foreach root $roots {
 }
 puts "registers moved from inner tree nets to leaves: $strays"
 estimate_parasitics -placement
+
+# LEAF DRIVERS
+# A net whose register pins are over clock_leaf_slew at SS has its driver
+# sized up one step, which keeps routed wires under 60 ps at TT. A driver
+# already at the largest size is wire-bound, and the tree builder placed some
+# of them over 50 um from their registers, so it moves to their centre.
+# The stray registers are moved first, so that no driver of an inner net
+# follows registers that are about to leave it (T29 sent one 150 um west of
+# the leaves it drives, and its branch came 96 ps late).
+set resized 0
+set centred 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  set step [lsearch $clock_buffers [[$inst getMaster] getName]]
+  if {$step < 0} continue
+  set slow 0
+  set points {}
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {![dict exists $register_pins $name]} continue
+    lappend points [lrange [$iterm getAvgXY] 1 2]
+    if {[get_property [dict get $register_pins $name] slew_max] > $clock_leaf_slew} { set slow 1 }
+  }
+  if {!$slow} continue
+  if {$step < [llength $clock_buffers] - 1} {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$step + 1}]]]
+    incr resized
+  } else {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    # The tree builder's dummy loads go along with it.
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match clkload* [$load getName]]} {
+        $load setLocation [expr {int($x)}] [expr {int($y)}]
+      }
+    }
+    incr centred
+  }
+}
+puts "leaf drivers for slew: $resized sized up, $centred moved to their registers"
+
 
 # Each SRAM is clocked from the register tree a few stages above its leaves,
 # through a buffer beside its pin, so that it samples its inputs well ahead of
