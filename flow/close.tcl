@@ -80,13 +80,15 @@ repair_timing -setup -repair_tns 100 -setup_margin $close_setup_margin -skip_buf
 # Hold repair left 16 input buffer entries of slice S26 under 0 ps at FF (down
 # to -4.9 ps) with 22 to 32 ps of setup at SS, less than one RVT buffer costs
 # there. Where the level names delay cells, slowest first, each register pin
-# still under 0 ps gets one ahead of it: the slowest that keeps the pin's
-# setup at SS above close_setup_margin.
+# still under the hold margin gets one ahead of it: the slowest that keeps the
+# pin's setup at SS above close_setup_margin. Pins between 0 ps and the margin
+# are taken too, since S27's bank 2 entries left at +0.5 ps on the estimate
+# came out at -2.0 ps on the extracted layout with 49 ps of setup.
 set delay_count 0
 if {[info exists close_delay_cells]} {
   set units [$block getDbUnitsPerMicron]
   set late_pins {}
-  foreach path [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max $close_hold_margin -group_path_count 1000 -endpoint_path_count 1] {
     set endpoint [get_property $path endpoint]
     if {![get_property $endpoint is_port]} {
       lappend late_pins [get_full_name $endpoint]

@@ -16,8 +16,19 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   foreach item [lrange $flops $first $last] {
     lappend insts [lindex $item 1]
   }
+  # The chain starts on the first flop of the ungated tree. A flop behind a
+  # clock gate sees the edge late at FF, and from scan_in its scan input then
+  # had no delay that met both the functional setup and the shift hold
+  # (S27: -9.9 ps of setup into input buffer bank 2).
+  set order [serpentine $insts $scan_columns]
+  set clock_net [[$block findBTerm core_clk] getNet]
+  set head [lsearch -exact [lmap inst $order {expr {[[$inst findITerm CLK] getNet] eq $clock_net}}] 1]
+  if {$head < 0} {
+    error "scan chain $chain has no flop on the ungated clock"
+  }
+  set order [linsert [lreplace $order $head $head] 0 [lindex $order $head]]
   set elements {}
-  foreach inst [serpentine $insts $scan_columns] {
+  foreach inst $order {
     lappend elements [list $inst SI QN]
   }
   stitch_chain $block "scan_in\[$chain\]" "scan_out\[$chain\]" $elements
