@@ -900,7 +900,10 @@ Test
 Scan is full. Each slice has two chains and the top exposes 17. Chains 0 to
 15 each run from ``scan_in`` through one slice chain and then a share of the
 top's ``core_clk`` flops in that slice's column, and end on a flop beside the
-east edge, where the ``scan_out`` ports are. Chain 16 holds the ``apb_pclk``
+east edge, where the ``scan_out`` ports are. Each slice chain starts on a
+flop of the ungated tree, because a flop behind a clock gate sees the edge
+later at FF than at SS, and from ``scan_in`` its scan input then left no
+delay that met both the functional setup and the shift hold (S27). Chain 16 holds the ``apb_pclk``
 flops. No chain mixes clocks or
 ends on the first stage of a synchronizer. ``test_mode`` bypasses the reset
 synchronizers and the reset tree, so the reset pin controls reset in test,
@@ -1107,6 +1110,15 @@ T11), most of them on scan paths and on the top's short paths into the
 slices, and the derating stays at 90%, so the check that decides is the
 detailed router's count of violations in the west half.
 
+Since the per-port result offers, the request crossbar's band at 160 to
+200 um from the west edge carries about 2,600 nets across each vertical
+line (T28), against about 3,000 horizontal tracks with half of M2 counted.
+T28's global route did not converge there. M2 now keeps seven tenths of
+its tracks in the global route, and T30's route stage ended with no
+overflow after nine extra passes (``runs/result-path.rst``). Whether the
+detailed router takes M2 at that share in the spine's crowded west end has
+not yet been seen on this RTL.
+
 Spine placement
 ~~~~~~~~~~~~~~~
 
@@ -1156,16 +1168,24 @@ With the per-port offers the top grew to about 102,000 placed cells, and
 at the 60% target the placer spread them into the channels and the edge
 strips, up to 140 um from the logic they serve (T24, -249.7 ps). Soft
 blockages now keep global placement out of each channel beyond 20 um from
-the spine and out of the edge strips, and with two sites of padding the
-cells take 65% of the open area, so the target is 70%.
+the spine, out of the edge strips and out of the west strip beside the
+rows, and with two sites of padding the cells take 65% of the open area,
+so the target is 70%. The west strip beside the rows was kept open until
+T28, whose placer filled it with lane logic. Those cells' wires came down
+through the strip's 10 um beside the west pins' wires and left about 90 of
+vertical overflow where the strip meets the spine.
 
 Clock trees
 -----------
 
 The slice's tree is built by OpenROAD from BUFx4, BUFx8 and BUFx12 LVT
 cells, with sink clusters of up to 16 registers within 30 um and the clock
-wires estimated on M5. Clock gates get their own subtrees. The top's tree
-has a script of its own, described after the slice's figures.
+wires estimated on M5. Clock gates get their own subtrees. After
+legalization each gate is measured at SS by the mean arrival at its
+registers against the mean of all registers, as at the top (below): a
+gate more than 15 ps late moves its clock pin one stage up the tree, and
+an early one gets BUFx4 ahead of it. The top's tree has a script of its
+own, described after the slice's figures.
 
 The tree builder would put the slice's three SRAMs on a macro tree of their
 own. Their clock pins are instead taken off the net before the tree is built,
@@ -1328,7 +1348,7 @@ the edits in one session stopped with EST-0104. In order:
   buffers over 8% of its cell area, so hold keeps 10 ps and the patch below
   takes up what extraction adds where it can.
 * In the slice only, a delay cell ahead of each register pin that hold repair
-  left under 0 ps at FF and has setup to spare at SS: the slowest of BUFx2 in
+  left under its 10 ps margin at FF and has setup to spare at SS: the slowest of BUFx2 in
   RVT, LVT and SLVT that keeps the pin's setup at SS above 0 ps on the global
   route's estimate, or the SLVT one where none does. Hold repair had left 16 entries
   of one input buffer bank of S26 at up to -4.9 ps with 22 to 32 ps of

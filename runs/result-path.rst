@@ -262,3 +262,68 @@ sit where their wire length is least, between the lanes and the four column
 selects, so the 520 bus wires leave that band in both directions beside the
 registers' own pins and the dispatch ranking's inputs. That is the next
 question for this top.
+
+Relieving the spine (T29, T30)
+------------------------------
+
+Global routes of T28's tree with ten extra passes and a report every fifth
+or second pass (``-congestion_report_iter_step``, not part of the flow)
+show that the band lacks only a few percent of horizontal capacity. Half
+of M2 is taken out of the router's count (layer adjustment 0.5), and M2
+carries a third of the spine's horizontal tracks:
+
+=================================================== ========= ========= =========
+M2 / M4 / M6 adjustment (others as the flow)        2 passes  4 passes  6 passes
+=================================================== ========= ========= =========
+0.5 / 0.1 / 0.1 (the flow of T28)                   2,136     1,617     1,482
+0.4 / 0.05 / 0.05                                   5,329     2,006     1,043
+0.3 / 0.1 / 0.1                                     1,926     443       123
+0.5 overall, 0.3 over the spine by region           27,076    stopped   stopped
+=================================================== ========= ========= =========
+
+A region adjustment takes its share from what the layer adjustment has
+left, so it can only lower capacity. With M2 at 0.3 the band converged
+(12 after 10 passes), and what stayed was about 90 of vertical overflow in
+the west strip at x = 0 to 10 um where it joins the spine's north edge
+(y = 200 to 220 um). All 915 west pins lie on the spine's edge, and the
+placer had filled the strip beside both rows with lane logic (blue in
+``runs/srpe_top_t28_tree.png``), whose wires came down through the strip's
+10 um beside those pins' wires.
+
+T29 keeps the west strip beside the rows free with soft blockages, as the
+channels and edge strips already were, and global routing keeps seven
+tenths of M2. Its placement read -33.7 ps of setup on one path (a scan
+output, below), and a global route of it with 20 extra passes allowed had
+59 of overflow after 5 and 16 after 10, none in the west strip.
+
+T29's tree read -37.7 ps of setup (TNS -112.7 ps). One branch of the
+register tree reached 96 ps after the mean: the step that moves a
+wire-bound leaf driver to the centre of its registers had moved an inner
+buffer of the tree 150 um west, to three registers that the tree builder
+had hung on its net, and the next step then moved those registers to
+leaves. The registers now leave inner nets first (commit after T29), and
+T29's route stage was stopped. T30 is T29 with that tree:
+
+=====  =============  =============  ===============================================
+run    place          tree           global route (route stage)
+=====  =============  =============  ===============================================
+T28    -2.0 ps        -2.5 ps        not converged after 30 passes, stopped
+T29    -33.7 ps       -37.7 ps       stopped, tree rebuilt
+T30    same as T29    -40.4 ps       0 overflow after 9 passes, -24.9 ps before repair
+=====  =============  =============  ===============================================
+
+T30's global route::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1230330        467735           38.02%             0 /  0 /  0
+    M4             1571706        699975           44.54%             0 /  0 /  0
+    M6             1128950        435037           38.53%             0 /  0 /  0
+    Total          8233850       2716483           32.99%             0 /  0 /  0
+
+The route stage took 20 minutes of pin access and about 8 minutes of
+global routing. T29's and T30's worst path at placement and after the tree
+is a scan output in the functional mode (``scan_out[8]``, -40.4 ps): the
+resizer buffered the last flop's output westward over 160 um toward its
+functional loads and hung the port's buffer at the end of that chain, so
+the wire runs back east to the pin. Every other path of T30's tree meets
+setup (TNS -49.6 ps in all).

@@ -137,13 +137,25 @@ top-place-25 (T27)      top       placement    -2.9     -7.2     +34.6     33,33
 top-place-26 (T28)      top       placement    -2.0     -2.0     +34.7     18,518   n/a    kept column partials
 top-cts-19 (T28)        top       clock tree   -2.5     -2.7     +9.5      not run  n/a    8,359 hold buffers
 top-grt-19 (T28)        top       global route n/r      n/r      n/r       n/r      n/a    30 extra passes, stopped
+slice-cts-8 (S27)       slice     clock tree   +1.6     0        -1.2      not run  n/a    gated branches balanced
+slice-route-8 (S27)     slice     routed       -4.1     -18.0    -7.7      n/r      0      final stage
+slice-close-8 (S27)     slice     closed       -9.9     -11.9    -1.1      n/r      0      1 delay cell
+top-place-27 (T29)      top       placement    -33.7    -37.5    +34.7     59       n/a    west strip kept free
+top-cts-20 (T29)        top       clock tree   -37.7    -112.7   +9.4      not run  n/a    6,581 hold buffers
+top-cts-21 (T30)        top       clock tree   -40.4    -49.6    +9.6      not run  n/a    strays moved first
+top-grt-20 (T30)        top       global route -30.1    -541.8   +10.0     0        n/a    9 extra passes, M2 0.3
+slice-route-9 (S28)     slice     routed       -4.7     -12.4    -9.0      n/r      0      chains start ungated
+slice-close-9 (S28)     slice     closed       -6.6     -61.1    +8.5      n/r      0      39 delay cells
+top-place-28 (T31)      top       placement    +0.7     0        +34.9     not run  n/a    on S28's abstract
 ======================= ========= ============ ======== ======== ========= ======== ====== ====================
 
 Hold is read at placement with ideal clocks and is only indicative.
 
 The overflow of top-grt-18 (T25), T27 and T28 is the total of a global
 route with no extra congestion passes, which maps where the route stage's
-passes would start.
+passes would start. T29's is that of a global route of its placement after
+five extra passes (not part of the flow). T30's global route row is the
+route stage's, after its repairs.
 
 Stage times of this session's runs, from their logs and stamps, on a machine
 shared with other runs (4 threads a stage, 8 for the slice's detailed
@@ -204,6 +216,14 @@ top tree (T28)                  36 min, beside the slice
 slice closing step (S26)        about 55 min, beside the top
 slice sign-off run (S26)        about 45 min with -j 3, beside the top
 top route stage (T28)           stopped after 1 h 46 min (20 min pin access, 30 extra passes)
+slice route stage (S27)         15 min
+slice final stage (S27)         55 min, beside the top
+slice closing step (S27)        54 min, beside the top
+top floorplan and place (T29)   36 min, beside the slice
+top tree (T29)                  35 min, beside the slice
+top route stage (T30)           about 70 min (20 min pin access, 8 min global route, 9 extra passes)
+slice final stage (S28)         65 min, beside the top
+slice closing step (S28)        65 min, beside the top
 =============================== ================
 
 

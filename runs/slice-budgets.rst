@@ -223,3 +223,74 @@ walk returns         473 ps       399 ps       ``u_slice_1/walk_rsp_data[91]``
 The worst pins there are ``req_data[99]`` of ``u_slice_7`` (-20.9 ps) and
 the request credit of ``u_slice_3`` (-14.2 ps). T25's own setup was at
 -15.5 ps before routing.
+
+Gated branches in the slice's tree (S27, S28)
+---------------------------------------------
+
+The top's tree step has measured each clock gate's registers against the
+mean of all registers since T20 and moved a late gate one stage up the tree
+or put buffers ahead of an early one. The slice's tree step now does the
+same (``flow/gated_branches.tcl``, shared by both levels). In S27 it moved
+17 gates over six rounds and left one 17.8 ps off the mean on the
+placement estimate (42 gates). On S27's routed layout the input buffer
+banks 0, 1 and 3 came within 10 ps of the mean, and bank 2 was left at
++13.5 ps on average at SS (from -6.1 to +24.4 ps over its 125 registers)
+and +11.1 ps at FF, against +26 ps at most on S26.
+
+S27 closed at -9.9 ps of setup and -1.1 ps of hold in the flow, with one
+delay cell. Its setup miss was again ``scan_in[0]`` into entry 129 of
+bank 2, the first flop of chain 0. Its hold miss, on ``req_data[103]``
+into the same bank, had 49.2 ps of setup at SS, so a delay cell would have
+fitted, but the closing step had left it at +0.5 ps on the global route's
+estimate, and only pins under 0 ps got one. S28 makes two changes:
+
+* Each chain now starts on the first flop in its order whose clock is the
+  ungated clock net, so no scan input feeds a register behind a gate.
+* The closing step gives a delay cell to every register pin under the
+  hold repair's margin of 10 ps, not only to those under 0 ps.
+
+========================= =========== =========== ============ =========
+run and step              setup SS    hold FF     delay cells  DRC
+========================= =========== =========== ============ =========
+S26 closed (committed)    -8.7 ps     -2.4 ps     22           0
+S27 final                 -4.1 ps     -7.7 ps     n/a          0
+S27 closed                -9.9 ps     -1.1 ps     1            0
+S28 final                 -4.7 ps     -9.0 ps     n/a          0
+S28 closed                -6.6 ps     +8.5 ps     39           0
+========================= =========== =========== ============ =========
+
+The figures are the flow's own, on extracted wires after the final and
+closing stages. S28 no longer misses on the scan input, and its hold is met with
+8.5 ps to spare, but the delay cells that the closing step chose on the
+global route's estimate left 20 endpoints of bank 2 under 0 ps of setup on
+the extracted layout (-6.6 ps on ``req_data[97]`` into entry 97, TNS
+-61.1 ps). Each cell was the slowest that kept its pin above 0 ps on the
+estimate, and the extracted wires of bank 2's branch came out slower.
+
+Bank 2's gated branch is the cause that remains. Its root buffer drives 16
+leaf buffers over up to about 100 um of wire, and about 35 ps of each
+leaf's arrival at FF is wire delay. Wire delay does not scale with the
+corner as cell delay does, so against the registers of the buffered
+ungated tree the bank's registers stand later at FF than at SS, and the
+window between the request bus's setup at SS and its hold at FF is
+narrower there than anywhere else in the slice.
+
+Against the global route of top run T30 (built on S27's views, propagated
+clocks, not committed), the pin table (``make pin-table
+PIN_TOP_STAGE=route`` with S27's closed slice) gives more than the committed
+budgets to eleven groups and less to three:
+
+==================== ============ ============ ====================================
+group                T23 place    T30 route    worst pin in T30
+==================== ============ ============ ====================================
+request bus          138 ps       255 ps       ``u_slice_3/req_data[53]``
+request credit       267 ps       248 ps       ``u_slice_4/req_credit``
+result bus           281 ps       138 ps       ``u_slice_4/res_valid``
+counter pulses       460 ps       454 ps       ``u_slice_4/stat_pulse[1]``
+scan inputs          154 ps       231 ps       ``u_slice_4/scan_in[0]``
+walk returns         473 ps       504 ps       ``u_slice_5/walk_rsp_data[16]``
+==================== ============ ============ ====================================
+
+The slice's budgets therefore still have to be derived from the closed
+top, and the result bus is the group that the slice would have to meet in
+less time. They were left at the table of T23 for S27 and S28.

@@ -2,14 +2,14 @@
 
 Buller-SRPE is the SRP initiator and memory-key translation engine of a dual-port NDR InfiniBand host channel adapter. It turns host requests into SRP_CMD information units, completes SRP_RSP units back to the host, and translates the R_Key and virtual address of every RDMA read and write from four transport lanes into a physical address. Translation runs in eight identical slices (`srpe_slice`, hardened once and placed eight times), each with a 256x128 descriptor SRAM and a two-way translation cache in two 256x64 SRAMs, under one top (`srpe`). The target is ASAP7 at 1.0625 GHz (941 ps) on `core_clk`, with registers on a 100 MHz `apb_pclk`.
 
-![Patched top of run T14: top cells coloured by unit in the spine, each slice with its three SRAMs](runs/srpe_top.png)
+![Top of run T30 after its route stage: top cells coloured by unit in the spine, each slice with its three SRAMs](runs/srpe_top_t30_route.png)
 
-The spine's cell utilization per 5 um bin on the same layout is in `runs/srpe_spine_density.png`.
+The spine's cell utilization per 5 um bin on the same layout is in `runs/srpe_spine_density_t30_route.png`. The last closed top, T14 of earlier RTL, is in `runs/srpe_top.png`.
 
 The design is **not signed off**. The RTL of this commit gives each slice one result offer per port at the west end, with ten receive buffer entries per slice, gathers each port's result from the east column to the west, stops counting a replayed request as a hit, and keeps the management broadcast's four column stages apart (design review, Per-port result offers; `runs/result-path.rst`). The slice's port budgets are now derived from the top's timing at the slice pins (design specification, Spine hop; `doc/slice_pins.csv`). Neither level has been signed off on this RTL and these budgets yet:
 
 - Slice: run S26 (this RTL, derived budgets), closed with graded hold delay cells, reads -8.7 ps of setup and -2.4 ps of hold at FF in the flow, with 0 routing violations. Its sign-off run leaves `slack` open: setup -7.3 ps at SS on one endpoint (`scan_in[0]` into the scan input of chain 0's first register, where the functional budget and the shift mode's 0 ps minimum leave no window), and hold -2.0 ps at FF (11 endpoints) and -3.8 ps at SS (2) from the request bus into input buffer bank 2 and 3 entries, behind a gated clock branch that reaches some registers about 25 ps after the mean. Every other check passed, among them lvs, drc, equiv, electrical, clocks, sdc, ir, bench, coverage, gatesim and rtl (`runs/slice-budgets.rst`, `signoff/pending`). No ECO revision of this slice has been completed.
-- Top: run T28 (this RTL) placed at -2.0 ps and its tree read -2.5 ps of setup and +9.5 ps of hold with 8,359 hold buffers. Gathering the port results by column took the signal nets across the spine's middle from 2,974 (T25) to 1,916, and the overflow of a global route with no extra passes from 57,575 on T25's tree to 18,518 on T28's placement (`runs/result-path.rst`, pictures `runs/srpe_top_t28_tree.png` and `runs/srpe_spine_density_t28_tree.png`). Its route stage had not converged after 30 extra congestion passes and was stopped, and a separate global route of its tree still left 1,476 of overflow, almost all in one band across the spine at x = 160 to 200 um where the port bus registers sit. No top of this RTL has been closed or signed off, and flat timing has not been run on it.
+- Top: the band of the request crossbar at 160 to 200 um from the west edge lacked a few percent of horizontal tracks, and T28's global route did not converge. With M2 kept at seven tenths of its tracks in global routing and the west strip beside the rows kept free of cells, the route stage of run T30 (this RTL, on slice S27) ended with no overflow after nine extra passes, and its repairs left -30.1 ps of setup at SS in the dispatch ranking loop (TNS -541.8 ps) and +10.0 ps of hold (`runs/result-path.rst`, pictures `runs/srpe_top_t30_route.png` and `runs/srpe_spine_density_t30_route.png`). A branch of T29's tree that came 96 ps late was traced to the tree step and mended. No top of this RTL has been detailed-routed, closed or signed off, and flat timing has not been run on it.
 - The last signed layouts are of earlier RTL: slice S11 and its ECO E3 gave SIGNOFF PASS (28 and 29 checks, recorded in `runs/signoff.csv`) against the earlier slice budgets, and the top T14 (first form of the greedy dispatch) passes 24 checks and misses setup by 72.6 ps at SS in its dispatch loop, removal in the shift mode by 15.8 ps, 80 pins over their slew limit and its `rtl` check (`runs/top-signoff.rst`, `signoff/pending`).
 
 ## Targets and results
@@ -38,7 +38,7 @@ The design is **not signed off**. The RTL of this commit gives each slice one re
 | slice cells (estimate) | about 24,000 | 24,242 synthesized, 29,075 closed (S11) | `make cell-checks` on S11 |
 | top cells | first estimate 17,000; corrected plan about 124,000 closed; locked ceiling 110,000 planned, 165,000 synthesized | 89,046 synthesized, 102,063 placed (T14's RTL: 65,955 synthesized, 93,144 patched) | top synthesis and placement of run T28, `make cell-checks` on T14 |
 | engine cells | first estimate about 209,000; corrected plan about 357,000 (within 10%) | 325,744 (patched top of T14 and 8 closed slices, before the per-port result offers) | `make cell-checks` on T14 |
-| spine routing | no overflow at global route | T28 (this RTL, results gathered by column): not converged after 30 extra passes, stopped, 1,476 of overflow left in a separate route of its tree (T25: not converged after 22, stopped); earlier RTL: no overflow after 9 passes (T21; T20 without the north strip: stopped after 39; T14: 11) | top global route (T28, T25, T21), `runs/result-path.rst`, `runs/dispatch-loop.rst` |
+| spine routing | no overflow at global route | T30 (this RTL): none after 9 extra passes, with M2 at seven tenths of its tracks; T28: not converged after 30 extra passes, stopped (T25: after 22); earlier RTL: no overflow after 9 passes (T21; T14: 11) | top route stage (T30, T28, T25, T21), `runs/result-path.rst`, `runs/dispatch-loop.rst` |
 | testbench coverage | 90% of lines and branches | top 99.6% and 98.4%, slice 99.4% and 98.3% | sign-off coverage check |
 
 Every figure names its run. The T14 figures come from its stages run one by one in the working build folder with the flow of commit 586e109 (its patch, sign-off run and own checks with the scripts of commit 12e698a). The T11 figures come from the flow of commit 1b5d27a, run by `make -j3 signoff` from an empty build folder in a checkout outside the working tree, where sign-off's lock check had no locked limits to compare; the scan shift figure comes from the same netlists with the clock gate models of the next commit, since the run's own scan shift stopped on a clock gate flavour that the patch had swapped in (`runs/runs.rst`). Open items and their figures are listed in `signoff/pending` and `runs/runs.rst`.
