@@ -10,8 +10,21 @@ if {$close_step eq "repair"} {
   read_db $::env(FLOW_BUILD)/$close_from.odb
 }
 set ::clock_tree_built 1
-read_sdc $sdc_file
 source $::env(PLATFORM_DIR)/setRC.tcl
+# Parasitics come ahead of the constraints, as in sign-off, because the port
+# budgets count from the register nearest the mean clock arrival, and that
+# register is picked when the constraints are read. Picked on cell delays
+# alone, it stood 12.5 ps before sign-off's at SS, and S28 closed at -6.6 ps
+# of setup on the request bus where sign-off read -19.2 ps.
+# A level closed from its global route has no extracted wires yet.
+if {$close_step eq "repair"} {
+  estimate_parasitics -placement
+} elseif {$close_from eq "final"} {
+  read_spef $::env(FLOW_BUILD)/final.spef
+} else {
+  estimate_parasitics -global_routing
+}
+read_sdc $sdc_file
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 # Shift mode gives these inputs no minimum delay, and hold repair takes them

@@ -1,10 +1,4 @@
 # STARTING POINT
-# A level closed from its global route has no extracted wires yet.
-if {$close_from eq "final"} {
-  read_spef $::env(FLOW_BUILD)/final.spef
-} else {
-  estimate_parasitics -global_routing
-}
 timing_line "$close_from layout"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_BUILD)/reports/close_electrical_before.rpt
 
