@@ -371,9 +371,12 @@ four groups: the request bus 113 ps (at ``req_data[70]`` of
 188 ps and the walk returns 399 ps. There S26 needs more than the top gives
 on 25 pins, 24 request pins of ``u_slice_7`` by up to 20.9 ps and the
 request credit of ``u_slice_3`` by 14.2 ps, while that top itself missed
-setup by 15.5 ps before routing. The top of run T28, whose port results are
-gathered by column, reads -2.5 ps at its tree and has not been routed, and
-no table has been written from it.
+setup by 15.5 ps before routing. A table written from the global route of
+run T30 (this RTL, with slice S27 in place, not committed) gives more than
+the committed table to eleven groups and less to three: the result bus
+138 ps (at ``res_valid`` of ``u_slice_4``), the request credit 248 ps and
+the counter pulses 454 ps. T30 itself read -30.1 ps of setup there, in the
+dispatch ranking loop.
 
 Known limitations
 -----------------

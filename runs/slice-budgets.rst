@@ -267,6 +267,31 @@ the extracted layout (-6.6 ps on ``req_data[97]`` into entry 97, TNS
 -61.1 ps). Each cell was the slowest that kept its pin above 0 ps on the
 estimate, and the extracted wires of bank 2's branch came out slower.
 
+``signoff run signoff/srpe_slice.toml -j 3`` on S28 (record not kept)
+read far more than the flow::
+
+    OPEN  slack        33 of 36 items passed
+          fail setup/func/SS: -0.01916 ns, req_data[97] to u_slice_io.g_buffer[2].entry[97]/D; 494 of 11606 endpoints miss, by 2.576 ns in all
+          fail hold/func/SS:  -0.001808 ns, req_data[103] to u_slice_io.g_buffer[0].entry[103]/D; 5 of 11606 endpoints miss
+
+Hold at FF passed in both modes. The 494 setup endpoints are 491
+request-bus paths into input buffer entries, the two scan inputs into
+their chains' first flops (-12.1 and -11.5 ps) and one management key into
+a clock gate's enable (-2.1 ps). The data and capture clock paths of
+``req_data[97]`` are the same in the flow and in sign-off to 0.1 ps. The
+input delay is not: it counts from the register nearest the mean clock
+arrival, and that register is picked when the constraints are read. The
+closing step read them before any parasitics, so it picked
+``u_lookup.complete_done_walk[1]`` (244.3 ps at SS on the extracted
+layout), while sign-off, which reads its parasitics first, picked entry 86
+of miss buffer 15 (256.8 ps). Every input path of the flow was therefore
+12.5 ps easier than at sign-off, and every output path as much harder. The
+closing step now reads the extracted wires, or the global route's estimate,
+ahead of the constraints. The tree, route and final stages still read the
+constraints first, and are to be mended in the same way when the slice is
+next laid out from its tree. Sign-off's checks other than ``slack`` passed
+as far as they had reported when this record was written.
+
 Bank 2's gated branch is the cause that remains. Its root buffer drives 16
 leaf buffers over up to about 100 um of wire, and about 35 ps of each
 leaf's arrival at FF is wire delay. Wire delay does not scale with the

@@ -8,7 +8,7 @@ The spine's cell utilization per 5 um bin on the same layout is in `runs/srpe_sp
 
 The design is **not signed off**. The RTL of this commit gives each slice one result offer per port at the west end, with ten receive buffer entries per slice, gathers each port's result from the east column to the west, stops counting a replayed request as a hit, and keeps the management broadcast's four column stages apart (design review, Per-port result offers; `runs/result-path.rst`). The slice's port budgets are now derived from the top's timing at the slice pins (design specification, Spine hop; `doc/slice_pins.csv`). Neither level has been signed off on this RTL and these budgets yet:
 
-- Slice: run S26 (this RTL, derived budgets), closed with graded hold delay cells, reads -8.7 ps of setup and -2.4 ps of hold at FF in the flow, with 0 routing violations. Its sign-off run leaves `slack` open: setup -7.3 ps at SS on one endpoint (`scan_in[0]` into the scan input of chain 0's first register, where the functional budget and the shift mode's 0 ps minimum leave no window), and hold -2.0 ps at FF (11 endpoints) and -3.8 ps at SS (2) from the request bus into input buffer bank 2 and 3 entries, behind a gated clock branch that reaches some registers about 25 ps after the mean. Every other check passed, among them lvs, drc, equiv, electrical, clocks, sdc, ir, bench, coverage, gatesim and rtl (`runs/slice-budgets.rst`, `signoff/pending`). No ECO revision of this slice has been completed.
+- Slice: run S28 (this RTL, derived budgets) balances its gated clock branches in the tree step, starts each scan chain on a flop of the ungated tree, and gives a delay cell to every hold endpoint under the repair margin. Its sign-off run leaves `slack` open: setup -19.2 ps at SS on 494 endpoints (491 of them from the request bus into input buffer entries) and hold -1.8 ps at SS on 5, with hold at FF met. The flow had read -6.6 ps of setup on the same layout because its closing step picked the reference register of the port budgets before it read parasitics, 12.5 ps before the one sign-off takes; the closing step now reads them first, and its run on S28 had not ended when this commit was made. Every other check that had reported passed, among them lvs, equiv, electrical, ir, bench and coverage (`runs/slice-budgets.rst`, `signoff/pending`). Against the global route of top run T30 the pin table gives the result bus 138 ps where the committed budgets give 281 ps, so the budgets are to be derived again from the closed top. No ECO revision of this slice has been completed.
 - Top: the band of the request crossbar at 160 to 200 um from the west edge lacked a few percent of horizontal tracks, and T28's global route did not converge. With M2 kept at seven tenths of its tracks in global routing and the west strip beside the rows kept free of cells, the route stage of run T30 (this RTL, on slice S27) ended with no overflow after nine extra passes, and its repairs left -30.1 ps of setup at SS in the dispatch ranking loop (TNS -541.8 ps) and +10.0 ps of hold (`runs/result-path.rst`, pictures `runs/srpe_top_t30_route.png` and `runs/srpe_spine_density_t30_route.png`). A branch of T29's tree that came 96 ps late was traced to the tree step and mended. No top of this RTL has been detailed-routed, closed or signed off, and flat timing has not been run on it.
 - The last signed layouts are of earlier RTL: slice S11 and its ECO E3 gave SIGNOFF PASS (28 and 29 checks, recorded in `runs/signoff.csv`) against the earlier slice budgets, and the top T14 (first form of the greedy dispatch) passes 24 checks and misses setup by 72.6 ps at SS in its dispatch loop, removal in the shift mode by 15.8 ps, 80 pins over their slew limit and its `rtl` check (`runs/top-signoff.rst`, `signoff/pending`).
 
@@ -21,9 +21,9 @@ The design is **not signed off**. The RTL of this commit gives each slice one re
 | the same after one miss, and after one sweep, 20,000 cycles | at least 3.96 | 3.983 after a miss, 3.985 after a sweep (RTL before the per-port result offers: 3.388 and 3.387) | same run, `+test=random_keys_miss` and `+test=random_keys_sweep` |
 | hits per cycle per slice | at least 0.99 | 1.000 | same run |
 | hit latency, port to port | at most 13 cycles | 12 | same run |
-| core setup at 941 ps, slice | met | S26 (this RTL, derived budgets): -7.3 ps at SS on 1 endpoint, the first scan input into chain 0; earlier RTL and budgets: +12.2 ps at SS (S11), +9.6 ps (ECO E3) | slice sign-off runs of S26, S11 and E3 (`runs/slice-budgets.rst`) |
-| slice port budgets | from the top's timing at the slice pins, the least per pin group | request bus 138 ps (delay 775 ps), result bus 281 ps, reset 464 ps, management bus 478 ps, walk returns 473 ps; a table from T25's tree (not committed) gives less to four groups, the request bus 113 ps and the request credit 87 ps | `make pin-table` on the placement of T23 with ideal clocks, `scripts/slice_budgets.py`; `doc/slice_pins.csv` |
-| core hold, slice | met at SS and FF | S26: -2.0 ps at FF (11 endpoints) and -3.8 ps at SS (2) in both modes, all into two input buffer banks (first closing step: -4.9, -7.8 and -9.5 ps in the shift mode); earlier RTL and budgets: +6.9 ps, worst of both modes (S11; ECO E3 with 10 ps uncertainty: +2.5 ps) | slice sign-off runs of S26, S11 and E3 |
+| core setup at 941 ps, slice | met | S28 (this RTL, derived budgets): -19.2 ps at SS on 494 endpoints, the request bus into input buffer entries (S26: -7.3 ps on 1); earlier RTL and budgets: +12.2 ps at SS (S11), +9.6 ps (ECO E3) | slice sign-off runs of S28, S26, S11 and E3 (`runs/slice-budgets.rst`) |
+| slice port budgets | from the top's timing at the slice pins, the least per pin group | request bus 138 ps (delay 775 ps), result bus 281 ps, reset 464 ps, management bus 478 ps, walk returns 473 ps; a table from T30's global route (not committed) gives less to three groups, the result bus 138 ps, the request credit 248 ps and the counter pulses 454 ps, and more to the other eleven | `make pin-table` on the placement of T23 with ideal clocks, `scripts/slice_budgets.py`; `doc/slice_pins.csv` |
+| core hold, slice | met at SS and FF | S28: -1.8 ps at SS (5 endpoints) in both modes, met at FF (S26: -2.0 ps at FF on 11 endpoints and -3.8 ps at SS on 2); earlier RTL and budgets: +6.9 ps, worst of both modes (S11; ECO E3 with 10 ps uncertainty: +2.5 ps) | slice sign-off runs of S28, S26, S11 and E3 |
 | core setup at 941 ps, top | met | T14 (earlier RTL): -72.6 ps at SS, 261 endpoints, the dispatch loop (T11: +1.0 ps before the greedy dispatch) | top sign-off run (T14), `runs/top-signoff.rst` |
 | core hold, top | met at SS and FF | met in both modes; removal in shift -15.8 ps at SS (2 endpoints) | top sign-off run (T14) |
 | core setup, flat across the hierarchy | met | -72.6 ps at SS (the top's dispatch loop); functional hold +1.1 ps at FF; shift hold -12.1 ps at SS and -10.9 ps at FF (the top's own removal miss) | `make flat-timing` on the sign-off runs of T14 and slice S11, port budgets from the top's own mean clock arrival |
