@@ -289,8 +289,22 @@ of miss buffer 15 (256.8 ps). Every input path of the flow was therefore
 closing step now reads the extracted wires, or the global route's estimate,
 ahead of the constraints. The tree, route and final stages still read the
 constraints first, and are to be mended in the same way when the slice is
-next laid out from its tree. Sign-off's checks other than ``slack`` passed
-as far as they had reported when this record was written.
+next laid out from its tree. The run ended ``SIGNOFF FAIL`` with 27 checks
+passed, among them lvs, drc, equiv, gatesim, rtl, electrical, ir, bench,
+coverage and mutants (2 of 2, the same three survivors as on S26). Besides
+``slack``, its ``record`` check failed, because ``runs/signoff.csv`` keeps
+the figures of S11, the last slice signed off, whose RTL had a hit latency
+of 11 cycles against 12 now.
+
+The closing step run again on S28's final layout with the parasitics read
+first saw that layout at -20.8 ps of setup (TNS -4,306.0 ps) and -11.5 ps
+of hold, where it had seen -4.7 and -9.0 ps before. Its repair and 287
+delay cells (7 of them under the setup margin) reached -16.8 ps of setup
+and -2.6 ps of hold on the global route's estimate. Its detailed route had
+not ended when this record was written. With the request bus's budget of
+138 ps, the input buffer entries behind gated branches have no window
+between setup at SS and hold at FF, while T30's table gives that group
+255 ps.
 
 Bank 2's gated branch is the cause that remains. Its root buffer drives 16
 leaf buffers over up to about 100 um of wire, and about 35 ps of each

@@ -8,7 +8,7 @@ The spine's cell utilization per 5 um bin on the same layout is in `runs/srpe_sp
 
 The design is **not signed off**. The RTL of this commit gives each slice one result offer per port at the west end, with ten receive buffer entries per slice, gathers each port's result from the east column to the west, stops counting a replayed request as a hit, and keeps the management broadcast's four column stages apart (design review, Per-port result offers; `runs/result-path.rst`). The slice's port budgets are now derived from the top's timing at the slice pins (design specification, Spine hop; `doc/slice_pins.csv`). Neither level has been signed off on this RTL and these budgets yet:
 
-- Slice: run S28 (this RTL, derived budgets) balances its gated clock branches in the tree step, starts each scan chain on a flop of the ungated tree, and gives a delay cell to every hold endpoint under the repair margin. Its sign-off run leaves `slack` open: setup -19.2 ps at SS on 494 endpoints (491 of them from the request bus into input buffer entries) and hold -1.8 ps at SS on 5, with hold at FF met. The flow had read -6.6 ps of setup on the same layout because its closing step picked the reference register of the port budgets before it read parasitics, 12.5 ps before the one sign-off takes; the closing step now reads them first, and its run on S28 had not ended when this commit was made. Every other check that had reported passed, among them lvs, equiv, electrical, ir, bench and coverage (`runs/slice-budgets.rst`, `signoff/pending`). Against the global route of top run T30 the pin table gives the result bus 138 ps where the committed budgets give 281 ps, so the budgets are to be derived again from the closed top. No ECO revision of this slice has been completed.
+- Slice: run S28 (this RTL, derived budgets) balances its gated clock branches in the tree step, starts each scan chain on a flop of the ungated tree, and gives a delay cell to every hold endpoint under the repair margin. Its sign-off run leaves `slack` open: setup -19.2 ps at SS on 494 endpoints (491 of them from the request bus into input buffer entries) and hold -1.8 ps at SS on 5, with hold at FF met. The flow had read -6.6 ps of setup on the same layout because its closing step picked the reference register of the port budgets before it read parasitics, 12.5 ps before the one sign-off takes; the closing step now reads them first. Run again that way on S28's final layout, it saw -20.8 ps of setup and -11.5 ps of hold there and repaired them to -16.8 and -2.6 ps on the global route's estimate with 287 delay cells; its detailed route had not ended when this commit was made. Twenty-seven checks passed, among them lvs, drc, equiv, gatesim, rtl, electrical, ir, bench, coverage and mutants; `record` failed only because `runs/signoff.csv` keeps the figures of S11, the last slice signed off (`runs/slice-budgets.rst`, `signoff/pending`). Against the global route of top run T30 the pin table gives the result bus 138 ps where the committed budgets give 281 ps, so the budgets are to be derived again from the closed top. No ECO revision of this slice has been completed.
 - Top: the band of the request crossbar at 160 to 200 um from the west edge lacked a few percent of horizontal tracks, and T28's global route did not converge. With M2 kept at seven tenths of its tracks in global routing and the west strip beside the rows kept free of cells, the route stage of run T30 (this RTL, on slice S27) ended with no overflow after nine extra passes, and its repairs left -30.1 ps of setup at SS in the dispatch ranking loop (TNS -541.8 ps) and +10.0 ps of hold (`runs/result-path.rst`, pictures `runs/srpe_top_t30_route.png` and `runs/srpe_spine_density_t30_route.png`). A branch of T29's tree that came 96 ps late was traced to the tree step and mended. No top of this RTL has been detailed-routed, closed or signed off, and flat timing has not been run on it.
 - The last signed layouts are of earlier RTL: slice S11 and its ECO E3 gave SIGNOFF PASS (28 and 29 checks, recorded in `runs/signoff.csv`) against the earlier slice budgets, and the top T14 (first form of the greedy dispatch) passes 24 checks and misses setup by 72.6 ps at SS in its dispatch loop, removal in the shift mode by 15.8 ps, 80 pins over their slew limit and its `rtl` check (`runs/top-signoff.rst`, `signoff/pending`).
 
