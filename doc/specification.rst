@@ -68,11 +68,10 @@ Top units:
        most one request per port and per slice each cycle, the port bus
        registers, and the 4:1 select beside each column
    * - ``res_xbar``
-     - at the west end: a 10-entry receive buffer per slice with one
-       registered offer per port, one 8:1 round-robin arbiter per port,
-       result credits, and
-       the per-slice and per-epoch flags of results not yet accepted
-       (``res_pending``)
+     - along the spine: a 10-entry receive buffer per slice beside its
+       column with one registered offer per port, one 8:1 round-robin
+       arbiter per port, result credits, and the per-slice and per-epoch
+       flags of results not yet accepted (``res_pending``)
    * - ``walk_port``
      - 8:1 arbiter over slice walk requests, the 16 request credits toward the
        DMA engine, request formatting, and the broadcast of walk returns
@@ -1623,10 +1622,10 @@ within 10%.
      -
      - 24
 
-The top's estimate did not hold because of what the plan itself fixes at
-the west end. The credit loop needs an 8-entry receive buffer for each slice
-(6,400 flops), each port keeps seven requests and a 13-entry result queue so
-that a stalled lane never blocks the others, the greedy dispatch forms each
+The top's estimate did not hold because of what the plan itself fixes in
+the top. The random-key rate of 3.96 hits per cycle needs a 10-entry
+receive buffer for each slice (6,400 flops), each port keeps seven requests
+and a 13-entry result queue so that a stalled lane never blocks the others, the greedy dispatch forms each
 rank's choice for every grant of the rank above, and the kit's only scan
 flops have QN alone, which adds about 4,300 inverters. Each top unit
 synthesized alone with the top's settings, without scan:
