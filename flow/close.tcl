@@ -11,12 +11,11 @@ if {$close_step eq "repair"} {
 }
 set ::clock_tree_built 1
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
 # Parasitics come ahead of the constraints, as in sign-off, because the port
 # budgets count from the register nearest the mean clock arrival, and that
-# register is picked when the constraints are read. Picked on cell delays
-# alone, it stood 12.5 ps before sign-off's at SS, and S28 closed at -6.6 ps
-# of setup on the request bus where sign-off read -19.2 ps.
-# A level closed from its global route has no extracted wires yet.
+# register is picked when the constraints are read. A level closed from its
+# global route has no extracted wires yet.
 if {$close_step eq "repair"} {
   estimate_parasitics -placement
 } elseif {$close_from eq "final"} {
@@ -32,7 +31,6 @@ set_propagated_clock [all_clocks]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports -filter "direction == input" $close_hold_inputs]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 set_dont_use $::env(DONT_USE_CELLS)
-set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 file mkdir $::env(FLOW_BUILD)/reports
 

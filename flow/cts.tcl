@@ -201,8 +201,9 @@ detailed_placement
 
 # REPAIR
 # The port budgets count from the mean clock arrival, so the constraints are
-# read again now that the tree exists.
+# read again now that the tree exists, after the parasitics, as in sign-off.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $sdc_file
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
@@ -211,7 +212,6 @@ set_propagated_clock [all_clocks]
 if {[llength $shift_hold_inputs]} {
   set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports -filter "direction == input" $shift_hold_inputs]
 }
-estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 # At the top, a stop at the buffer cap is reported and the stage goes on, so
 # that the run shows the misses that remain.

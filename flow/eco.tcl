@@ -39,8 +39,17 @@ source flow/corners.tcl
 set eco_step [expr {[info exists ::env(FLOW_ECO_STEP)] ? $::env(FLOW_ECO_STEP) : "repair"}]
 read_db $::env(FLOW_BUILD)/[dict get [list repair $eco_from route eco_route swap eco_routed] $eco_step].odb
 set ::clock_tree_built 1
-read_sdc $eco_sdc_file
 source $::env(PLATFORM_DIR)/setRC.tcl
+# Parasitics come ahead of the constraints, as in sign-off, because the port
+# budgets count from the register nearest the mean clock arrival, and that
+# register is picked when the constraints are read. The route step times
+# nothing.
+set eco_parasitics [dict get [list repair $eco_from route "" swap eco_routed] $eco_step]
+if {$eco_parasitics ne ""} {
+  read_spef -corner slow $::env(FLOW_BUILD)/$eco_parasitics.spef
+  read_spef -corner fast $::env(FLOW_BUILD)/$eco_parasitics.spef
+}
+read_sdc $eco_sdc_file
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 # Shift mode gives these inputs no minimum delay, and hold repair takes them
@@ -95,8 +104,6 @@ proc drives_clock {inst} {
 
 if {$eco_step eq "repair"} {
   # STARTING POINT
-  read_spef -corner slow $::env(FLOW_BUILD)/$eco_from.spef
-  read_spef -corner fast $::env(FLOW_BUILD)/$eco_from.spef
   timing_line "$eco_from layout"
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_BUILD)/reports/eco_electrical_before.rpt
 
@@ -378,8 +385,6 @@ if {$eco_step eq "route"} {
 }
 
 # EXTRACTED ECO LAYOUT
-read_spef -corner slow $::env(FLOW_BUILD)/eco_routed.spef
-read_spef -corner fast $::env(FLOW_BUILD)/eco_routed.spef
 timing_line "extracted eco layout"
 
 # THRESHOLD VOLTAGE SWAPS

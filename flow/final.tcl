@@ -3,10 +3,7 @@ source flow/$::env(FLOW_LEVEL)/settings.tcl
 source flow/$::env(FLOW_LEVEL)/settings_route.tcl
 read_db $::env(FLOW_BUILD)/route.odb
 set ::clock_tree_built 1
-read_sdc $sdc_file
 source $::env(PLATFORM_DIR)/setRC.tcl
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # DETAILED ROUTING
@@ -36,6 +33,12 @@ write_verilog -include_pwr_gnd $::env(FLOW_BUILD)/final_power.v
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(FLOW_BUILD)/final.spef
 read_spef $::env(FLOW_BUILD)/final.spef
+# The constraints follow the parasitics, as in sign-off, because the port
+# budgets count from the register nearest the mean clock arrival, and that
+# register is picked when the constraints are read.
+read_sdc $sdc_file
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 -corner slow \
   > $::env(FLOW_BUILD)/reports/final_setup.rpt
 report_checks -path_delay min -group_path_count 20 -digits 1 -corner fast > $::env(FLOW_BUILD)/reports/final_hold.rpt

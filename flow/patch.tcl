@@ -7,8 +7,13 @@ set patch_from [expr {[info exists ::env(FLOW_PATCH_FROM)] ? $::env(FLOW_PATCH_F
 set patch_to [expr {[info exists ::env(FLOW_PATCH_TO)] ? $::env(FLOW_PATCH_TO) : "patch"}]
 read_db $::env(FLOW_BUILD)/$patch_from.odb
 set ::clock_tree_built 1
-read_sdc $sdc_file
 source $::env(PLATFORM_DIR)/setRC.tcl
+# Every wire stays as routed, so the extracted parasitics hold for the whole
+# patch. They come ahead of the constraints, as in sign-off, because the port
+# budgets count from the register nearest the mean clock arrival, and that
+# register is picked when the constraints are read.
+read_spef $::env(FLOW_BUILD)/$patch_from.spef
+read_sdc $sdc_file
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 # Shift mode gives these inputs no minimum delay, and the patch takes them at
@@ -26,9 +31,6 @@ proc timing_line {label} {
 }
 
 # EXTRACTED STARTING POINT
-# Every wire stays as routed, so the extracted parasitics hold for the whole
-# patch.
-read_spef $::env(FLOW_BUILD)/$patch_from.spef
 timing_line "extracted layout"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_BUILD)/reports/patch_electrical_before.rpt
 

@@ -3,15 +3,7 @@ source flow/$::env(FLOW_LEVEL)/settings.tcl
 source flow/$::env(FLOW_LEVEL)/settings_route.tcl
 read_db $::env(FLOW_BUILD)/cts.odb
 set ::clock_tree_built 1
-read_sdc $sdc_file
 source $::env(PLATFORM_DIR)/setRC.tcl
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_propagated_clock [all_clocks]
-# Shift mode gives these inputs no minimum delay, and hold repair takes them
-# at that.
-if {[llength $shift_hold_inputs]} {
-  set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports -filter "direction == input" $shift_hold_inputs]
-}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 set_dont_use $::env(DONT_USE_CELLS)
 set_wire_rc -clock -layer M5
@@ -47,7 +39,18 @@ proc end_incremental_route {congestion_file} {
 }
 
 # REPAIR
+# The constraints are read once the global route gives parasitics, as in
+# sign-off, because the port budgets count from the register nearest the mean
+# clock arrival, and that register is picked when the constraints are read.
 estimate_parasitics -global_routing
+read_sdc $sdc_file
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+# Shift mode gives these inputs no minimum delay, and hold repair takes them
+# at that.
+if {[llength $shift_hold_inputs]} {
+  set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports -filter "direction == input" $shift_hold_inputs]
+}
 report_checks -path_delay max -group_path_count 5 -digits 1 -corner slow > $::env(FLOW_BUILD)/reports/route_setup_unrepaired.rpt
 puts [format "global route before repair: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
