@@ -1504,8 +1504,12 @@ simulated with the project's own models of the same pins.
      - the chain's clock
 
 Minimum input delays are 20 ps on core ports and 0 on APB, minimum output
-delays 0, all counted from the mean clock arrival at the registers. The
-slice's inputs have a minimum delay of 20 ps in the functional mode. In the
+delays 0, all counted from the mean clock arrival at the registers. That
+count uses the register whose arrival is nearest the mean, picked when the
+constraints are read, so every flow stage from the tree on reads the
+constraints after its parasitics, as sign-off does. Read on cell delays
+alone, the register picked stood 12.5 ps before sign-off's at SS on slice
+S28. The slice's inputs have a minimum delay of 20 ps in the functional mode. In the
 shift mode its spine inputs (request bus, result credit and walk request
 credit) keep 20 ps, because the top drives them from its own ``core_clk``
 registers in both modes, and its scan and column inputs take 0. Every top
