@@ -327,3 +327,36 @@ resizer buffered the last flop's output westward over 160 um toward its
 functional loads and hung the port's buffer at the end of that chain, so
 the wire runs back east to the pin. Every other path of T30's tree meets
 setup (TNS -49.6 ps in all).
+
+Run T32: the route stage on slice S30
+-------------------------------------
+
+T32 is the RTL and flow of commit 48da227 built from synthesis on a new
+machine, with S30's abstract and views. It placed at -0.3 ps (102,238
+cells) and its tree read -3.0 ps (TNS -6.2 ps, hold +10.0 ps, 6,666 hold
+buffers). The tree's gated-branch step did not settle: its last round
+left 14 of 271 gates more than 15 ps off the register mean, the worst
+55.1 ps. The route stage's global route ended with no overflow after 12
+extra passes (14 min), and read -120.7 ps before repair, on a scan hop
+into ``u_srp_rsp`` that slew repair then buffered. After the repairs:
+
+=========================================================== =========
+path (route stage of T32, SS, global route estimate)        slack
+=========================================================== =========
+``u_res_xbar.offer_valid[0][0]`` to port 3's ``out_stage``  -39.1 ps
+``u_req_xbar.rank_age[1][1]`` to ``rank_ready[3][5]``       -32.9 ps
+``u_res_xbar.offer_valid[0][1]`` to port 2's ``out_stage``  -25.9 ps
+=========================================================== =========
+
+TNS was -1,871.1 ps, hold +10.0 ps. Both loops are the ones that T30
+missed (-30.1 ps in the ranking loop). Timed on the placement estimate
+with the same cells, the ranking path meets by 35.3 ps: its 20 cells take
+832 ps of data path there, and the global route's wires add about 68 ps.
+Its launch register is clocked 68 ps after its capture register (549.0
+against 480.9 ps, the capture side early-derated), of which CRPR gives
+back 45.3 ps. The result path spends 195.5 ps in one AO221 whose input
+wire crosses a column of the spine, and its launch register is clocked
+77 ps after port 3's output stage, less 22.6 ps of CRPR.
+
+The closing step's repair, on its own global route with a setup margin of
+15 ps, reached +15.1 ps of setup and +10.0 ps of hold on the estimate.

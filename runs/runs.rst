@@ -147,6 +147,18 @@ top-grt-20 (T30)        top       global route -30.1    -541.8   +10.0     0    
 slice-route-9 (S28)     slice     routed       -4.7     -12.4    -9.0      n/r      0      chains start ungated
 slice-close-9 (S28)     slice     closed       -6.6     -61.1    +8.5      n/r      0      39 delay cells
 top-place-28 (T31)      top       placement    +0.7     0        +34.9     not run  n/a    on S28's abstract
+slice-place-10 (S30)    slice     placement    +0.2     0        +16.8     not run  n/a    new machine
+slice-cts-9 (S30)       slice     clock tree   +1.6     0        -1.2      not run  n/a    parasitics first
+slice-route-10 (S30)    slice     routed       +6.7     0        -13.9     n/r      0      final stage
+slice-close-10 (S30)    slice     closed       -11.1    -75.9    -0.6      n/r      0      225 delay cells
+slice sign-off (S30)    slice     sign-off     -6.5     -9.2     -0.2      n/r      n/r    timing only, no GDS
+top-place-29 (T32)      top       placement    -0.3     -0.3     +34.7     not run  n/a    102,238 cells
+top-cts-22 (T32)        top       clock tree   -3.0     -6.2     +10.0     not run  n/a    6,666 hold buffers
+top-grt-21 (T32)        top       global route -39.1    -1871.1  +10.0     0        n/a    12 extra passes
+slice-place-11 (S31)    slice     placement    +38.0    0        +15.4     not run  n/a    budgets of T32
+slice-cts-10 (S31)      slice     clock tree   +0.4     0        +9.9      not run  n/a    3,884 (52.4%) placed
+slice-route-11 (S31)    slice     routed       +21.0    0        +5.9      n/r      0      final stage
+slice-close-11 (S31)    slice     closed       +27.2    0        +7.9      n/r      0      no delay cell
 ======================= ========= ============ ======== ======== ========= ======== ====== ====================
 
 Hold is read at placement with ideal clocks and is only indicative.
@@ -224,6 +236,18 @@ top tree (T29)                  35 min, beside the slice
 top route stage (T30)           about 70 min (20 min pin access, 8 min global route, 9 extra passes)
 slice final stage (S28)         65 min, beside the top
 slice closing step (S28)        65 min, beside the top
+slice synth to place (S30)      5 min, new machine
+slice tree and route (S30)      8 min
+slice final stage (S30)         33 min, beside the top
+slice closing step (S30)        32 min, beside the top
+slice sign-off run (S30)        47 min with -j 4, beside the top
+top synth and floorplan (T32)   4 min
+top placement (T32)             26 min, beside the slice
+top tree (T32)                  18 min, beside the slice
+top route stage (T32)           70 min (14 min global route, 12 extra passes)
+slice synth to route (S31)      10 min, beside the top's closing step
+slice final stage (S31)         32 min, beside the top's closing step
+slice closing step (S31)        34 min, beside the top's closing step
 =============================== ================
 
 

@@ -333,3 +333,82 @@ walk returns         473 ps       504 ps       ``u_slice_5/walk_rsp_data[16]``
 The slice's budgets therefore still have to be derived from the closed
 top, and the result bus is the group that the slice would have to meet in
 less time. They were left at the table of T23 for S27 and S28.
+
+Parasitics first in every stage (S30)
+-------------------------------------
+
+The tree's repair, the route stage's repairs, the final stage's reports,
+the top's patch and both levels' ECO stages now read parasitics (placement
+estimate, global route estimate or extracted wires) before the
+constraints, as the closing step already did, so every stage counts the
+port budgets from the register that sign-off picks. S30 is the slice of
+commit 48da227, built from synthesis on a new machine with the budgets of
+T23, and its sign-off run (``signoff run signoff/srpe_slice.toml -j 4``,
+without GDS, for timing) reads close to its closing step:
+
+========================= =========== =========== ============ =========
+run and step              setup SS    hold FF     delay cells  DRC
+========================= =========== =========== ============ =========
+S28 closed                -6.6 ps     +8.5 ps     39           0
+S28 sign-off              -19.2 ps    -1.8 ps SS  n/a          0
+S30 final                 +6.7 ps     -13.9 ps    n/a          0
+S30 closed                -11.1 ps    -0.6 ps     225          0
+S30 sign-off              -6.5 ps     -0.2 ps     n/a          not run
+========================= =========== =========== ============ =========
+
+The flow now reads setup 4.6 ps worse than sign-off on the same layout,
+where it read 12.6 ps better on S28. S30's sign-off misses on 4 endpoints
+(``scan_in[0]`` into the first flop of chain 0, 9.2 ps in all) and on one
+hold endpoint at FF (``req_data[4]`` into entry 4 of input buffer bank 2,
+-0.2 ps), and it passes 25 checks. Its ``drc`` and ``lvs`` could not run
+because no GDS was written for this timing run, and ``record`` failed on
+the hit latency, as on S28. The closing step had given 225 delay cells to
+hold endpoints of bank 2 and the scan inputs, and the scan input's three
+buffers then cost it setup against its budget of 154 ps.
+
+Budgets from T32's route stage (S31)
+------------------------------------
+
+Top run T32 is this RTL built on S30's views. Its route stage ended with
+no overflow after 12 extra passes and -39.1 ps of setup (below), and its
+pin table (``make pin-table PIN_TOP_STAGE=route`` with S30's closed slice,
+propagated clocks, global route estimate) is now ``doc/slice_pins.csv``,
+from which ``scripts/slice_budgets.py --write`` wrote the slice budgets.
+S30 needs no more than this table gives on any of the 547 timed pins.
+
+==================== ============ ============ ============ ====================================
+group                T23 place    T30 route    T32 route    worst pin in T32
+==================== ============ ============ ============ ====================================
+request bus          138 ps       255 ps       224 ps       ``u_slice_3/req_data[65]``
+result credit        569 ps       n/r          603 ps       ``u_slice_4/res_credit``
+walk request credit  401 ps       n/r          498 ps       ``u_slice_4/walk_req_credit``
+scan inputs          154 ps       231 ps       217 ps       ``u_slice_0/scan_in[0]``
+reset                464 ps       n/r          560 ps       ``u_slice_7/rst_n``
+walk returns         473 ps       504 ps       440 ps       ``u_slice_5/walk_rsp_data[153]``
+management bus       478 ps       n/r          645 ps       ``u_slice_4/mgmt_valid``
+enables              440 ps       n/r          659 ps       ``u_slice_1/cfg_enable``
+request credit       267 ps       248 ps       288 ps       ``u_slice_3/req_credit``
+result bus           281 ps       138 ps       170 ps       ``u_slice_5/res_valid``
+walk requests        353 ps       n/r          379 ps       ``u_slice_4/walk_req_valid``
+management ack       483 ps       n/r          547 ps       ``u_slice_4/mgmt_ack``
+counter pulses       460 ps       454 ps       407 ps       ``u_slice_4/stat_pulse[0]``
+scan outputs         737 ps       n/r          710 ps       ``u_slice_7/scan_out[1]``
+==================== ============ ============ ============ ====================================
+
+(n/r: not recorded for that table.) The request bus gains 86 ps and the
+scan inputs 63 ps, which opens the window between setup at SS and hold at
+FF behind bank 2's gated branch, and the result bus loses 111 ps. S31 is
+the slice of these budgets, built from synthesis:
+
+========================= =========== =========== ============ =========
+run and step              setup SS    hold FF     delay cells  DRC
+========================= =========== =========== ============ =========
+S31 placement             +38.0 ps    +15.4 ps    n/a          n/a
+S31 tree                  +0.4 ps     +9.9 ps     n/a          n/a
+S31 global route          +1.6 ps     +10.0 ps    n/a          n/a
+S31 final                 +21.0 ps    +5.9 ps     n/a          0
+S31 closed                +27.2 ps    +7.9 ps     0            0
+========================= =========== =========== ============ =========
+
+Hold repair met the request bus at the route stage, so the closing step
+needed no delay cell, where S30 took 225.
