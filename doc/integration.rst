@@ -351,32 +351,16 @@ The slice's constraints take their port delays from this table:
 ``scripts/slice_budgets.py`` gives each pin group the least budget of its
 pins and writes ``941 - 28 - budget`` as the group's input or output delay
 into the slice constraints and both slice sign-off configurations. The
-committed table and budgets come from the placement of run T23 on slice S22,
-timed with ideal clocks and each slice's clock pin set early by the view's
-insertion (237 ps), so that the slice's registers sit on the top's edge as
-the tree stage aligns them. 547 pins are timed, and 1 clock pin, 10 constant
-pins and 150 pins without an arc are not. The tightest groups are the
-request bus (138 ps, at ``req_data[20]`` of ``u_slice_3``), the scan inputs
-(154 ps) and the result bus (281 ps, at ``res_valid`` of ``u_slice_5``).
-S22, built to the earlier constraints, needs more than the table gives on
-52 pins (49 request pins, both scan inputs and ``rst_n``, the worst
-``rst_n`` of ``u_slice_7`` by 72.0 ps), which is why the slice is laid out
-again against the derived delays.
-
-The table is to be written again from the closed top. A table written from
-the tree of run T25 with the closed slice S26 in place (propagated clocks,
-placement estimates, not committed) gives less than the committed one to
-four groups: the request bus 113 ps (at ``req_data[70]`` of
-``u_slice_7``), the request credit 87 ps (``u_slice_3``), the result bus
-188 ps and the walk returns 399 ps. There S26 needs more than the top gives
-on 25 pins, 24 request pins of ``u_slice_7`` by up to 20.9 ps and the
-request credit of ``u_slice_3`` by 14.2 ps, while that top itself missed
-setup by 15.5 ps before routing. A table written from the global route of
-run T30 (this RTL, with slice S27 in place, not committed) gives more than
-the committed table to eleven groups and less to three: the result bus
-138 ps (at ``res_valid`` of ``u_slice_4``), the request credit 248 ps and
-the counter pulses 454 ps. T30 itself read -30.1 ps of setup there, in the
-dispatch ranking loop.
+committed table and budgets come from the route stage of run T32 with the
+closed slice S30 in place, timed with propagated clocks on the global
+route's estimate. 547 pins are timed, and 1 clock pin, 10 constant pins and
+150 pins without an arc are not. The tightest groups are the result bus
+(170 ps, at ``res_valid`` of ``u_slice_5``), the scan inputs (217 ps, at
+``scan_in[0]`` of ``u_slice_0``) and the request bus (224 ps, at
+``req_data[65]`` of ``u_slice_3``). S30 needs no more than the table gives
+on any pin. T32 itself read -39.1 ps of setup there, in the result path
+and the dispatch ranking loop of the top, and no top of this RTL has been
+closed yet, so the table is to be written again from the closed top.
 
 Known limitations
 -----------------

@@ -430,7 +430,7 @@ cycle only if it holds at least one credit for every cycle of its loop.
   the request a cycle later, and until then the registered valid is added
   to both, so the request can enter S1 in the next cycle and the loop keeps
   its length. No clock gate or adder sits behind the pin, which is what the
-  request bus's budget of 138 ps needs (Spine hop).
+  request bus's budget of 224 ps needs (Spine hop).
 * Result loop, 8 cycles. The result credit is taken when the request enters
   S1 (cycle 6 above). The result reaches the receive buffer in cycle 11 and
   leaves it in cycle 12, when ``res_credit`` is sent. The slice counts the
@@ -1563,11 +1563,11 @@ and the slice constraints and both slice sign-off configurations get
 pin table). A slice that meets these delays is then held to the time that
 the top leaves it at its worst copy, and flat timing of both slice revisions
 in the top checks the result. The pin table and the budgets in this commit
-come from the placement of run T23 on slice S22, timed with ideal clocks and
-each slice's clock pin set early by the view's insertion (237 ps), so that
-the slice's registers sit on the top's edge, as the tree stage aligns them
-(T23's tree put the eight slices' registers 1 to 14 ps after the top's
-mean). They are to be written again from the closed top.
+come from the route stage of run T32 with slice S30 in place, timed with
+propagated clocks on the global route's estimate. The tightest groups are
+the result bus (170 ps), the scan inputs (217 ps) and the request bus
+(224 ps). No top of this RTL has been closed yet, and the table is to be
+written again from the closed top.
 
 SRAM hold
 ~~~~~~~~~

@@ -360,3 +360,12 @@ wire crosses a column of the spine, and its launch register is clocked
 
 The closing step's repair, on its own global route with a setup margin of
 15 ps, reached +15.1 ps of setup and +10.0 ps of hold on the estimate.
+
+``runs/srpe_top_t32_route.png`` (drawn by ``make top-picture
+PICTURE_DB=build/srpe/route.odb``) shows why both loops carry long wires.
+``req_xbar`` (orange) is placed mostly at x = 180 to 230 um, in the middle
+of the spine, with parts of it among the lanes at x = 60 to 80 um and
+160 um, so its ranking registers lie up to 150 um apart. ``res_xbar``
+(green) fills the spine from x = 100 to 400 um, and every port's gathered
+result runs from there to the output stages among the lanes in the west
+100 um.
