@@ -15,21 +15,21 @@ srpe,setup_slack_ns,0.006596
 srpe,synth_cells,54680
 srpe,timed_endpoints,91341
 srpe,wire_length_um,1.12078e+06
-srpe_slice,bench_hit_latency_cycles,11
+srpe_slice,bench_hit_latency_cycles,12
 srpe_slice,bench_port_hits_per_cycle,4
 srpe_slice,bench_slice_hits_per_cycle,1
-srpe_slice,cell_area_um2,4295.69
+srpe_slice,cell_area_um2,4317.34
 srpe_slice,core_area_um2,12869.4
 srpe_slice,die_area_um2,13121
 srpe_slice,excepted_endpoints,0
 srpe_slice,exceptions,4
-srpe_slice,hold_slack_ns,0.006884
+srpe_slice,hold_slack_ns,0.008309
 srpe_slice,period_ns,0.941
-srpe_slice,power_mw,37.6839
-srpe_slice,setup_slack_ns,0.012226
-srpe_slice,synth_cells,24242
-srpe_slice,timed_endpoints,23472
-srpe_slice,wire_length_um,161850
+srpe_slice,power_mw,38.0019
+srpe_slice,setup_slack_ns,0.025444
+srpe_slice,synth_cells,24322
+srpe_slice,timed_endpoints,23476
+srpe_slice,wire_length_um,163230
 srpe_slice_eco,bench_hit_latency_cycles,11
 srpe_slice_eco,bench_port_hits_per_cycle,4
 srpe_slice_eco,bench_slice_hits_per_cycle,1

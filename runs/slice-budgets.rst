@@ -412,3 +412,31 @@ S31 closed                +27.2 ps    +7.9 ps     0            0
 
 Hold repair met the request bus at the route stage, so the closing step
 needed no delay cell, where S30 took 225.
+
+``signoff run signoff/srpe_slice.toml -j 4 --record`` on S31 failed only
+``slack``, and only because the two pending rows for the slice's setup and
+hold misses had nothing left to cover. With the rows removed, a second full
+run (``-j 3``) read::
+
+    PASS  slack        36 of 36 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS srpe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+=========================== =========== =========== ==========
+figure (S31 sign-off)        SS          TT          FF
+=========================== =========== =========== ==========
+setup slack, functional     +25.4 ps    +76.4 ps    +101.8 ps
+hold slack, functional      +14.8 ps    +12.3 ps    +8.3 ps
+=========================== =========== =========== ==========
+
+Clock skew was 39.6 ps and port skew 12.4 ps, static IR drop 0.53%
+(3.7 mV), utilization 55.75% with 4,317 um2 of cells on 29,354 placed
+cells, and the bench and mutants checks passed (96.7% of all drawn mutants and
+90% of the control mutants caught, the same three survivors as on S28). The project's own checks on S31 passed: ``make
+cell-checks-srpe_slice`` (SLVT 3.92% of cells, hold buffers 6.20% of
+cell area, utilization 55.75%), ``make clock-report-srpe_slice-slow`` and
+``-fast`` (register skew 43.0 ps at SS and 36.0 ps at FF, mean insertion
+240.9 ps and 140.1 ps) and ``scripts/scan_shift.sh srpe_slice`` (both
+chains, 5,768 bits). The slice now meets budgets that the top of this RTL
+gives at its route stage, with 25.4 ps to spare at SS. Whether the closed
+top gives as much is not known until a top of this RTL is closed.
