@@ -159,6 +159,9 @@ slice-place-11 (S31)    slice     placement    +38.0    0        +15.4     not r
 slice-cts-10 (S31)      slice     clock tree   +0.4     0        +9.9      not run  n/a    3,884 (52.4%) placed
 slice-route-11 (S31)    slice     routed       +21.0    0        +5.9      n/r      0      final stage
 slice-close-11 (S31)    slice     closed       +27.2    0        +7.9      n/r      0      no delay cell
+slice sign-off (S31)    slice     sign-off     +25.4    0        +8.3      n/r      0      SIGNOFF PASS, 29 checks
+slice-eco-5 (E4)        slice     ECO          +15.5    0        +3.6      n/r      0      972 changed (3.31%)
+slice ECO sign-off (E4) slice     ECO sign-off +12.9    0        +3.6      n/r      0      8 pins over 100 ps
 ======================= ========= ============ ======== ======== ========= ======== ====== ====================
 
 Hold is read at placement with ideal clocks and is only indicative.
@@ -248,6 +251,9 @@ top route stage (T32)           70 min (14 min global route, 12 extra passes)
 slice synth to route (S31)      10 min, beside the top's closing step
 slice final stage (S31)         32 min, beside the top's closing step
 slice closing step (S31)        34 min, beside the top's closing step
+slice sign-off runs (S31)       42 and 33 min with -j 4 and -j 3, beside the top
+slice ECO stage (E4)            57 min, beside the top and a sign-off run
+slice ECO sign-off run (E4)     31 min with -j 4, beside the top
 =============================== ================
 
 

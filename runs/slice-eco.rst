@@ -210,3 +210,59 @@ sign-off slews were judged against 150 ps, so its count over 100 ps is the
 flow's. ``scripts/scan_shift.sh srpe_slice build/srpe_slice/eco.v`` shifted
 both chains of the E3 netlist correctly (5,766 bits), as it did on S11's.
 Flat timing was not run on E3, since the top of this RTL is not yet closed.
+
+ECO E4 on slice S31
+-------------------
+
+E4 is the ECO stage of this commit's flow on S31's closed layout (``make
+slice-eco-gds slice-eco-views``), with the hold uncertainty of 10 ps and
+the 100 ps transition limit::
+
+    close layout: setup WNS 25.9 ps, TNS 0.0 ps (slow), hold WNS 9.8 ps (slow), 3.3 ps (fast)
+    close layout: 0 hold endpoints under 0 ps (slow), 0 (fast), 1424 pins over their slew limit
+    eco changed 1004 cells and reroutes 1540 nets
+    extracted eco layout: 0 hold endpoints under 0 ps (slow), 0 (fast), 26 pins over their slew limit
+    pins over their slew limit: 26, 5 drivers swapped faster
+    eco layout: setup WNS 15.5 ps, TNS 0.0 ps (slow), hold WNS 8.9 ps (slow), 3.6 ps (fast)
+    eco layout: 0 hold endpoints under 0 ps (slow), 0 (fast), 8 pins over their slew limit
+
+``signoff run signoff/srpe_slice_eco.toml -j 4`` (record not kept)
+passed 28 checks, among them frozen (5 of 5 against S31), slack (setup
++12.9 ps at SS, hold +3.6 ps at FF), lvs, drc, ir and mutants, and failed
+``electrical``::
+
+    fail slew/func/SS: 8 pins over; worst _35364_/A1 0.1031 ns (at most 0.1)
+    fail slew/func/FF: 5 pins over; worst _35364_/A1 0.1014 ns (at most 0.1)
+
+All eight pins are loads of one net, ``net2721``, whose driver
+``place2722`` is a BUFx6f already in SLVT, so the flavour swaps after
+extraction could not speed it. The repair step had left the net under
+90 ps on its estimate, and the extracted wires came out about 14% slower,
+where the slew margin of 10% assumes at most 3%. The ECO changed 972
+instances, 3.31% of 29,357 (``make eco-budget-srpe_slice``), so a larger
+margin for every net would add repairs against the 4% limit. What is still
+to be done is a sized-up driver, or a split of the net's 15 loads, for the
+pins that are left over the limit after extraction, with the changed nets
+routed again.
+
+=============================================== ============ ============
+figure                                          base (S31)   ECO (E4)
+=============================================== ============ ============
+pins over 100 ps, flow, SS                      1,424        8
+worst slew, sign-off, SS and FF                 n/r          103.1 and 101.4 ps
+setup slack, sign-off, SS                       +25.4 ps     +12.9 ps
+hold slack, sign-off, FF                        +8.3 ps      +3.6 ps (10 ps)
+instances added                                              943
+instances resized                                            61
+instances swapped to another flavour only                    6
+instances moved                                              29
+changed, of 29,357                                           972 (3.31%)
+SLVT share                                      3.92%        4.05%
+hold buffers, of the cell area                  6.20%        6.02%
+utilization                                     55.75%       56.85%
+=============================================== ============ ============
+
+``make eco-cell-checks-srpe_slice`` and ``make eco-budget-srpe_slice``
+passed, and ``scripts/scan_shift.sh srpe_slice build/srpe_slice/eco.v``
+shifted both chains of the E4 netlist (5,768 bits). Flat timing was not
+run, since no top of this RTL is closed.
