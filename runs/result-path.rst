@@ -359,7 +359,13 @@ wire crosses a column of the spine, and its launch register is clocked
 77 ps after port 3's output stage, less 22.6 ps of CRPR.
 
 The closing step's repair, on its own global route with a setup margin of
-15 ps, reached +15.1 ps of setup and +10.0 ps of hold on the estimate.
+15 ps, reached +15.1 ps of setup and +10.0 ps of hold on the estimate. Its
+detailed route (12 threads) had ended its first pass with 76,354
+violations when the kernel killed it for want of memory, at 27.7 GB,
+while the slice's ECO stage routed beside it (13 GB) and a slice sign-off
+run was reading its layout. The top's detailed route needs the machine's
+memory to itself. ``build/srpe/close_edits.odb`` and ``route.odb`` are
+kept, and no closed top of this RTL exists yet.
 
 ``runs/srpe_top_t32_route.png`` (drawn by ``make top-picture
 PICTURE_DB=build/srpe/route.odb``) shows why both loops carry long wires.

@@ -159,6 +159,7 @@ slice-place-11 (S31)    slice     placement    +38.0    0        +15.4     not r
 slice-cts-10 (S31)      slice     clock tree   +0.4     0        +9.9      not run  n/a    3,884 (52.4%) placed
 slice-route-11 (S31)    slice     routed       +21.0    0        +5.9      n/r      0      final stage
 slice-close-11 (S31)    slice     closed       +27.2    0        +7.9      n/r      0      no delay cell
+top-close-9 (T32)       top       repaired     +15.1    0        +10.0     0        n/a    killed in detailed route
 slice sign-off (S31)    slice     sign-off     +25.4    0        +8.3      n/r      0      SIGNOFF PASS, 29 checks
 slice-eco-5 (E4)        slice     ECO          +15.5    0        +3.6      n/r      0      972 changed (3.31%)
 slice ECO sign-off (E4) slice     ECO sign-off +12.9    0        +3.6      n/r      0      8 pins over 100 ps
@@ -254,6 +255,7 @@ slice closing step (S31)        34 min, beside the top's closing step
 slice sign-off runs (S31)       42 and 33 min with -j 4 and -j 3, beside the top
 slice ECO stage (E4)            57 min, beside the top and a sign-off run
 slice ECO sign-off run (E4)     31 min with -j 4, beside the top
+top closing step (T32)          repair about 45 min, killed (out of memory) about 1 h 20 min into detailed route
 =============================== ================
 
 

@@ -9,7 +9,7 @@ The spine's cell utilization per 5 um bin on the same layout is in `runs/srpe_sp
 The design is **not signed off**. The RTL of this commit gives each slice one result offer per port, with ten receive buffer entries per slice along the spine, gathers each port's result from the east column to the west, and stops counting a replayed request as a hit (design review, Per-port result offers; `runs/result-path.rst`). The slice's port budgets are derived from the top's timing at the slice pins, now from the route stage of top run T32 on this RTL (design specification, Spine hop; `doc/slice_pins.csv`). Every flow stage reads parasitics before the constraints, as sign-off does, so the budgets count from the same reference register in the flow and in sign-off.
 
 - Slice: run S31 (this RTL, budgets of T32's route stage) gives **SIGNOFF PASS** with 29 checks: setup +25.4 ps at SS, hold +8.3 ps at FF, 0 DRC, IR drop 0.53% (`runs/slice-budgets.rst`). Its closing step needed no delay cell. The budgets gave the request bus 224 ps (was 138), the scan inputs 217 ps (154) and the result bus 170 ps (281). Its ECO revision is in the table below.
-- Top: run T32 (this RTL, on slice S30's views) placed at -0.3 ps, built its tree at -3.0 ps, and its route stage ended with no overflow after 12 extra passes at -39.1 ps of setup at SS (TNS -1,871.1 ps), hold +10.0 ps. The misses are two loops inside the top: result offers of `res_xbar` into the lanes' output stages (-39.1 ps) and the dispatch ranking loop of `req_xbar` (-32.9 ps). Its closing step repaired to +15.1 ps on its own global route and was still in detailed routing when this commit was made (`runs/result-path.rst`). No top of this RTL has been closed, patched or signed off, and flat timing has not been run on it, so the slice budgets are still to be confirmed on the closed top.
+- Top: run T32 (this RTL, on slice S30's views) placed at -0.3 ps, built its tree at -3.0 ps, and its route stage ended with no overflow after 12 extra passes at -39.1 ps of setup at SS (TNS -1,871.1 ps), hold +10.0 ps. The misses are two loops inside the top: result offers of `res_xbar` into the lanes' output stages (-39.1 ps) and the dispatch ranking loop of `req_xbar` (-32.9 ps). Its closing step repaired to +15.1 ps on its own global route, and its detailed route was killed by the kernel for want of memory (27.7 GB) beside a slice ECO run (`runs/result-path.rst`). No top of this RTL has been closed, patched or signed off, and flat timing has not been run on it, so the slice budgets are still to be confirmed on the closed top.
 - The last finished top layout is T14, of commit 586e109 (first form of the greedy dispatch): it passes 24 checks and misses setup by 72.6 ps at SS in its dispatch loop, removal in the shift mode by 15.8 ps, 80 pins over their slew limit and its `rtl` check (`runs/top-signoff.rst`, `signoff/pending`). The last finished slice layouts are S31 and its ECO E4 of this commit. E4 passes 28 checks, among them frozen and slack (setup +12.9 ps, hold +3.6 ps at 10 ps uncertainty), and fails `electrical` on 8 pins of one net at 103.1 ps against 100 ps (`runs/slice-eco.rst`).
 
 ## Targets and results
