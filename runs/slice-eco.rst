@@ -240,9 +240,12 @@ extraction could not speed it. The repair step had left the net under
 90 ps on its estimate, and the extracted wires came out about 14% slower,
 where the slew margin of 10% assumes at most 3%. The ECO changed 972
 instances, 3.31% of 29,357 (``make eco-budget-srpe_slice``), so a larger
-margin for every net would add repairs against the 4% limit. What is still
-to be done is a sized-up driver, or a split of the net's 15 loads, for the
-pins that are left over the limit after extraction, with the changed nets
+margin for every net would add repairs against the 4% limit. A trial with
+the margin at 15% confirmed it: its repair step changed 1,610 cells where
+E4's changed 1,004, about 5.3% of the instances at E4's ratio, so it was
+stopped in its route step and the margin stays at 10%. What is still to be
+done is a sized-up driver, or a split of the net's 15 loads, for the pins
+that are left over the limit after extraction, with the changed nets
 routed again.
 
 =============================================== ============ ============
