@@ -173,7 +173,7 @@ passes would start. T29's is that of a global route of its placement after
 five extra passes (not part of the flow). T30's global route row is the
 route stage's, after its repairs.
 
-Stage times of this session's runs, from their logs and stamps, on a machine
+Stage times of recent runs, from their logs and stamps, on a machine
 shared with other runs (4 threads a stage, 8 for the slice's detailed
 routes and ECO):
 
